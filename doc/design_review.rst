@@ -1,0 +1,177 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and a second time on the same basis. Each row is a
+case that failed on the plan, worked step by step. All are rated serious. The
+last column names the test or run that covers it in this repository.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - A lane clock gate keyed on the input alone stops the clock three edges
+       after the last pixel of a line, so the last columns stay in the
+       pipeline until the next pixel arrives.
+     - The lane gate is enabled while its input register or any stage holds a
+       valid pixel.
+     - Bench runs ``gaps`` and ``workload``: every pixel leaves exactly 8
+       cycles after it entered, and no ``out_valid`` appears in a gap.
+   * - O2
+     - With an uncentred regressor the steady covariance spans 2^22, and
+       rounding to 11 or 12 significant bits makes d = lambda + u^T P u
+       negative, so the gain runs away.
+     - The regressor is centred on a per-lane pivot and scaled to order one,
+       s = u^T a is clamped at zero so d >= lambda, and the packed format was
+       fixed from the model's stability runs.
+     - Model tests of 20,000 updates at one level, at levels 200 DN apart and
+       2,000 DN apart; bench run ``engine`` against the model.
+   * - O3
+     - The reference is the previous die's output with its own noise, so the
+       gain is biased low and the bias compounds from die to die.
+     - None to the method, which the requirements define. Gain and offset
+       limits and the offset-only mode bound the drift; the specification
+       states the drift that the model shows.
+     - Model test of 300 chained dies in offset-only mode; bench run
+       ``engine`` exercises the limits and the offset-only mode.
+   * - L1
+     - A core reset in mid-line restarts the column counter at 0 for a pixel
+       of a later column, so wrong coefficients are used and written.
+     - After release a lane waits for ``CTRL.RUN`` and a line start, and the
+       engine for a die start of each lane.
+     - Bench run ``reset_core``: no output before the next line start, no
+       memory write before the next die start, correct output after.
+   * - L2
+     - With the settings in the AXI register file, an AXI reset alone changes
+       the quadratic coefficient and mu in mid-die.
+     - Settings live in ``core_clk`` registers reset only by ``core_rst_n``.
+     - Bench run ``reset_axi``, with the reset placed in every cycle of a
+       bridge transfer.
+   * - L3
+     - A clock gate inferred by synthesis with its test pin tied low blocks
+       the scan chains through its registers.
+     - Every gate is ``sdlclkp`` with its test pin driven by ``scan_en`` or
+       ``test_mode``.
+     - Floorplan and scan check in CI (fails on a tied test pin); scan shift
+       simulation through every chain once the chains are stitched.
+   * - L4
+     - Over a flat window nothing is learned across u, so P grows by 1/lambda
+       per update and d goes negative within one die.
+     - Forgetting stops above a programmed ceiling, d >= lambda by the clamp,
+       g and o saturate at programmed limits, and each guard is counted.
+     - Model test of 20,000 updates at one flat level; bench run ``engine``
+       in which the ceiling and saturation act and are counted.
+   * - L5
+     - A clipped output enters the fit as the next die's reference and pulls
+       the gain of a bright column down.
+     - The lane passes a clip flag, and no update is made when the sum was
+       clipped or x or y is 0 or 4,095.
+     - Bench run ``clip``: coefficients of clipped columns are unchanged.
+   * - B1
+     - OpenROAD's floorplan utilization leaves out taps, tree and repair
+       buffers, so an outline sized on it reads well over 43% at sign-off and
+       the end channels shrink below 50 um.
+     - Utilization is ``signoff``'s ``utilisation_pct``; the outline is solved
+       from revision A's routed figures at RTL freeze and set with explicit
+       die and core areas.
+     - The project's utilization script on the routed database; the CI
+       floorplan check holds utilization, end channels and gaps.
+   * - B2
+     - The locked cell ceiling of 70,000 passes a netlist three times the
+       planned size.
+     - None to the limit, since instance counts are estimates. The design is
+       sized by ``NUM_WINDOWS`` and the README reports the count against
+       35,000.
+     - The first synthesis count by unit in runs/.
+   * - B3
+     - Adding 6 mW to the macro's own Liberty power counts the SRAM power
+       twice.
+     - The limits add 1.6 mW per macro to the 4.42 mW that the Liberty
+       charges at 80 MHz.
+     - The power report of the first full run.
+   * - B4
+     - Only ``dout1``, ``addr1[1:0]`` and ``clk1`` face band B. The other
+       read-address pins and ``csb1`` sit on the right and bottom faces, and
+       the engine is too far from ``dout1`` to take data in half a cycle.
+     - Read-address registers sit beside their macro corner, capture
+       registers within 100 um of ``dout1``, and the engine takes the
+       ``cov`` data one cycle later.
+     - CI floorplan check of macro orientation and register distances; the
+       placed run's SRAM paths (estimates from the typical-only model).
+   * - B5
+     - Bench goals at exactly the ideal rate fail on fill cycles, and a
+       maximum latency of 8 passes a latency that wanders.
+     - The figures are measured over steady stretches, and a goal holds the
+       latency spread at zero.
+     - Bench run ``workload`` prints the four figures; every run fails on a
+       change of latency.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - With x at the pivot, p11 winds up past the ceiling, forgetting stops
+       for the whole matrix, and p22 then falls like 1/n, so offset drift is
+       corrected ever more slowly.
+     - While the ceiling acts and s <= 1 - lambda, P is written back
+       unchanged.
+     - Model test: an offset step after a long flat run recovers at the
+       programmed rate, and fails without the hold.
+   * - R2
+     - With the pivot inside the offset, the 27-bit coefficient word leaves
+       3 fraction bits, so residuals under about 6 DN at lambda 0.99 never
+       move the offset.
+     - The pivot is added after the gain multiply so the offset holds only
+       the correction with 5 fraction bits, and write-back rounds with a
+       reproducible LFSR dither.
+     - Model test: slow drift is tracked at lambda 0.999, and stalls
+       without the dither.
+   * - R3
+     - Read data becomes invalid just after the macro's next rising edge,
+       which STA does not model (it times a falling-edge launch), so a
+       capture clock later than ``clk1`` passes sign-off and fails in use.
+     - Each capture register's clock must arrive before its macro's ``clk1``
+       by more than the skew and the register's hold time.
+     - The clock arrival script after clock tree synthesis, at every corner,
+       for both read ports (not built yet).
+   * - R4
+     - An asynchronous reset assertion just before a clock edge can reach
+       the macro's port-0 registers at different times and corrupt a column
+       that must survive the reset.
+     - Both resets are sampled by two-flop synchronisers and act
+       synchronously on assertion and release; clock gates open during
+       reset.
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` at the
+       minimum length with memory read-back; the CI netlist check fails on
+       any flip-flop with an asynchronous reset.
+   * - R5
+     - After a core reset the pivots are cleared but the coefficients kept,
+       so a lane restarts with valid but wrong pixels.
+     - ``CTRL.RUN`` is cleared by ``core_rst_n``; a lane outputs nothing until
+       software sets it again and a line start arrives.
+     - Bench run ``reset_core``.
+   * - R6
+     - A fill during updates competes with write-back for port 0, and an
+       update that read its column before the fill can overwrite P0 with old
+       covariance.
+     - A fill is refused with SLVERR while updates are enabled or the engine
+       holds an update; while a fill runs, memory accesses and setting
+       ``UPD_EN`` are refused.
+     - Bench runs ``regs`` and ``collisions``.

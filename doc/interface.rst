@@ -1,0 +1,417 @@
+======================
+colcal interface
+======================
+
+This is what an integrator or a testbench sees of colcal: the ports, their
+timing, the registers, the memory map and the outcome wherever two requests
+meet. Function and arithmetic are in the specification (doc/spec.rst).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south
+     - 80 MHz core clock
+   * - ``axi_clk``
+     - in
+     - 1
+     - 
+     - south
+     - 40 MHz, same source, rising edges on every second ``core_clk`` edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - any
+     - south
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - any
+     - south
+     - AXI reset, active low
+   * - ``pix_data``
+     - in
+     - 48
+     - core
+     - west
+     - pixel of lane k in bits 12k+11:12k
+   * - ``pix_valid``
+     - in
+     - 4
+     - core
+     - west
+     - pixel valid, bit k for lane k
+   * - ``pix_line_start``
+     - in
+     - 4
+     - core
+     - west
+     - column 0 of a line
+   * - ``pix_die_start``
+     - in
+     - 4
+     - core
+     - west
+     - line 0 of a die, with ``pix_line_start``
+   * - ``ref_data``
+     - in
+     - 48
+     - core
+     - east
+     - reference pixel for the output of the same cycle
+   * - ``ref_valid``
+     - in
+     - 4
+     - core
+     - east
+     - reference valid
+   * - ``out_data``
+     - out
+     - 48
+     - core
+     - east
+     - corrected pixel, 0 while not valid
+   * - ``out_valid``
+     - out
+     - 4
+     - core
+     - east
+     - corrected pixel valid
+   * - ``out_line_start``
+     - out
+     - 4
+     - core
+     - east
+     - column 0 of a line, 0 while not valid
+   * - ``out_die_start``
+     - out
+     - 4
+     - core
+     - east
+     - line 0 of a die, 0 while not valid
+   * - ``s_axi_*``
+     - 
+     - 
+     - axi
+     - south
+     - AXI4-Lite slave, 16-bit address, 32-bit data, ``AWPROT`` and
+       ``ARPROT`` accepted and ignored
+   * - ``irq``
+     - out
+     - 1
+     - axi
+     - south
+     - level interrupt, ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - north
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - core, axi
+     - north
+     - scan chains 0 to 13 on ``core_clk``, 14 and 15 on ``axi_clk``
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - left inside, at ss after 375 ps uncertainty
+   * - ``pix_*``
+     - input delay 5.6 ns
+     - 6.5 ns to the input register
+   * - ``ref_*``
+     - input delay 8.1 ns
+     - 4.0 ns to the reference register
+   * - ``out_*``
+     - output delay 8.1 ns
+     - 4.0 ns from the output register
+   * - ``s_axi_*``, ``irq``
+     - 12.5 ns in and out on ``axi_clk``
+     - 12.1 ns
+
+Every port register is clocked near the mean clock arrival, and the delays
+count from that arrival.
+
+Pixel ports
+-----------
+
+A lane takes one pixel per cycle when ``pix_valid[k]`` is high and returns it
+corrected on ``out_*`` exactly 8 cycles later, with the same
+``line_start`` and ``die_start`` flags. ``ref_data[12k+11:12k]`` and
+``ref_valid[k]`` in that same output cycle carry the reference pixel of the
+same position. A lane outputs nothing until ``CTRL.RUN[k]`` is set and a valid
+line start has arrived; malformed lines are handled as in the specification
+(section "Pixel stream").
+
+AXI4-Lite
+=========
+
+One transaction at a time: the slave takes a write (address and data, in
+either order or together) or a read, answers it, and only then takes the next.
+When a write and a read are both offered while idle, the write goes first.
+Byte strobes apply to registers and memories. Addresses are byte addresses;
+bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - response
+     - when
+   * - OKAY (0)
+     - normal
+   * - SLVERR (2)
+     - core register or memory access while the core is in reset; a refused
+       memory access, fill or ``CTRL`` write (specification, section
+       "Memories")
+   * - DECERR (3)
+     - address that maps to nothing
+
+Writes to read-only registers and to reserved addresses inside a register
+block are ignored with OKAY, and such addresses read 0.
+
+Register map
+============
+
+All registers are 32 bits. Bits not listed read 0. Reset values are after
+``core_rst_n`` except ``ID``, which lives on the AXI side and is served during
+a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x434C0001
+     - block identifier and revision
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - 3:0 ``RUN`` per lane; 4 ``UPD_EN``; 11:8 ``OFS_ONLY`` per lane
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ``ENGINE_BUSY`` (an update in flight); 1 ``FILL_BUSY``; 7:4 lane
+       running; 11:8 lane armed; 13:12 served lane
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 0 ``FILL`` (fill done); 1 ``LINE`` (malformed line); 2 ``DEFECT``
+       (revision B, reads 0)
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits; ``irq`` = OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - 0x0014
+     - ``FILL``
+     - RW
+     - 0
+     - write 1 to bit 0 to start a fill; bit 1 ``COEF`` also fills the
+       ``coef`` memories; reads bit 0 as busy
+   * - 0x0018
+     - ``FILL_COV``
+     - RW
+     - 0
+     - covariance word written by a fill
+   * - 0x001C
+     - ``FILL_COEF``
+     - RW
+     - 0x00002000
+     - coefficient word written by a fill (unity gain, zero offset)
+   * - 0x0020
+     - ``LAMBDA``
+     - RW
+     - 0x0FD71 (0.99)
+     - 16:0 forgetting factor times 65,536
+   * - 0x0024
+     - ``MU``
+     - RW
+     - 0x10296 (1/0.99)
+     - 16:0 1/lambda times 65,536
+   * - 0x0028
+     - ``CEIL``
+     - RW
+     - 0x05FF05FF
+     - 10:0 ``P11`` code ceiling; 26:16 ``P22`` code ceiling
+   * - 0x002C
+     - ``SKIP_MULT``
+     - RO
+     - 0
+     - reserved for revision B
+   * - 0x0030
+     - ``PERF_CLEAR``
+     - WO
+     - 
+     - any write clears ``CYCLES``, ``WB_COUNT``, ``WB_FIRST``, ``WB_LAST``
+   * - 0x0034
+     - ``CYCLES``
+     - RO
+     - 0
+     - core cycles since the last clear
+   * - 0x0038
+     - ``WB_COUNT``
+     - RO
+     - 0
+     - engine write-backs since the last clear
+   * - 0x003C
+     - ``WB_FIRST``
+     - RO
+     - 0
+     - ``CYCLES`` at the first write-back since the last clear
+   * - 0x0040
+     - ``WB_LAST``
+     - RO
+     - 0
+     - ``CYCLES`` at the latest write-back
+
+Lane registers
+--------------
+
+Lane k's block starts at 0x0100 + 0x40 k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``XC``
+     - RW
+     - 0
+     - 11:0 pivot
+   * - 0x04
+     - ``QC``
+     - RW
+     - 0
+     - 11:0 quadratic coefficient, signed
+   * - 0x08
+     - ``GLIM``
+     - RW
+     - 0x3FFF0000
+     - 13:0 ``MIN``, 29:16 ``MAX`` (Q1.13)
+   * - 0x0C
+     - ``OLIM``
+     - RW
+     - 0x0FFF1000
+     - 12:0 ``MIN``, 28:16 ``MAX`` (signed, 1/32 DN)
+   * - 0x10
+     - ``UPDATES``
+     - RO, write clears
+     - 0
+     - 15:0 write-backs of this lane
+   * - 0x14
+     - ``GUARD0``
+     - RO, write clears
+     - 0
+     - 15:0 ``CLIP``; 31:16 ``SCLAMP``
+   * - 0x18
+     - ``GUARD1``
+     - RO, write clears
+     - 0
+     - 15:0 ``CEIL``; 31:16 ``HOLD``
+   * - 0x1C
+     - ``GUARD2``
+     - RO, write clears
+     - 0
+     - 15:0 ``GSAT``; 31:16 ``OSAT``
+   * - 0x20
+     - ``LINE_ERR``
+     - RO, write clears
+     - 0
+     - 7:0 ``SHORT``; 15:8 ``LONG``; 23:16 ``DIE`` (each held at 255)
+   * - 0x24
+     - ``SKIPS``
+     - RO
+     - 0
+     - reserved for revision B
+   * - 0x28
+     - ``MEAN_ABS``
+     - RO
+     - 0
+     - reserved for revision B
+
+Window registers
+----------------
+
+Window w's block starts at 0x0200 + 0x10 w, for w below ``NUM_WINDOWS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0
+     - ``WIN_COL``
+     - RW
+     - 0
+     - 10:0 ``LO``; 26:16 ``HI`` (die column, inclusive)
+   * - 0x4
+     - ``WIN_LINE``
+     - RW
+     - 0
+     - 15:0 ``LO``; 31:16 ``HI`` (line since die start, inclusive)
+   * - 0x8
+     - ``WIN_EN``
+     - RW
+     - 0
+     - 0 enable
+
+Memory map
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - memory
+     - word
+   * - 0x1000 + 0x800 k
+     - ``coef_k``, 512 words, column = address bits 10:2
+     - g 13:0, o 26:14, revision B 31:27
+   * - 0x3000 + 0x800 k
+     - ``cov_k``, 512 words
+     - packed covariance (specification, section "Covariance word")
+
+Addresses from 0x5000 up, and the gaps between the blocks above, answer DECERR.
