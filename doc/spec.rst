@@ -206,24 +206,64 @@ Number format
 -------------
 
 The engine works in a small floating-point format F: a sign, a 15-bit
-magnitude m and an 8-bit signed exponent x, with value (-1)^sign * m * 2^x.
-A nonzero m has bit 14 set. Zero has m = 0. Exponents that would leave -128 to
-+127 saturate: overflow gives the largest magnitude, underflow gives zero. The
-operations are:
+magnitude m and an 8-bit signed exponent x, with value (-1)^sign * m * 2^x. A
+nonzero m has bit 14 set. Zero has m = 0, sign 0 and exponent 0. A result
+whose exponent would be above +127 takes the largest magnitude (m = 0x7FFF,
+x = 127) with its own sign, and one whose exponent would be below -128 is
+zero. Every rounding in F is a truncation of the magnitude.
 
-- ``fmul``: the 30-bit magnitude product, shifted right by 14 or 15 bits
-  (truncated) to bring the leading one to bit 14.
-- ``fadd``: the smaller operand is aligned to the larger one with two guard
-  bits and truncation, the magnitudes are added or subtracted, and the result
-  is normalised by a leading-zero count and truncated to 15 bits.
-- ``fromint``: an integer with a given binary point, normalised and truncated.
-- ``frecip``: the reciprocal of a positive operand. A table of 64 entries
-  indexed by magnitude bits 13:8 gives y0 = round(2^22 / (129 + 2i)), and one
-  Newton step y1 = y0 (2 - f y0) in 15-bit fixed point gives the result.
-- ``tofix``: a value scaled to a fixed-point integer with 8 extra fraction
-  bits, truncated toward minus infinity.
+- ``fmul``: a zero operand gives zero. The 30-bit magnitude product lies in
+  [2^28, 2^30). It is shifted right by 15 when bit 29 is set and by 14
+  otherwise, and the exponent is x_a + x_b plus that shift. The sign is the
+  XOR of the signs.
+- ``fadd``: a zero operand returns the other one. Otherwise A is the operand
+  with the larger pair (exponent, magnitude), the first operand on a tie, and
+  B is the other. Both magnitudes get two guard bits (17 bits), and B's is
+  shifted right by x_A - x_B, so a shift of 17 or more leaves 0. With equal
+  signs the two are added, otherwise B is subtracted from A. The result has
+  A's sign and the exponent x_A - 2, and is normalised by a leading-zero
+  count and truncated to 15 bits. An exact cancellation gives zero.
+  ``fsub`` flips the sign of its second operand and adds.
+- ``fromint(v, p)``: the signed integer v read as v / 2^p, normalised and
+  truncated.
+- ``frecip``: with i = m bits 13:8, the table gives
+  y0 = round(2^22 / (129 + 2i)), computed as (2^23 div (129 + 2i) + 1) >> 1
+  (y0 is 1/f in Q0.15 for f = m / 2^14). Then t = (m * y0) >> 14,
+  c = 2^16 - t and y1 = (y0 * c) >> 15. For every m, y1 lies in
+  [2^14, 2^15 - 2], so the result (sign, y1, -x - 29) needs no normalisation.
+  Its relative error is below 1.43 * 2^-14. Zero gives the largest positive
+  magnitude, which cannot occur because d is never below lambda.
+- ``tofix(a, p)``: floor(a * 2^p), saturated to a signed 24-bit integer. A
+  negative magnitude is negated before the shift, so the truncation is toward
+  minus infinity.
+- Comparisons (the sign of s, and s against 1 - lambda) are exact on the F
+  values.
 
-The model gives each operation bit by bit, and the RTL matches it exactly.
+The inputs of an update are converted as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - conversion
+   * - u1
+     - ``fromint(x - XC[k], 12)``, or zero in offset-only mode
+   * - e
+     - ``fromint(32 y - S32, 5)``
+   * - lambda, mu
+     - ``fromint(LAMBDA, 16)``, ``fromint(MU, 16)``; mu is ``fromint(1, 0)``
+       while the ceiling acts
+   * - 1 - lambda
+     - ``fromint(65,536 - LAMBDA, 16)``
+
+Each line of the arithmetic below is one F operation on the values named, in
+the order written: ``a1 = fadd(fmul(p11, u1), p12)``,
+``s = fadd(fmul(u1, a1), a2)``, ``p11' = fmul(fsub(p11, fmul(k1, a1)), mu)``
+and so on. The gain step is ``(tofix(k1 e, 9) + D) >> 8`` Q1.13 steps, since
+one Q1.13 step of g is half a unit of G. The offset step is
+``(tofix(k2 e, 13) + D) >> 8`` steps of 1/32 DN. D is the 8-bit dither, and
+the shift is arithmetic. Each step is added to the stored value, and the sum
+is limited to ``GLIM`` or ``OLIM``.
 
 Arithmetic of one update
 ------------------------
@@ -296,8 +336,10 @@ register.
 Covariance word
 ---------------
 
-P is stored packed in one 32-bit word of ``cov_k``. The format is fixed by the
-model's stability runs (see "Model runs" below):
+P is stored packed in one 32-bit word of ``cov_k``. The diagonal elements
+have their own exponents. p12 is stored against a reference exponent derived
+from the two diagonal exponents, because a positive definite P keeps
+the magnitude of p12 below sqrt(p11 p22).
 
 .. list-table::
    :header-rows: 1
@@ -307,19 +349,55 @@ model's stability runs (see "Model runs" below):
      - encoding
    * - 10:0
      - p11
-     - exponent 5 bits (10:6), mantissa 6 bits (5:0); value (64 + m) / 64 *
-       2^(e - 20)
+     - exponent e (10:6), mantissa f (5:0); value (64 + f) / 64 * 2^(e - 20),
+       2^-20 to 4,064
    * - 21:11
      - p22
      - as p11
    * - 31:22
      - p12
-     - sign (31), exponent below the mean of the p11 and p22 exponents 4 bits
-       (30:27), mantissa 5 bits (26:22); code 0x000 with exponent 15 is zero
+     - sign (31), r (30:27), mantissa f (26:22); value
+       (-1)^sign * (32 + f) / 32 * 2^(R - r - 20), with
+       R = ((e11 + e22) >> 1) + 1; r = 15 is zero
 
-A diagonal element that would be zero or negative is stored as code 0, the
-smallest positive value. The codes of p11 and p22 grow with the value, so the
-ceiling compares codes.
+Unpacked to F, a diagonal code is (0, (64 + f) << 8, e - 34) and p12 is
+(sign, (32 + f) << 9, R - r - 34), or zero.
+
+A write-back packs each element from F (sign, m, x) with a dithered rounding.
+The diagonal codes are packed first, and R is taken from them:
+
+- Diagonal: zero or negative gives code 0, the smallest positive value.
+  Otherwise q = (m + D) >> 8 with an 8-bit dither D, and q = 128 becomes 64
+  with x one up. e = x + 34. e below 0 gives code 0, e above 31 gives 0x7FF,
+  and otherwise the code is 64 e + q - 64.
+- p12: zero gives the field 0x1E0. Otherwise q = (m + D) >> 9 with a 9-bit
+  dither D, and q = 64 becomes 32 with x one up. r = R - (x + 34). r below 0
+  gives r = 0 and f = 31 with the sign kept, r above 14 gives 0x1E0, and
+  otherwise the field is 512 sign + 32 r + q - 32.
+
+The dither is the LFSR value of the write-back, the same value that dithers
+the gain and offset steps: bits 7:0 for p11, bits 15:8 for p22 and bits 12:4
+for p12. The LFSR shifts right, and its new bit 15 is bit 0 XOR bit 2 XOR
+bit 3 XOR bit 5. A write-back uses the value before its own step, so the
+first write-back after a core reset uses 0xACE1. A held update writes the
+word it read, unchanged.
+
+The rounding is dithered because a stored mantissa has only 7 significant
+bits. Rounded to nearest, P stops changing wherever one update moves an
+element by less than half a step (0.4% of its value), while forgetting at
+lambda 0.999 moves it by 0.1% per update. With the dither the stored P
+follows double precision on average (see "Model runs").
+
+The codes of p11 and p22 grow with the value, so the ceiling compares the
+codes read from memory with ``CEIL``. The reset ceiling 0x5FF is 15.875, so
+forgetting stops once an element reaches 16. Two fill words for reference:
+P0 = diag(1, 1) is 0x78280500 and P0 = diag(0.5, 0.25) is 0x782404C0.
+
+The format holds only while P is not close to singular. The correlation
+p12 / sqrt(p11 p22) must stay within about +/-0.7, so the lane's pivot must
+lie within about one standard deviation of the spread of x from its mean.
+Beyond that the quantised P can become indefinite, the s clamp starts to act
+and the fit fails (see "Model runs").
 
 Engine pipeline
 ---------------
@@ -396,13 +474,13 @@ Port 0 is shared by three users, each macro through its lane's
        (at most one line, 512 cycles)
    * - port-0 write and port-1 read of the same address in the same cycle
      - the write is held one cycle; the read returns the old word
-   * - AXI write to a memory while ``CTRL.UPD_EN`` is set, the engine holds an
-     update, or a fill runs
+   * - AXI write to a memory while ``CTRL.UPD_EN`` is set, the engine holds
+       an update, or a fill runs
      - refused with SLVERR, memory unchanged
    * - AXI read of a memory while a fill runs
      - refused with SLVERR
-   * - fill requested while ``CTRL.UPD_EN`` is set or the engine holds an
-     update
+   * - fill requested while ``CTRL.UPD_EN`` is set or the engine holds
+       an update
      - refused with SLVERR, nothing written (second review, case 6)
    * - ``CTRL`` write that sets ``UPD_EN`` while a fill runs
      - refused with SLVERR, ``CTRL`` unchanged
@@ -625,3 +703,257 @@ The east budgets leave about a third of a cycle inside the block, because the
 differencing block sums our output with its die-buffer read before its first
 register. The east port registers are therefore placed within 100 um of their
 pins and clocked near the mean arrival.
+
+Model runs
+==========
+
+We ran the update of one column in the bit-exact model to fix the covariance
+word and the guards. The runs are in the model's run script
+(``model/runs.py``), and the model's tests hold every figure below. Each run
+updates the column at every sample. The raw pixel is 1.05 s - 20 DN plus
+Gaussian noise, the reference is s plus noise, and the pivot is the mean raw
+level. P starts at diag(1, 1) and ``CEIL`` has its reset value. Every run is
+repeated in double precision with the same guards, which we call the float
+fit below. The block model applies an update to memory as soon as it is
+computed, so its updates match the hardware only for lines of at least 64
+pixels. Every generated testbench case keeps to that.
+
+Stability over 20,000 updates
+-----------------------------
+
+Noise is 10 DN (2 DN in the L4 case). The gain is the mean over the second
+half of the run, and the level error is the mean corrected output at each
+level less the level, over the same half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - levels (DN)
+     - lambda
+     - d min
+     - s clamp
+     - ceiling / hold
+     - gain, model / float / least squares
+     - level error (DN)
+   * - 2,000
+     - 63/64
+     - 0.998
+     - 0
+     - 19,814 / 19,805
+     - 0.252 / 0.241 / none
+     - 0.14
+   * - 2,000, 2 DN noise
+     - 0.99
+     - 1.000
+     - 0
+     - 19,713 / 19,706
+     - 0.945 / 0.943 / none
+     - 0.02
+   * - 2,000
+     - 0.999
+     - 0.9995
+     - 0
+     - 16,328 / 15,181
+     - 0.291 / 0.291 / none
+     - 0.35
+   * - 1,900 and 2,100
+     - 63/64
+     - 0.999
+     - 0
+     - 6,432 / 4
+     - 0.947 / 0.947 / 0.944
+     - +0.52, -0.53
+   * - 1,900 and 2,100
+     - 0.999
+     - 1.000
+     - 0
+     - 0 / 0
+     - 0.947 / 0.947 / 0.944
+     - +0.69, -0.45
+   * - 1,000 and 3,000
+     - 63/64
+     - 1.014
+     - 0
+     - 0 / 0
+     - 0.953 / 0.953 / 0.952
+     - -0.30, +0.28
+   * - 1,000 and 3,000
+     - 0.999
+     - 1.001
+     - 0
+     - 0 / 0
+     - 0.953 / 0.953 / 0.952
+     - -0.21, +0.43
+
+d never fell below lambda and the s clamp never acted. The stored p11 and
+p22 ended within 25% of the float fit in every run. The least-squares gain
+includes the attenuation by the pixel's own noise.
+
+At one level the gain is not observable. The float fit pulls it toward zero
+as well, because the pixel's noise is uncorrelated with the reference, so a
+flat window needs offset-only mode or tight gain limits.
+
+Without the dither in the covariance rounding (rounded to nearest), P stops
+where one update changes it by less than half a step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - levels (DN), lambda 0.999
+     - p22, float fit
+     - p22, dithered
+     - p22, rounded to nearest
+   * - 2,000
+     - 0.00056
+     - 0.00066
+     - 0.0083
+   * - 1,900 and 2,100
+     - 0.00101
+     - 0.00095
+     - 0.0083
+   * - 1,000 and 3,000
+     - 0.00101
+     - 0.00096
+     - 0.0083
+
+Pivot placement
+---------------
+
+A pivot away from the mean raw level correlates the elements of P. The packed
+word then loses the small eigenvalue, and P can turn indefinite. We moved
+the pivot below the mean raw level at lambda 63/64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - levels (DN)
+     - pivot below mean
+     - correlation of P
+     - s clamp
+     - level error (DN)
+   * - 1,900 and 2,100
+     - 100
+     - -0.69
+     - 0
+     - +0.50, -0.55
+   * - 1,900 and 2,100
+     - 150
+     - -0.82
+     - 104
+     - +3.3, -3.3
+   * - 1,900 and 2,100
+     - 250
+     - -0.92
+     - 352
+     - +92, +312
+   * - 1,000 and 3,000
+     - 1,000
+     - -0.69
+     - 0
+     - -0.30, +0.21
+   * - 1,000 and 3,000
+     - 1,500
+     - -0.82
+     - 150
+     - -1.4, +2.1
+
+The pivot of a lane must therefore lie within about one standard deviation
+of the spread of its raw levels from their mean. In offset-only mode u1 is 0
+and the pivot does not matter.
+
+Chained dies
+------------
+
+Each die gives the column 250 updates at lambda 0.99 with 10 DN noise, and
+the reference of die D is the corrected output of die D-1 at the same
+position. The sensor is ideal (unity gain, zero offset), so every change is
+the fit's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - levels (DN)
+     - mode
+     - gain after 1 / 10 / 100 / 300 dies
+     - level error after 300 dies (DN)
+   * - 2,000
+     - offset only
+     - 1 / 1 / 1 / 1
+     - +3.9
+   * - 1,000 and 3,000
+     - offset only
+     - 1 / 1 / 1 / 1
+     - +3.9, +3.9
+   * - 1,900 and 2,100
+     - both
+     - 0.994 / 0.944 / 0.506 / 0.127
+     - +89, -86
+   * - 1,000 and 3,000
+     - both
+     - 0.999 / 1.001 / 0.990 / 0.978
+     - +24, -19
+   * - 1,900 and 2,100, ``GLIM`` 0.95 to 1.05
+     - both
+     - 0.956 after 100, 0.952 after 300
+     - +7.3, -2.4
+
+The offset-only run at one level starts with p12 = 0.3, as left by earlier
+updates of both parameters, and the gain still never moves. The level errors
+of the offset-only runs are a random walk of the reference noise from die to
+die. With both parameters the gain falls as in the known limitation above,
+and the gain limits stop the fall at the lower limit.
+
+Offset step after a flat run
+----------------------------
+
+x sits at the pivot with 2 DN noise for 5,000 updates at lambda 0.99. The
+ceiling acts from about update 290 on (4,713 of the 5,000 updates). The raw
+level then steps by 20 DN, and we count updates until the block mean of the
+output error falls below a fraction of the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - covariance hold
+     - to 1/e
+     - to 5%
+   * - on
+     - 110 (1/(1 - lambda) = 100)
+     - 320 (300)
+   * - off
+     - not within 1,500
+     - not within 1,500
+
+Without the hold, p22 keeps falling like 1/n once the ceiling acts, and it
+ended the run at 0.0003, a thirtieth of 1 - lambda.
+
+Slow offset drift
+-----------------
+
+After 5,000 flat updates at lambda 0.999 in offset-only mode, the raw level
+falls steadily for 20,000 updates with 1 DN noise. The table gives the mean
+output error over the last quarter. The expected lag is the drift rate over
+1 - lambda.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drift (DN per update)
+     - expected lag (DN)
+     - with dither
+     - rounded to nearest
+   * - 0.0005
+     - 0.5
+     - -0.77
+     - -8.8
+   * - 0.001
+     - 1.0
+     - -1.23
+     - -12.9
+   * - 0.002
+     - 2.0
+     - -2.28
+     - -13.4
+
+Rounded to nearest, an offset step below 1/64 DN is lost, so the offset
+stalls until the lag reaches about 15 DN.
