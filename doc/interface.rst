@@ -193,8 +193,10 @@ bits 1:0 are ignored.
    * - DECERR (3)
      - address that maps to nothing
 
-Writes to read-only registers and to reserved addresses inside a register
-block are ignored with OKAY, and such addresses read 0.
+The register blocks are 0x0000 to 0x00FF (global), 0x0100 to 0x01FF (lanes)
+and 0x0200 + 0x10 w for each window w below ``NUM_WINDOWS``. Writes to
+read-only registers and to reserved addresses inside a block are ignored with
+OKAY, and such addresses read 0.
 
 Register map
 ============
@@ -414,4 +416,42 @@ Memory map
      - ``cov_k``, 512 words
      - packed covariance (specification, section "Covariance word")
 
-Addresses from 0x5000 up, and the gaps between the blocks above, answer DECERR.
+Addresses from 0x5000 up, 0x0300 to 0x0FFF, and window blocks at or above
+``NUM_WINDOWS`` answer DECERR.
+
+Outcomes where requests meet
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - write and read offered together while the slave is idle
+     - the write is served first
+   * - ``FILL`` written while a fill runs
+     - ignored, OKAY; the running fill keeps its ``COEF`` choice
+   * - ``FILL_COV`` or ``FILL_COEF`` written while a fill runs
+     - columns not yet written take the new word
+   * - counter register written in the cycle of a counted event
+     - the clear wins and the event is not counted; any write clears the
+       whole register, whatever its strobes
+   * - interrupt event in the cycle of its W1C write
+     - the event wins and the bit stays set
+   * - ``CYCLES`` and ``WB_COUNT`` at 2^32 - 1
+     - they wrap
+   * - ``axi_rst_n`` while the core executes a bridge access
+     - the access completes inside the core (a write takes effect) and its
+       response is dropped; the slave starts no new access until the core
+       has dropped its acknowledge
+   * - ``core_rst_n`` while an access waits for the core
+     - the slave answers SLVERR; a memory write that had already reached its
+       port-0 arbiter may still be written
+   * - AXI write to a ``coef`` word in the cycle that the lane reads it
+     - the lane's read returns the old word; the new word is used from the
+       next read of that column
+   * - engine write-back held by a same-address port-1 read, and a second
+       write-back to that lane in the next cycle
+     - the held write-back is written first and the read in that cycle is
+       undefined; this needs a line of one pixel, and the model claims exact
+       results only for lines of 64 pixels or more

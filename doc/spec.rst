@@ -403,32 +403,47 @@ Engine pipeline
 ---------------
 
 Each update carries its lane, column, write decision and the values it needs
-to the write-back. The stages, from the edge that loads the reference register
-(t+9 for a pixel presented in cycle t):
+to the write-back. The covariance read of the served lane is issued from the
+lane's L5 stage, so the word is captured at the macro face at t+8 and reaches
+the engine with the rest. The stages, counted from the edge that loads the
+reference registers (E0 at t+9 for a pixel presented in cycle t):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - contents
+   * - intake (t+8)
+     - the served lane's L7 data selected and registered
    * - E0
-     - reference registers near the east pins; lane data of L7 delayed to
-       match; ``cov`` word captured at the macro face one cycle earlier
+     - ``ref_*`` registers near the east pins, with no logic ahead; x - XC;
+       the served lane's ``cov`` word
    * - E1
-     - residual e, u1, covariance unpack
+     - integer residual 32 y - S32, clip rule, u1, covariance unpack, ceiling
+       compare
    * - E2
      - write decision (update conditions), kept as its own stage for the
-       revision B residual test
-   * - E3 onward
-     - the arithmetic above as a chain of ``fmul``, ``fadd`` and ``frecip``
-       stages, two stages each, then saturation, dither, pack
-   * - last
-     - write-back request to the lane's port-0 arbiter
+       revision B residual test; e converted to F; first stage of p11 u1 and
+       p12 u1
+   * - E3 to E11
+     - a1, a2, u1 a1, s
+   * - E12 to E14
+     - d = lambda + s, s clamp, hold compare
+   * - E15 to E19
+     - r = 1/d
+   * - E20 to E23
+     - k1, k2, then k1 e, k2 e, k1 a1, k1 a2, k2 a2
+   * - E24 to E28
+     - gain and offset steps with dither and limits; P - k a^T, times mu
+   * - E29 to E30
+     - dithered pack, hold, write-back registers and counter pulses
 
-The pipeline is 20 to 30 stages long. The engine's clock gate is enabled while
-any stage holds an update. A column of a lane is updated at most once in four
-lines (2,048 cycles), far more than the pipeline length, so write-back needs no
-bypass. An update made in line L is used by the lane from line L+1 on.
+``fmul`` takes two stages, ``fadd`` three and ``frecip`` five. The write-back
+register is loaded at t+39 for every update, so the engine runs 30 stages
+behind E0. The engine's clock gate is enabled while any stage holds an update.
+A column of a lane is updated at most once in four lines (2,048 cycles), far
+more than the pipeline length, so write-back needs no bypass. An update made in
+line L is used by the lane from line L+1 on.
 
 Memories
 ========

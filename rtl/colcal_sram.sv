@@ -1,0 +1,71 @@
+// Wrapper of one 512x32 dual-port SRAM macro with its port-1 address and capture registers.
+module colcal_sram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // PORT 1, READ ONLY
+  input  logic        rd_en_next,
+  input  logic [8:0]  rd_addr_next,
+  output logic [31:0] rd_data,
+
+  // PORT 0, FROM THE STAGING REGISTERS
+  input  logic        p0_csb,
+  input  logic        p0_web,
+  input  logic [3:0]  p0_wmask,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_din,
+  output logic [31:0] p0_dout
+);
+
+  logic        rd_en_q;                  // beside the macro's csb1 pin
+  logic [8:0]  rd_addr_q;                // beside the macro's addr1 pins
+  logic        rd_taken_q;
+  logic [31:0] rd_data_q;                // at the dout1 face
+  logic [31:0] dout1;
+
+  // READ ADDRESS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_en_q <= 1'b0;
+      rd_taken_q <= 1'b0;
+    end else begin
+      rd_en_q <= rd_en_next;
+      rd_taken_q <= rd_en_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en_next) begin
+      rd_addr_q <= rd_addr_next;
+    end
+  end
+
+  // MACRO
+  // Both ports are deselected in test mode so that scan capture never disturbs the array.
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (p0_csb | test_mode),
+    .web0   (p0_web),
+    .wmask0 (p0_wmask),
+    .addr0  (p0_addr),
+    .din0   (p0_din),
+    .dout0  (p0_dout),
+    .clk1   (clk),
+    .csb1   (~rd_en_q | test_mode),
+    .addr1  (rd_addr_q),
+    .dout1  (dout1)
+  );
+
+  // READ CAPTURE
+  // Read data is valid from the falling edge after the macro takes the address until just
+  // after the next rising edge, so the capture register loads on exactly that rising edge.
+  always_ff @(posedge clk) begin
+    if (rd_taken_q) begin
+      rd_data_q <= dout1;
+    end
+  end
+
+  assign rd_data = rd_data_q;
+
+endmodule
