@@ -476,7 +476,7 @@ def engine_update(x, y, s32, coef_word, cov_word, settings, lfsr):
 
 LANES = 4
 COLUMNS = 512
-NUM_WINDOWS = 8
+NUM_WINDOWS = 4
 PIPELINE = 8
 
 OKAY = 0

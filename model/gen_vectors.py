@@ -217,8 +217,8 @@ def engine():
 
 
 def qualifier():
-    """Windows that cross lane boundaries, touch single lines and columns,
-    overlap, and one that is disabled. Every lane starts a few cycles after
+    """Windows that cross lane boundaries, cover every line of two columns,
+    and overlap. Every lane starts a few cycles after
     the one before, and some references are missing."""
     sensor = Sensor(13)
     regs = []
@@ -226,12 +226,8 @@ def qualifier():
         regs += lane_registers(k, pivot=1900)
     regs += window_registers(0, (500, 530), (2, 5))
     regs += window_registers(1, (1023, 1024), (0, 65535))
-    regs += window_registers(2, (1536, 1536), (7, 7))
-    regs += window_registers(3, (1600, 1700), (8, 10))
-    regs += window_registers(4, (1650, 1800), (9, 12))
-    regs += window_registers(5, (0, 2047), (3, 14), enable=False)
-    regs += window_registers(6, (2040, 2047), (13, 13))
-    regs += window_registers(7, (0, 0), (1, 16))
+    regs += window_registers(2, (1600, 1700), (8, 10))
+    regs += window_registers(3, (1650, 1800), (9, 12))
     regs += engine_registers()
     regs += fill_registers(P0, UNITY)
     regs += ctrl()

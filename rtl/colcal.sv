@@ -1,6 +1,6 @@
 // Column calibration and correction block for a four-tap TDI sensor.
 module colcal #(
-  parameter int NUM_WINDOWS = 8
+  parameter int NUM_WINDOWS = 4
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,

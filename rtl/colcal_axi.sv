@@ -1,6 +1,6 @@
 // AXI4-Lite slave and the axi_clk side of the register bridge.
 module colcal_axi #(
-  parameter int NUM_WINDOWS = 8
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

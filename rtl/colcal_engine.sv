@@ -153,6 +153,7 @@ module colcal_engine (
     logic [8:0] column0_q;
     logic [11:0] x0_q;
     logic [12:0] centred0_q;
+    logic offset_mode0_q;
     logic [20:0] sum0_q;
     logic [31:0] coef0_q;
     logic [31:0] cov0_q;
@@ -175,7 +176,9 @@ module colcal_engine (
         clip0_q <= take_clip_q;
         column0_q <= take_column_q;
         x0_q <= take_x_q;
-        centred0_q <= {1'b0, take_x_q} - {1'b0, xc[12*take_lane_q +: 12]};
+        // Offset-only mode is applied here so that the lane select does not lead the normaliser.
+        centred0_q <= ofs_only[take_lane_q] ? 13'd0 : {1'b0, take_x_q} - {1'b0, xc[12*take_lane_q +: 12]};
+        offset_mode0_q <= ofs_only[take_lane_q];
         sum0_q <= take_sum_q;
         coef0_q <= take_coef_q;
         cov0_q <= cov_data[32*take_lane_q +: 32];
@@ -192,10 +195,10 @@ module colcal_engine (
 
     assign reference_pixel = ref_data_q[12*lane0_q +: 12];
     assign reference_valid = ref_valid_q[lane0_q];
-    assign offset_mode = ofs_only[lane0_q];
+    assign offset_mode = offset_mode0_q;
 
     colcal_fromint #(.WIDTH(13), .POINT(12)) u_regressor (
-        .value(offset_mode ? 13'd0 : centred0_q),
+        .value(centred0_q),
         .result(regressor)
     );
 

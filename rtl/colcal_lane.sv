@@ -199,7 +199,8 @@ module colcal_lane #(
   logic [8:0]         l3_column;
   logic [11:0]        l3_pixel;
   logic signed [12:0] l3_centred;
-  logic signed [18:0] l3_terms;          // pivot and quadratic term, 1/32 DN
+  logic [11:0]        l3_pivot;
+  logic signed [16:0] l3_quad;           // quadratic term, 1/32 DN
   logic signed [11:0] quad_coef;
   logic signed [12:0] square_signed;
   logic signed [24:0] quad_product;
@@ -227,7 +228,8 @@ module colcal_lane #(
     l3_column <= l2_column;
     l3_pixel <= l2_pixel;
     l3_centred <= {1'b0, l2_pixel} - {1'b0, xc};
-    l3_terms <= {2'b0, xc, 5'b0} + {{2{quad_term[16]}}, quad_term};
+    l3_pivot <= xc;
+    l3_quad <= quad_term;
   end
 
   // L4 CAPTURE
@@ -238,7 +240,7 @@ module colcal_lane #(
   logic [8:0]         l4_column;
   logic [11:0]        l4_pixel;
   logic signed [12:0] l4_centred;
-  logic signed [18:0] l4_terms;
+  logic signed [18:0] l4_terms;          // pivot and quadratic term, 1/32 DN
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -256,7 +258,7 @@ module colcal_lane #(
     l4_column <= l3_column;
     l4_pixel <= l3_pixel;
     l4_centred <= l3_centred;
-    l4_terms <= l3_terms;
+    l4_terms <= {2'b0, l3_pivot, 5'b0} + {{2{l3_quad[16]}}, l3_quad};
   end
 
   // L5 MULTIPLY 1

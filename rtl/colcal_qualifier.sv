@@ -1,6 +1,6 @@
 // Region qualifier that tests every lane's pixel against every window in die coordinates.
 module colcal_qualifier #(
-  parameter int NUM_WINDOWS = 8
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic                      clk,
   input  logic [43:0]               die_column,

@@ -1,6 +1,6 @@
 // Core settings, status, event counters, memory fill and the core_clk side of the register bridge.
 module colcal_regs #(
-  parameter int NUM_WINDOWS = 8
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
