@@ -1,0 +1,125 @@
+DESIGN_JSON ?= design.json
+BUILD ?= build/colcal
+YOSYS ?= yosys
+OPENROAD ?= openroad
+TCLSH ?= tclsh
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+PLACE_TIMING_DRIVEN ?= 0
+export DESIGN_JSON PLACE_TIMING_DRIVEN
+export FLOW_BUILD := $(abspath $(BUILD))
+RUN = $(OPENROAD) -no_init -exit
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json, glob; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + [f for i in (d.get("inc") or []) for f in glob.glob(i + "/*")]))' 2>/dev/null)
+SETTINGS := flow/settings.tcl
+KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM_KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SESSION := flow/session.tcl $(SETTINGS) constraints/colcal_func.sdc constraints/colcal_shift.sdc
+
+.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/place_global.odb
+place: $(BUILD)/placed.odb
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs or the tool changes. Each stamp holds a
+# hash of those and is rewritten only when the hash moves, so make sees no newer date otherwise.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(2); cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(BUILD)/stamps/views: FORCE
+	$(call stamp,scripts/sram_views.tcl $(SRAM_KIT_VIEWS),echo views)
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(SETTINGS),$(YOSYS) -V)
+$(BUILD)/stamps/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(SESSION) $(wildcard $(PIN_ORDER)),$(OPENROAD) -version)
+$(BUILD)/stamps/pdn: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/global_place: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl $(SESSION),$(OPENROAD) -version; echo $(PLACE_TIMING_DRIVEN))
+$(BUILD)/stamps/place: $(BUILD)/place_global.odb FORCE
+	$(call stamp,$(BUILD)/place_global.odb flow/place.tcl $(SESSION),$(OPENROAD) -version)
+
+# STAGES
+$(BUILD)/views/.done: $(BUILD)/stamps/views
+	$(TCLSH) scripts/sram_views.tcl
+	@touch $@
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth $(BUILD)/views/.done
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(YOSYS) -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@cat $(BUILD)/synth_units.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
+	$(RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+
+$(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
+	$(RUN) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+
+$(BUILD)/place_global.odb: $(BUILD)/stamps/global_place
+	$(RUN) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
+
+$(BUILD)/placed.odb: $(BUILD)/stamps/place
+	$(RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	@sed -n '/^worst setup slack by class/,/^tns/p' $(BUILD)/place.log
+	IMAGE_LEFS="$(KIT_LEFS) $(abspath $(BUILD))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	  $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/placed.def $(BUILD)/placed.png
+
+# CHECKS
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_STAGE=placed $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log; tail -5 $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(FAIL|note|FLOORPLAN)' $(BUILD)/check_floorplan.log
+
+# The check must fail on the changes in tests/cases/floorplan_bad.tcl, each on its own item.
+check-floorplan-bad: $(BUILD)/place_global.odb
+	@if CHECK_STAGE=place_global CHECK_CHANGE=tests/cases/floorplan_bad.tcl $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@for item in macro_orientation pin_sides clock_gate_test_pins end_channels; do \
+	  grep -q "^FAIL $$item" $(BUILD)/check_floorplan_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; done
+	@grep -E '^FAIL' $(BUILD)/check_floorplan_bad.log
+	@echo "check_floorplan fails on the bad floorplan as it should"
+
+# CI: the flow through global placement in its own folder, held to the floorplan and constraint
+# checks. Placement there is for wirelength alone, which keeps the run short.
+CI_BUILD ?= build/colcal-ci
+
+ci-flow:
+	$(MAKE) BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0 global_place
+	CHECK_STAGE=place_global FLOW_BUILD=$(abspath $(CI_BUILD)) $(RUN) scripts/check_floorplan.tcl > $(CI_BUILD)/check_floorplan.log 2>&1 || \
+	  { grep -E '^(FAIL|FLOORPLAN)' $(CI_BUILD)/check_floorplan.log; tail -5 $(CI_BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(FAIL|note|FLOORPLAN)' $(CI_BUILD)/check_floorplan.log
+
+# EARLY SIGN-OFF on the placed CI database: constraints and taps in every mode and corner
+ci-early: ci-flow
+	signoff run signoff/colcal.toml --early $(CI_BUILD)/place_global.odb -j 8 --out build/ci-early
+
+# MODEL AND VECTORS
+model:
+	$(PYTHON) -m pytest model -q
+
+vectors:
+	$(PYTHON) model/gen_vectors.py tests/cases
+
+# CI: every landing. The model tests also regenerate the vectors and fail on any difference.
+ci-signoff:
+	signoff run signoff/colcal.toml --only lock,design,bench,mutants -j 8 --out build/ci-signoff
+
+ci:
+	$(MAKE) model
+	$(MAKE) ci-signoff
+	$(MAKE) ci-early
+	$(MAKE) BUILD=$(CI_BUILD) check-floorplan-bad
+	@echo "ci: 4 passed, 0 failed"
+
+.PHONY: ci ci-signoff ci-early model vectors
+
+FORCE:

@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# Views of every corner; the SRAM has a typical view only and serves each of them.
+proc read_views {{corners ""}} {
+  if {$corners eq ""} { set corners $::corners }
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  read_lef $::sram_lef
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner [cell_lib $corner]
+    read_liberty -corner $corner $::sram_lib
+  }
+}
+
+# A constraint that names nothing stops the stage.
+proc read_constraints {{mode func}} {
+  sta::redirect_string_begin
+  set failed [catch { read_sdc $::root/constraints/${::top}_$mode.sdc } result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed} { error $result }
+  set unmatched [regexp -all -line {(not found|no valid objects)} $messages]
+  if {$unmatched} { error "$unmatched constraint objects of the $mode mode match nothing" }
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+  foreach pattern $::dont_use { set_dont_use [get_lib_cells */$pattern] }
+}
+
+proc open_stage {stage {corners ""}} {
+  read_views $corners
+  read_db $::build/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb.tmp
+  file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
+}
+
+# UNITS AND MACROS
+proc dbu {microns} { return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+# The SRAMs by wrapper name, u_coef0 to u_cov3
+proc find_srams {} {
+  set srams [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    if {![regexp {^(u_[a-z]+[0-9])\.} [$inst getName] -> wrapper]} {
+      error "SRAM [$inst getName] sits in no memory wrapper"
+    }
+    dict set srams $wrapper $inst
+  }
+  if {[lsort [dict keys $srams]] ne [lsort [concat $::upper_row $::lower_row]]} {
+    error "SRAM wrappers found: [dict keys $srams]"
+  }
+  return $srams
+}
+
+# REGISTERS AT PORTS
+proc is_register {inst} { return [regexp {__s?e?df} [[$inst getMaster] getName]] }
+
+# First registers behind a port, through at most depth cells of logic and any number of buffers:
+# the D side of an input, the Q side of an output.
+proc registers_at_port {bterm depth} {
+  set found {}
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set work [list [list [$bterm getNet] 0]]
+  set seen {}
+  while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item net level
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq [expr {$input ? "D" : "Q"}]} { lappend found $inst }
+        continue
+      }
+      set next [expr {[regexp {__(clk)?buf_} $master] ? $level : $level + 1}]
+      if {$next > $depth} continue
+      if {$input && [$iterm isInputSignal]} {
+        foreach other [$inst getITerms] { if {[$other isOutputSignal]} { lappend work [list [$other getNet] $next] } }
+      } elseif {!$input && [$iterm isOutputSignal]} {
+        foreach other [$inst getITerms] { if {[$other isInputSignal]} { lappend work [list [$other getNet] $next] } }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}

@@ -1,0 +1,73 @@
+# PATHS
+set root [file normalize [file join [file dirname [info script]] ..]]
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "$root/design.json"}]
+set build [file normalize [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root/build/colcal"}]]
+set top colcal
+set threads 8
+
+# KIT
+set pdk $::env(PDK_ROOT)/sky130A
+set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
+set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+proc cell_lib {corner} { return $::cell_dir/lib/sky130_fd_sc_hd__$corner.lib }
+
+# Run-time copies of the SRAM views, written by scripts/sram_views.tcl
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $build/views/$sram_master.lef
+set sram_lib $build/views/${sram_master}_TT_1p8V_25C.lib
+
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__dlclkp_*
+  sky130_fd_sc_hd__*_0
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
+
+# SYNTHESIS
+set synth_period_ps 12500
+set clock_gate_min_flops 8
+set test_enable_net gate_test_en
+
+# FLOORPLAN
+# Outline of revision A until RTL freeze; the macro rows and bands follow from it.
+set die_area {0 0 3120 2080}
+set core_area {15.18 10.88 3105.0 2069.92}
+set macro_gap 70.0
+set macro_halo 4.0
+set upper_row_top 1767.2                   ;# 0.8 um above 256 x 6.9 um
+set lower_row_top 732.2                    ;# 0.8 um above 106 x 6.9 um
+set upper_row {u_coef0 u_cov0 u_cov1 u_coef1}
+set lower_row {u_coef2 u_cov2 u_cov3 u_coef3}
+set port_reach 100.0                       ;# port and capture registers to their pins
+set address_reach 30.0                     ;# read address and csb1 drivers to their pins
+set utilization_max 43.0
+set port_register_ports {pix_* ref_* out_* s_axi_* irq}   ;# traced through two cells of logic
+set pin_side_rules {
+  pix_* west ref_* east out_* east s_axi_* south irq south
+  core_clk south axi_clk south core_rst_n south axi_rst_n south
+  test_mode north scan_* north
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set tap_distance 14
+
+# POWER GRID
+set rail_width 0.48
+set met4_strap {width 1.6 pitch 54.4 offset 27.2}
+set met5_strap {width 3.2 pitch 54.4 offset 27.2}
+
+# PLACEMENT
+# Placement is timed at the slow corner alone; hold at the fast corner is repaired after the tree.
+set place_corners [list $slow_corner]
+set place_density 0.55
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
+set min_routing_layer met1
+set max_routing_layer met4

@@ -1,0 +1,340 @@
+source [file join [file dirname [info script]] .. flow session.tcl]
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+open_stage $stage $place_corners
+if {[info exists ::env(CHECK_CHANGE)] && $::env(CHECK_CHANGE) ne ""} {
+  puts "applying $::env(CHECK_CHANGE) to the $stage database"
+  source $::env(CHECK_CHANGE)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {double($value) / $::dbu}] }
+
+set failures 0
+set lines {}
+# A miss listed in signoff/pending as floorplan_ITEM stays open instead of failing the check.
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set channel [open $root/signoff/pending]
+  foreach row [split [read $channel] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s+(.+)$} $row -> key reason]} { dict set pending $key $reason }
+  }
+  close $channel
+}
+proc judge {item passed detail} {
+  if {$passed} {
+    lappend ::lines [format "%-4s %-22s %s" ok $item $detail]
+  } elseif {[dict exists $::pending $item]} {
+    lappend ::lines [format "%-4s %-22s %s (pending: %s)" OPEN $item $detail [dict get $::pending $item]]
+  } else {
+    lappend ::lines [format "%-4s %-22s %s" FAIL $item $detail]
+    incr ::failures
+  }
+}
+proc centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc distance {box_a box_b} {
+  lassign [centre $box_a] xa ya
+  lassign [centre $box_b] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_found [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+judge outline [expr {[lmap v $die_found {expr {round($v * 1000)}}] eq [lmap v $die_area {expr {round($v * 1000)}}]}] \
+  "die $die_found, settings $die_area"
+lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] core_x0 core_y0 core_x1 core_y1
+set core_area_um2 [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# MACROS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+judge macro_count [expr {[llength $srams] == 8}] "[llength $srams] SRAMs"
+set rows [dict create]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  regexp {^(u_[a-z]+[0-9])\.} $name -> wrapper
+  set expected [expr {$wrapper in $upper_row ? "MX" : "R0"}]
+  judge macro_orientation [expr {[$inst getOrient] eq $expected}] "$name [$inst getOrient], plan $expected"
+  judge macro_status [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name [$inst getPlacementStatus]"
+  set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+  set inside [expr {[microns [$box xMin]] >= $core_x0 && [microns [$box xMax]] <= $core_x1 && [microns [$box yMin]] >= $core_y0 && [microns [$box yMax]] <= $core_y1}]
+  judge macro_legal [expr {$on_grid && $inside}] "$name at [microns [$box xMin]] [microns [$box yMin]], grid $on_grid, inside core $inside"
+  foreach other $srams {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      judge macro_overlap 0 "$name overlaps [$other getName]"
+    }
+  }
+  dict lappend rows [microns [$box yMin]] $box
+}
+judge macro_rows [expr {[dict size $rows] == 2}] "[dict size $rows] rows"
+dict for {row boxes} $rows {
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  set left [expr {[microns [[lindex $boxes 0] xMin]] - $core_x0}]
+  set right [expr {$core_x1 - [microns [[lindex $boxes end] xMax]]}]
+  judge end_channels [expr {$left >= 50.0 && $right >= 50.0}] [format "row at %.2f: %.2f and %.2f um, at least 50" $row $left $right]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    set gap [microns [expr {[[lindex $boxes $index] xMin] - [[lindex $boxes [expr {$index - 1}]] xMax]}]]
+    judge macro_gaps [expr {$gap >= 60.0 && $gap <= 80.0}] [format "row at %.2f: gap %.2f um, 60 to 80" $row $gap]
+  }
+}
+
+# KEEP-OUTS
+set intruders 0
+set soft_blockages 0
+foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft_blockages } }
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach sram $srams {
+    set keepout [$sram getBBox]
+    if {[$box xMin] < [$keepout xMax] + $halo_dbu && [$keepout xMin] - $halo_dbu < [$box xMax] &&
+        [$box yMin] < [$keepout yMax] + $halo_dbu && [$keepout yMin] - $halo_dbu < [$box yMax]} {
+      incr intruders
+    }
+  }
+}
+# Global placement leaves cells off the rows, so halos are judged once cells are legal.
+if {$stage eq "placed"} {
+  judge macro_halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of an SRAM"
+} else {
+  lappend lines [format "%-4s %-22s %s" note macro_halo "$intruders cells within $macro_halo um of an SRAM before legalization"]
+}
+judge channel_keepouts [expr {$soft_blockages >= 10}] "$soft_blockages soft blockages in the gaps and end channels"
+
+# UTILIZATION
+# Cells of every kind, taps included, plus the macros, over the core.
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
+  if {![$inst isPlaced]} { incr unplaced }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / $core_area_um2}]
+judge placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+judge utilization [expr {$utilization <= $utilization_max}] [format "%.2f%%, at most %.1f%% (cells %.0f um2 with taps and macros)" $utilization $utilization_max $cell_area]
+
+# PINS AND LAYERS
+set wrong_side {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern expected} $pin_side_rules {
+    if {[string match $pattern $name]} { set side $expected; break }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set found [expr {$x < $core_x0 ? "west" : $x > $core_x1 ? "east" : $y < $core_y0 ? "south" : $y > $core_y1 ? "north" : "inside"}]
+      if {$found ne $side} { lappend wrong_side "$name $found" }
+      if {[[$box getTechLayer] getRoutingLevel] > [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]} { lappend high_pins $name }
+    }
+  }
+}
+judge pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] pins off their side [lrange $wrong_side 0 5]"
+judge pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above $max_routing_layer"
+judge routing_layers [expr {$max_routing_layer eq "met4" && $min_routing_layer eq "met1"}] "signals on $min_routing_layer to $max_routing_layer"
+set high_wires 0
+set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] ne "END_DECODE"} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires; break }
+  }
+}
+judge signal_wires [expr {$high_wires == 0}] "$high_wires signal nets with wires above $max_routing_layer"
+
+# REGISTERS BY THEIR PINS
+# Registers on a net, looking through buffers; side is D or SCD for loads, Q for the driver.
+proc registers_on {net side {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_register $inst] && $pin eq $side} { lappend found $inst; continue }
+    if {$depth < 2 && [string match *__buf_* [[$inst getMaster] getName]]} {
+      if {$side in {D SCD} && $pin eq "A"} { set found [concat $found [registers_on [[$inst findITerm X] getNet] $side [expr {$depth + 1}]]] }
+      if {$side eq "Q" && $pin eq "X"} { set found [concat $found [registers_on [[$inst findITerm A] getNet] Q [expr {$depth + 1}]]] }
+    }
+  }
+  return $found
+}
+
+# A register behind several ports (an address mux, say) counts from the nearest of them.
+set reaches [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set depth -1
+  foreach pattern $port_register_ports { if {[string match $pattern [$bterm getName]]} { set depth 2 } }
+  if {$depth < 0} continue
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  foreach inst [registers_at_port $bterm $depth] {
+    set reach [distance $pin_box [$inst getBBox]]
+    if {![dict exists $reaches $inst] || $reach < [dict get $reaches $inst]} { dict set reaches $inst $reach }
+  }
+}
+set far_ports {}
+set worst_port 0.0
+set port_registers [dict size $reaches]
+dict for {inst reach} $reaches {
+  set worst_port [expr {max($worst_port, $reach)}]
+  if {$reach > $port_reach} { lappend far_ports "[$inst getName] [format %.0f $reach]" }
+}
+judge port_registers [expr {![llength $far_ports]}] [format "%d registers, worst %.1f um from its pin, at most %.0f; %s" $port_registers $worst_port $port_reach [lrange $far_ports 0 3]]
+
+set far_captures {}
+set far_addresses {}
+set worst_capture 0.0
+set worst_address 0.0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match dout1* $pin]} {
+      foreach inst [registers_on $net D] {
+        set reach [distance [$iterm getBBox] [$inst getBBox]]
+        set worst_capture [expr {max($worst_capture, $reach)}]
+        if {$reach > $port_reach} { lappend far_captures "[$inst getName] [format %.0f $reach]" }
+      }
+    }
+    if {[regexp {^(addr1\[\d+\]|csb1)$} $pin]} {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set reach [distance [$iterm getBBox] [[$driver getInst] getBBox]]
+        set worst_address [expr {max($worst_address, $reach)}]
+        if {$reach > $address_reach} { lappend far_addresses "[[$driver getInst] getName] [format %.0f $reach]" }
+      }
+    }
+  }
+}
+judge read_capture [expr {![llength $far_captures]}] [format "worst %.1f um from dout1, at most %.0f; %s" $worst_capture $port_reach [lrange $far_captures 0 3]]
+judge read_address [expr {![llength $far_addresses]}] [format "worst %.1f um from addr1 or csb1, at most %.0f; %s" $worst_address $address_reach [lrange $far_addresses 0 3]]
+
+# CLOCK GATES AND SCAN
+# A gate's test pin must come from scan_en and test_mode, never from a tie or a constant.
+proc fan_in_ports {net depth} {
+  set ports {}
+  foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+  if {$depth == 0} { return $ports }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set ports [concat $ports [fan_in_ports [$input getNet] [expr {$depth - 1}]]]
+    }
+  }
+  return [lsort -unique $ports]
+}
+set gates 0
+set bad_gates {}
+set plain_flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *__sdlclkp_* $master]} {
+    incr gates
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || [lsort [lsearch -all -inline -regexp [fan_in_ports $net 4] {^(scan_en|test_mode)$}]] ne {scan_en test_mode}} {
+      lappend bad_gates [$inst getName]
+    }
+  } elseif {[string match *__dlclkp_* $master]} {
+    lappend bad_gates [$inst getName]
+  } elseif {[regexp {__s[a-z]*df} $master]} {
+    incr scan_flops
+  } elseif {[is_register $inst]} {
+    incr plain_flops
+  }
+}
+judge clock_gate_test_pins [expr {![llength $bad_gates]}] "$gates gates, [llength $bad_gates] without scan_en and test_mode on the test pin [lrange $bad_gates 0 3]"
+judge scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
+
+# Chains are traced once they are stitched, that is once a scan input reaches a scan flop.
+set stitched 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {[llength [registers_on [[$block findBTerm scan_in\[$chain\]] getNet] SCD]]} { incr stitched }
+}
+if {!$stitched} {
+  lappend lines [format "%-4s %-22s %s" note scan_chains "not stitched yet, so chains are not traced"]
+} else {
+  set next_of [dict create]
+  set chained 0
+  set bad_chains {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set clocks {}
+    set length 0
+    while {1} {
+      set loads [registers_on $net SCD]
+      set outputs [lmap bterm [$net getBTerms] {$bterm getName}]
+      if {"scan_out\[$chain\]" in $outputs} break
+      if {[llength $loads] != 1 || $length > 100000} { lappend bad_chains "$chain broken after $length"; break }
+      set flop [lindex $loads 0]
+      lappend clocks [[[$flop findITerm CLK] getNet] getName]
+      incr length
+      set net [[$flop findITerm Q] getNet]
+    }
+    incr chained $length
+  }
+  judge scan_chains [expr {![llength $bad_chains] && $chained == $scan_flops}] "$chained of $scan_flops flops on 16 chains [lrange $bad_chains 0 3]"
+}
+
+# SUPPLIES
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+judge supply_pins [expr {$floating == 0}] "$floating supply pins unconnected"
+# Before legalization the cells sit off their rails, so only the grid, the macros and the taps are
+# checked then, with the other cells taken out of the placement in this session only.
+if {$stage ne "placed"} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus NONE }
+  }
+}
+foreach net {VDD VSS} {
+  set failed [catch { check_power_grid -net $net } result]
+  judge supply_grid_$net [expr {!$failed}] "check_power_grid: [expr {$failed ? $result : "connected"}]"
+}
+
+# CONSTRAINTS
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+judge unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints in func mode"
+
+# RESULT
+file mkdir $build/reports
+set channel [open $build/reports/check_floorplan_$stage.txt w]
+foreach line $lines { puts $line; puts $channel $line }
+set verdict [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+puts $verdict
+puts $channel $verdict
+close $channel
+if {$failures} { exit 1 }

@@ -1,0 +1,49 @@
+include = "signoff/colcal.limits.toml"
+design = "design.json"
+patience = 4
+
+# axi_clk is core_clk divided by two at the source, with coinciding rising edges
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/colcal/synth.v"
+odb = "build/colcal/final.odb"
+gds = "build/colcal/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/colcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/colcal_shift.sdc"]
+
+# The flow uses a run-time copy of the kit's LEF with ANTENNAGATEAREA 0.06 on each input pin,
+# written by scripts/sram_views.tcl; timing uses the kit's own typical Liberty.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/colcal/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name = ["u_coef*.u_macro/addr0*", "u_coef*.u_macro/addr1*", "u_coef*.u_macro/wmask0*",
+        "u_cov*.u_macro/addr0*", "u_cov*.u_macro/addr1*", "u_cov*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits its address and mask pins to a 40 ps transition, which no sky130hd cell meets; the pins are held to the SDC's max transition, with the read-address registers placed beside addr1"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into 16 chains after placement; the RTL has the scan ports with scan_out tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters only the two-flop synchroniser of its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronisers, and scan enable holds every register on its shift path"

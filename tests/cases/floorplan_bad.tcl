@@ -1,0 +1,32 @@
+# Floorplan faults that scripts/check_floorplan.tcl must each report.
+set block [ord::get_db_block]
+
+# An upper-row SRAM left in R0
+set macro [$block findInst u_cov1.u_macro]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setPlacementStatus FIRM
+
+# An SRAM pushed into the west end channel
+set macro [$block findInst u_coef0.u_macro]
+$macro setPlacementStatus PLACED
+$macro setLocation [expr {[[$macro getBBox] xMin] - 40000}] [[$macro getBBox] yMin]
+$macro setPlacementStatus FIRM
+
+# A pixel pin on the east edge
+set pin [lindex [[$block findBTerm {pix_data[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 3119000 1000000 3120000 1000300
+
+# A clock gate with its test pin tied low
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] bad_tie]
+set low [odb::dbNet_create $block bad_tie_low]
+[$tie findITerm LO] connect $low
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCE] connect $low
+    break
+  }
+}
