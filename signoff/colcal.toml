@@ -47,3 +47,30 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronisers, and scan enable holds every register on its shift path"
+
+# PORTS beyond the specification's budgets, which are given for the functional mode
+# Scan ports are idle in functional mode; in shift mode they have half the 50 ns shift cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 8.1]
+
+# Every port is driven and loaded as the SDC states: a buf_4 and 20 fF.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
