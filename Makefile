@@ -83,7 +83,7 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-bad: $(BUILD)/place_global.odb
 	@if CHECK_STAGE=place_global CHECK_CHANGE=tests/cases/floorplan_bad.tcl $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@for item in macro_orientation pin_sides clock_gate_test_pins end_channels; do \
+	@for item in macro_orientation pin_sides clock_gate_test_pins end_channels asynchronous_resets; do \
 	  grep -q "^FAIL $$item" $(BUILD)/check_floorplan_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; done
 	@grep -E '^FAIL' $(BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan fails on the bad floorplan as it should"

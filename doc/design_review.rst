@@ -159,8 +159,8 @@ Second review
        synchronously on assertion and release; clock gates open during
        reset.
      - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` at the
-       minimum length with memory read-back; the CI netlist check fails on
-       any flip-flop with an asynchronous reset.
+       minimum length with memory read-back; the CI floorplan check fails on
+       any register with a reset or set pin (seen to fail on its bad input).
    * - R5
      - After a core reset the pivots are cleared but the coefficients kept,
        so a lane restarts with valid but wrong pixels.

@@ -251,8 +251,13 @@ set gates 0
 set bad_gates {}
 set plain_flops 0
 set scan_flops 0
+set asynchronous {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # Both resets act synchronously, so no register may have a reset or set pin.
+  if {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"} {
+    lappend asynchronous [$inst getName]
+  }
   if {[string match *__sdlclkp_* $master]} {
     incr gates
     set enable [$inst findITerm SCE]
@@ -269,6 +274,7 @@ foreach inst [$block getInsts] {
   }
 }
 judge clock_gate_test_pins [expr {![llength $bad_gates]}] "$gates gates, [llength $bad_gates] without scan_en and test_mode on the test pin [lrange $bad_gates 0 3]"
+judge asynchronous_resets [expr {![llength $asynchronous]}] "[llength $asynchronous] registers with a reset or set pin [lrange $asynchronous 0 3]"
 judge scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
 
 # Chains are traced once they are stitched, that is once a scan input reaches a scan flop.

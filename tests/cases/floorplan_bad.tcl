@@ -30,3 +30,6 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# A register with an asynchronous reset
+odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__dfrtp_1] bad_reset_flop
