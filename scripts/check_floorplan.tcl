@@ -331,9 +331,11 @@ foreach net {VDD VSS} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [sta::redirect_string_end]
+# check_setup prints nothing when all is constrained; any other text that does not give the
+# count is a report the check cannot read, and fails.
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
-judge unconstrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints in func mode"
+set parsed [expr {[string trim $report] eq "" || [regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained]}]
+judge unconstrained [expr {$parsed && $unconstrained == 0}] [expr {$parsed ? "$unconstrained unconstrained endpoints in func mode" : "unread check_setup report: [string range $report 0 200]"}]
 
 # RESULT
 file mkdir $build/reports
