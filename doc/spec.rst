@@ -66,8 +66,8 @@ Malformed input is handled as follows.
      - the new line starts at column 0; ``LINE_ERR.SHORT`` counts it and
        ``IRQ_STATUS.LINE`` is set
    * - valid pixel after column 511 without a line start (long line)
-     - the pixel is dropped (no ``out_valid``); ``LINE_ERR.LONG`` counts it
-       and ``IRQ_STATUS.LINE`` is set
+     - the pixel is dropped (no ``out_valid``); ``LINE_ERR.LONG`` counts each
+       dropped pixel and ``IRQ_STATUS.LINE`` is set
    * - die start without line start
      - the flag is ignored and the pixel is handled as a normal pixel;
        ``LINE_ERR.DIE`` counts it and ``IRQ_STATUS.LINE`` is set
@@ -75,7 +75,9 @@ Malformed input is handled as follows.
      - dropped, no count
 
 A lane runs once ``CTRL.RUN[k]`` is set and a valid line start arrives; that
-pixel is the first one corrected. Clearing ``CTRL.RUN[k]`` stops the lane at
+pixel is the first one corrected. A short line is not counted on the first line
+after a lane starts. A die start arms the lane, and the die-start pixel itself
+can already update its column. Clearing ``CTRL.RUN[k]`` stops the lane at
 once for new input, and pixels already inside the pipeline leave normally.
 ``core_rst_n`` clears ``CTRL.RUN``, so after a core reset no lane produces
 output until software has restored the settings and set the bit again.
@@ -181,8 +183,9 @@ The engine serves one lane for a whole line. The served lane advances at each
 line start of lane 0, and returns to lane 0 at each die start of lane 0:
 counting lane 0's line starts up to and including the one presented in the same
 cycle as a pixel, the served lane of that pixel is 0 after a die start and one
-more (modulo 4) after each further line start. Before the first line start of
-lane 0 after a core reset the served lane is 0.
+more (modulo 4) after each further line start. Every valid line start of lane 0
+counts, whether or not lane 0 is running. Before the first line start of lane 0
+after a core reset the served lane is 0.
 
 Update conditions
 -----------------
