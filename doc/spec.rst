@@ -162,7 +162,9 @@ pixels before a gap leave on time (design review O1).
 Region qualifier
 ================
 
-``NUM_WINDOWS`` windows (8 in this revision) are rectangles in die coordinates:
+``NUM_WINDOWS`` windows (4 in this revision, the smallest accepted count, chosen
+at the first synthesis to come nearest the planned size) are rectangles in die
+coordinates:
 die column 512k + c (11 bits) and line since die start (16 bits). Window w
 qualifies a pixel when ``WIN_EN`` of w is set and
 

@@ -1944,7 +1944,7 @@ module colcal_tb;
       script[1].push_back({1'b1, c == 0, c >= 1 && c <= 300, 1'b0, 12'(urange(0, 4095))});
     for (int c = 0; c < 300; c++)
       script[2].push_back({1'b1, 1'b1, 1'b0, 1'b0, 12'(urange(0, 4095))});
-    for (int c = 0; c < 100 + COLUMNS; c++)
+    for (int c = 0; c < 100 + COLUMNS + 3; c++)
       script[3].push_back({1'b1, c == 0 || c == 100, c == 100, 1'b0, 12'(urange(0, 4095))});
     wait_cycles(COLUMNS + 320);
     wait_drain();
@@ -2052,10 +2052,8 @@ module colcal_tb;
     longint read_done;
     logic [31:0] words [2];
 
-    // unity coefficients, so every corrected pixel equals its input
-    do_fill(1, P0_WORD, 32'h0000_2000);
-
     // AXI coefficient writes against the lane's read of the same column
+    do_fill(1, P0_WORD, random_coef());
     for (int k = 0; k < LANES; k++)
       set_lane_settings(k, 12'(urange(0, 4095)), 12'(urange(-200, 200)));
     words[0] = {5'h0, 13'd200, 14'd9000};
@@ -2186,6 +2184,174 @@ module colcal_tb;
     mem_check(1, urange(0, 511));
     stop_all_lanes();
     wait_drain();
+
+    // write-backs against port-1 reads, and the covariance hold threshold
+    test_held_collisions();
+    test_hold_threshold();
+  endtask
+
+  // RUN: COLLISIONS, HELD UPDATES AGAINST PORT-1 READS
+
+  localparam logic [31:0] HOLD_WORD = 32'h7800_0040;        // p11 = 2^-19, p22 = 2^-20, p12 = 0
+  localparam logic [31:0] CORRELATED_WORD = 32'h94E0_0500;  // p11 = 1, p22 = 1/16, p12 = -51/256
+
+  function automatic logic [11:0] held_pixel(int k, int column);
+    return 12'(600 + 97 * k + 13 * column);
+  endfunction
+
+  function automatic logic [15:0] pixel_word(bit line_start, bit die_start, logic [11:0] x);
+    return {1'b1, line_start, die_start, 1'b0, x};
+  endfunction
+
+  // Every update of column 10 is held (ceiling at 0, P far below 1 - lambda) and has a zero
+  // residual, so both words of the column must stay as filled. Lines of 30 to 46 pixels bring
+  // the next read of that column onto the cycle of its write-back, on port 1 of coef and cov.
+  task automatic test_held_collisions();
+    int updates [LANES];
+    int length;
+    int start;
+    logic [15:0] word;
+
+    stop_all_lanes();
+    wait_drain();
+    reg_write(A_CTRL, 32'h0);
+    wait_engine_idle();
+    for (int k = 0; k < LANES; k++) begin
+      set_lane_settings(k, 12'(urange(0, 4095)), 12'h0);
+      for (int c = 0; c < COLUMNS; c++) begin
+        x_force[k][c] = -1;
+        ref_force[k][c] = (c < 64) ? int'(held_pixel(k, c)) : -1;
+      end
+      updates[k] = 0;
+    end
+    reg_write(A_CEIL, 32'h0);
+    do_fill(1, HOLD_WORD, 32'h0000_2000);
+    for (int w = 0; w < NUM_WINDOWS; w++) begin
+      reg_write(win_addr(w, W_COL), {5'h0, 11'(512 * w + 10), 5'h0, 11'(512 * w + 10)});
+      reg_write(win_addr(w, W_LINE), {16'hFFFF, 16'h0});
+      reg_write(win_addr(w, W_EN), 32'h1);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      reg_write(lane_addr(k, L_UPDATES), 32'h0);
+      reg_write(lane_addr(k, L_GUARD1), 32'h0);
+    end
+    reg_write(A_CTRL, 32'h1F);
+
+    // lane 0: a served die line and an unserved line of each length
+    for (int n = 30; n <= 46; n++)
+      for (int line = 0; line < 2; line++)
+        for (int c = 0; c < n; c++) begin
+          script[0].push_back(pixel_word(c == 0, c == 0 && line == 0, held_pixel(0, c)));
+          for (int k = 1; k < LANES; k++)
+            script[k].push_back(16'h0);
+        end
+    updates[0] = 17;
+
+    // lanes 1 to 3: armed in lane 0's first line, then lines of 30 to 43 pixels while served
+    for (int i = 0; i < 4 * COLUMNS; i++) begin
+      script[0].push_back(pixel_word(i % COLUMNS == 0, i == 0, (i % COLUMNS < 64) ? held_pixel(0, i % COLUMNS) : 12'(urange(1, 4094))));
+      for (int k = 1; k < LANES; k++) begin
+        word = 16'h0;
+        if (i < 40)
+          word = pixel_word(i == 0, i == 0, held_pixel(k, i));
+        start = k * COLUMNS;
+        length = 30;
+        while (i >= start + length && length < 43) begin
+          start += length;
+          length++;
+        end
+        if (i >= k * COLUMNS && i < start + length)
+          word = pixel_word(i == start, 1'b0, held_pixel(k, i - start));
+        script[k].push_back(word);
+      end
+    end
+    updates[0]++;
+    for (int k = 1; k < LANES; k++)
+      updates[k] = 14;
+
+    while (script[0].size() > 0)
+      core_edge();
+    wait_drain();
+    wait_engine_idle();
+    for (int k = 0; k < LANES; k++) begin
+      reg_check(lane_addr(k, L_UPDATES), 32'(updates[k]));
+      reg_check(lane_addr(k, L_GUARD1), {16'(updates[k]), 16'(updates[k])});
+      for (int c = 9; c <= 11; c++) begin
+        mem_check(k, c);
+        mem_check(4 + k, c);
+      end
+    end
+  endtask
+
+  // Each column of a lane is updated once from a strongly correlated P, with lambda set so that
+  // 1 - lambda lies 10% below s = u'Pu, so no update may be held. With u1 = 0.7 the a2 sum has
+  // exponents one apart and opposite signs, with u1 = -0.4 equal exponents and a carry.
+  // Window 0 ends at columns 2 and 96 and window 3 takes columns 100 to 103 on lines up to 4,095.
+  task automatic test_hold_threshold();
+    real p11;
+    real p12;
+    real p22;
+    real u1;
+    real s;
+    int lane;
+    int xc;
+    int x;
+    logic [31:0] lambda;
+
+    p11 = 1.0;
+    p12 = -51.0 / 256.0;
+    p22 = 1.0 / 16.0;
+    for (int phase = 0; phase < 4; phase++) begin
+      lane = (phase + 1) % LANES;
+      xc = (phase % 2 == 0) ? 1000 : 3000;
+      x = (phase % 2 == 0) ? 3867 : 1362;
+      u1 = real'(x - xc) / 4096.0;
+      s = u1 * u1 * p11 + 2.0 * u1 * p12 + p22;
+      lambda = 32'(65536 - int'(0.9 * s * 65536.0));
+
+      stop_all_lanes();
+      wait_drain();
+      reg_write(A_CTRL, 32'h0);
+      wait_engine_idle();
+      do_fill(1, CORRELATED_WORD, 32'h0000_2000);
+      set_lane_settings(lane, 12'(xc), 12'h0);
+      reg_write(A_LAMBDA, lambda);
+      reg_write(A_CEIL, 32'h0);
+      reg_write(win_addr(0, W_COL), {5'h0, 11'(512 * lane + 96), 5'h0, 11'(512 * lane + 2)});
+      reg_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+      reg_write(win_addr(0, W_EN), 32'h1);
+      for (int w = 1; w < NUM_WINDOWS - 1; w++)
+        reg_write(win_addr(w, W_EN), 32'h0);
+      reg_write(win_addr(3, W_COL), {5'h0, 11'(512 * lane + 103), 5'h0, 11'(512 * lane + 100)});
+      reg_write(win_addr(3, W_LINE), {16'h0FFF, 16'h0});
+      reg_write(win_addr(3, W_EN), 32'h1);
+      reg_write(lane_addr(lane, L_UPDATES), 32'h0);
+      reg_write(lane_addr(lane, L_GUARD1), 32'h0);
+      for (int k = 0; k < LANES; k++)
+        for (int c = 0; c < COLUMNS; c++) begin
+          x_force[k][c] = -1;
+          ref_force[k][c] = (k == lane && c < 104) ? x : -1;
+        end
+      reg_write(A_CTRL, 32'h1F);
+
+      // lane `lane` is served in its line `lane`; the residual is zero, so coef stays unity
+      for (int line = 0; line <= lane; line++)
+        for (int c = 0; c < COLUMNS; c++)
+          for (int k = 0; k < LANES; k++)
+            script[k].push_back(pixel_word(c == 0, c == 0 && line == 0, (k == lane && c < 104) ? 12'(x) : 12'(urange(1, 4094))));
+      while (script[0].size() > 0)
+        core_edge();
+      wait_drain();
+      wait_engine_idle();
+      reg_check(lane_addr(lane, L_UPDATES), 32'd99);
+      reg_check(lane_addr(lane, L_GUARD1), {16'd0, 16'd99});
+      for (int c = 0; c < 104; c += 3)
+        mem_check(lane, c);
+      for (int c = 0; c < 104; c++)
+        sh_cov_known[lane][c] = 0;
+    end
+    reg_write(A_LAMBDA, 32'h0000_FD71);
+    reg_write(A_CEIL, 32'h05FF_05FF);
   endtask
 
   // RUN: RESET_CORE
