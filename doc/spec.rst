@@ -164,8 +164,7 @@ Region qualifier
 
 ``NUM_WINDOWS`` windows (4 in this revision, the smallest accepted count, chosen
 at the first synthesis to come nearest the planned size) are rectangles in die
-coordinates:
-die column 512k + c (11 bits) and line since die start (16 bits). Window w
+coordinates: die column 512k + c (11 bits) and line since die start (16 bits). Window w
 qualifies a pixel when ``WIN_EN`` of w is set and
 
 .. code-block:: text

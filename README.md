@@ -19,11 +19,11 @@ run and commit that made them; records are in runs/.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench runs on RTL | 12 of 12 pass | 12 of 12 pass | `signoff --only lock,design,bench`, 3c5e7cf |
+| bench runs on RTL | 12 of 12 pass, under 40 s | 12 of 12 pass, 31.6 s | `signoff --only design,bench,mutants`, f7ccbbe |
 | pixels per cycle | at least 4.0 | 4.0 | bench workload, 3c5e7cf |
 | updates per cycle | at least 1.0 | 1.0 | bench workload, 3c5e7cf |
 | latency, pin to pin | 8 cycles, spread 0 | 8 to 8 | bench workload, 3c5e7cf |
-| mutants caught | 85% of 30, 70% of 20 in control | 76.7% (open), 80% | `signoff --only mutants`, e812e6e |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | `signoff --only design,bench,mutants`, f7ccbbe |
 | setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 at sign-off | +0.348 ns placed, ideal clocks | placement 2, 4989a05 |
 | hold at ff | >= 0 | not run | |
 | constraints and taps (`signoff --early`) | pass | PASS on the placed CI database | 4989a05 |
@@ -45,7 +45,8 @@ period at ss.
 
 Open, each listed in `signoff/pending` where it has a key:
 
-- Mutants: 23 of 30 caught over all modules against 26 needed.
+- Mutants that no port or register can show (five of the draw) survive with
+  their reasons in the mutant report; the bars pass.
 - Utilization 47.0% against 43%, because the design is 53% over its planned
   size (runs/synthesis_size.rst). The outline is solved again at RTL freeze.
 - Scan stitching, the scan shift simulation, the four-state reset check, clock
