@@ -46,7 +46,7 @@ period at ss.
 Open, each listed in `signoff/pending` where it has a key:
 
 - Mutants that no port or register can show (five of the draw) survive with
-  their reasons in the mutant report; the bars pass.
+  their reasons in runs/mutants.rst; the bars pass.
 - Utilization 47.0% against 43%, because the design is 53% over its planned
   size (runs/synthesis_size.rst). The outline is solved again at RTL freeze.
 - Scan stitching, the scan shift simulation, the four-state reset check, clock
