@@ -334,7 +334,7 @@ set report [sta::redirect_string_end]
 # check_setup prints nothing when all is constrained; any other text that does not give the
 # count is a report the check cannot read, and fails.
 set unconstrained 0
-set parsed [expr {[string trim $report] eq "" || [regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained]}]
+set parsed [expr {[string trim $report] eq "" || [regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> unconstrained]}]
 judge unconstrained [expr {$parsed && $unconstrained == 0}] [expr {$parsed ? "$unconstrained unconstrained endpoints in func mode" : "unread check_setup report: [string range $report 0 200]"}]
 
 # RESULT
