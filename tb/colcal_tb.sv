@@ -335,7 +335,7 @@ module colcal_tb;
       all_regs.push_back(16'(a));
   endfunction
 
-  // IRQ_ENABLE bit 2 (DEFECT) is left out of comparisons, see the bench questions.
+  // IRQ_ENABLE bit 2 (DEFECT) is left out of comparisons, since revision A does not say whether it holds a written 1.
   function automatic logic [31:0] compare_mask(logic [15:0] address);
     if ((address & 16'hFFFC) == A_IRQ_ENABLE)
       return 32'hFFFF_FFFB;
@@ -1804,7 +1804,7 @@ module colcal_tb;
       reg_info(address, kind, mask, reset_value);
       if (kind == R_RO || kind == R_ID) begin
         reg_write(address, urand());
-        reg_check(address, reset_value, (address == A_STATUS) ? 32'hFFFF_FFFF : 32'hFFFF_FFFF);
+        reg_check(address, reset_value);
       end
     end
 
