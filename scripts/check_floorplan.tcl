@@ -166,13 +166,26 @@ judge signal_wires [expr {$high_wires == 0}] "$high_wires signal nets with wires
 
 # REGISTERS BY THEIR PINS
 # Registers on a net, looking through buffers; side is D or SCD for loads, Q for the driver.
+# Output ports behind a net, through buffers
+proc ports_on {net {depth 0}} {
+  set found [lmap bterm [$net getBTerms] {$bterm getName}]
+  if {$depth >= 6} { return $found }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {__(buf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
+      set found [concat $found [ports_on [[$inst findITerm X] getNet] [expr {$depth + 1}]]]
+    }
+  }
+  return $found
+}
+
 proc registers_on {net side {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {[is_register $inst] && $pin eq $side} { lappend found $inst; continue }
-    if {$depth < 2 && [string match *__buf_* [[$inst getMaster] getName]]} {
+    if {$depth < 6 && [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} {
       if {$side in {D SCD} && $pin eq "A"} { set found [concat $found [registers_on [[$inst findITerm X] getNet] $side [expr {$depth + 1}]]] }
       if {$side eq "Q" && $pin eq "X"} { set found [concat $found [registers_on [[$inst findITerm A] getNet] Q [expr {$depth + 1}]]] }
     }
@@ -294,8 +307,7 @@ if {!$stitched} {
     set length 0
     while {1} {
       set loads [registers_on $net SCD]
-      set outputs [lmap bterm [$net getBTerms] {$bterm getName}]
-      if {"scan_out\[$chain\]" in $outputs} break
+      if {"scan_out\[$chain\]" in [ports_on $net]} break
       if {[llength $loads] != 1 || $length > 100000} { lappend bad_chains "$chain broken after $length"; break }
       set flop [lindex $loads 0]
       lappend clocks [[[$flop findITerm CLK] getNet] getName]

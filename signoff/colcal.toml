@@ -1,4 +1,4 @@
-include = "signoff/colcal.limits.toml"
+include = ["signoff/colcal.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
