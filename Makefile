@@ -19,13 +19,16 @@ SRAM_KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sra
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SESSION := flow/session.tcl $(SETTINGS) constraints/colcal_func.sdc constraints/colcal_shift.sdc
 
-.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan pdn global_place place scan cts route ci-flow check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/place_global.odb
 place: $(BUILD)/placed.odb
+scan: $(BUILD)/scan.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or the tool changes. Each stamp holds a
@@ -48,6 +51,12 @@ $(BUILD)/stamps/global_place: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl $(SESSION),$(OPENROAD) -version; echo $(PLACE_TIMING_DRIVEN))
 $(BUILD)/stamps/place: $(BUILD)/place_global.odb FORCE
 	$(call stamp,$(BUILD)/place_global.odb flow/place.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/scan: $(BUILD)/placed.odb FORCE
+	$(call stamp,$(BUILD)/placed.odb flow/scan.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/cts: $(BUILD)/scan.odb FORCE
+	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/route: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 
 # STAGES
 $(BUILD)/views/.done: $(BUILD)/stamps/views
@@ -73,6 +82,21 @@ $(BUILD)/placed.odb: $(BUILD)/stamps/place
 	@sed -n '/^worst setup slack by class/,/^tns/p' $(BUILD)/place.log
 	IMAGE_LEFS="$(KIT_LEFS) $(abspath $(BUILD))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	  $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/placed.def $(BUILD)/placed.png
+
+$(BUILD)/scan.odb: $(BUILD)/stamps/scan
+	$(RUN) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
+	@grep -E '^chain ' $(BUILD)/scan.log
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/cts.log | tail -4
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/stamps/route
+	$(RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	IMAGE_LEFS="$(KIT_LEFS) $(abspath $(BUILD))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	  $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/final.def $(BUILD)/final.png
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -123,3 +147,23 @@ ci:
 .PHONY: ci ci-signoff ci-early model vectors
 
 FORCE:
+
+# SIGN-OFF
+# The command judges the routed database and the GDS; our own scripts cover scan, four-state
+# simulation, utilization, clock arrival at ports and macros, and the floorplan targets. make -k
+# runs every one of them whatever fails first.
+SIGNOFF_OUT ?= build/signoff/colcal
+
+signoff: signoff-command scan-shift four-state utilization clock-arrival check-floorplan-final
+
+signoff-command: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/colcal.toml -j 8 --out $(SIGNOFF_OUT)
+
+check-floorplan-final: $(BUILD)/final.odb
+	CHECK_STAGE=final $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 || \
+	  { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan_final.log; tail -5 $(BUILD)/check_floorplan_final.log; exit 1; }
+	@grep -E '^(FAIL|note|FLOORPLAN)' $(BUILD)/check_floorplan_final.log
+
+.PHONY: signoff signoff-command check-floorplan-final
+
+include mk/views.mk mk/physical.mk

@@ -77,9 +77,10 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[14] scan_out[15]}
 
 # RESETS
 # Each reset pin is asynchronous and enters only its domain's two-flop synchronizer. The pins are
-# referred to their clocks so that every endpoint is constrained, and the bound of half a core cycle
-# replaces the setup check. Hold is not checked on an asynchronous pin.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
+# referred to their clock's edge at the port, not at the registers, so that the bound of half a
+# core cycle, which replaces the setup check, covers the way from the pin to the synchronizer.
+# Hold is not checked on an asynchronous pin.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

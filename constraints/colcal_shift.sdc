@@ -76,9 +76,10 @@ set_output_delay {*}$axi_outside -max 25.0 [get_ports {scan_out[14] scan_out[15]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[14] scan_out[15]}]
 
 # RESETS
-# In this mode the reset pins pass the synchronizer bypass, but the scan enable holds every register
-# on its shift path. The pins keep the functional bound, and hold is not checked on them.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# In this mode the reset pins pass the synchronizer bypass to every register, but the scan enable
+# holds each register on its shift path and the tester keeps the pins steady while it shifts. They
+# are bound to half the shift cycle from their clock's edge at the port, and hold is not checked.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

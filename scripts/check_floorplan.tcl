@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. flow session.tcl]
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 open_stage $stage $place_corners
+set legal [expr {$stage ne "place_global"}]
 if {[info exists ::env(CHECK_CHANGE)] && $::env(CHECK_CHANGE) ne ""} {
   puts "applying $::env(CHECK_CHANGE) to the $stage database"
   source $::env(CHECK_CHANGE)
@@ -104,7 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 # Global placement leaves cells off the rows, so halos are judged once cells are legal.
-if {$stage eq "placed"} {
+if {$legal} {
   judge macro_halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of an SRAM"
 } else {
   lappend lines [format "%-4s %-22s %s" note macro_halo "$intruders cells within $macro_halo um of an SRAM before legalization"]
@@ -329,7 +330,7 @@ foreach inst [$block getInsts] {
 judge supply_pins [expr {$floating == 0}] "$floating supply pins unconnected"
 # Before legalization the cells sit off their rails, so only the grid, the macros and the taps are
 # checked then, with the other cells taken out of the placement in this session only.
-if {$stage ne "placed"} {
+if {!$legal} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus NONE }
   }

@@ -1,0 +1,231 @@
+source [file join [file dirname [info script]] session.tcl]
+open_stage scan [list $slow_corner $fast_corner]
+# Shift paths are repaired with the functional ones, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set block [ord::get_db_block]
+set srams [find_srams]
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# Their clock pins leave the net for the build and join the register tree after it.
+proc capture_registers {sram port} {
+  set registers {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set work [list [[$sram findITerm dout$port\[$bit\]] getNet]]
+    while {[llength $work]} {
+      set work [lassign $work net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $inst
+        } elseif {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+          lappend work [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+set clock_pins {}
+dict for {wrapper sram} $srams {
+  foreach port {0 1} {
+    set pin [$sram findITerm clk$port]
+    set registers [capture_registers $sram $port]
+    if {[llength $registers] < 32} { error "$wrapper dout$port reaches [llength $registers] capture registers" }
+    lappend clock_pins [list $sram $pin [$pin getNet] $registers]
+    $pin disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets
+
+proc ungated_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} { return $net }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "clock net [$net getName] has no driver" }
+    if {[$driver findITerm GCLK] ne "NULL"} { return [[$driver findITerm CLK] getNet] }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no ungated net above [$net getName]"
+}
+
+# SRAM PINS ON THE TREE
+# Each macro pin hangs on the ungated net above its capture registers' gate, through a strong buffer
+# beside the registers, which drives the way to the macro. Delay cells at the pin follow once the
+# tree is timed.
+set sram_pins {}
+foreach item $clock_pins {
+  lassign $item sram pin original registers
+  set count [dict create]
+  foreach register $registers { dict incr count [[$register findITerm CLK] getNet] }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+  set tap [ungated_net $leaf]
+  foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  lassign [$driver getLocation] driver_x driver_y
+  set box [$pin getBBox]
+  set pin_name [$sram getName]/[[$pin getMTerm] getName]
+  set name [string map {. _ / _} $pin_name]
+  $pin connect $tap
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$tap getName]] \
+    -load_pins [get_pins $pin_name] -location [list [microns $driver_x] [microns $driver_y]] \
+    -buffer_name ${name}_tap -net_name ${name}_tap
+  lappend sram_pins [list $pin_name $name [list [microns [$box xMin]] [microns [$box yMin]]] $registers]
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# The SDC is read again so that port budgets count from the propagated arrival at the registers.
+set clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Late arrival of the rising edge at ss, over a set of clock pins
+proc late_latency {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} { error "no clock arrival at [get_full_name $pin]" }
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc latest_capture {registers} {
+  set latest -1e9
+  foreach register $registers {
+    set latest [expr {max($latest, [late_latency [get_pins -quiet "[$register getName]/CLK"]])}]
+  }
+  return $latest
+}
+
+proc gate_above {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "clock net [$net getName] has no driver" }
+    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no clock root above [$net getName]"
+}
+
+# GATED BRANCHES
+# The builder balances the branches behind clock gates against the free tree only coarsely: the
+# engine's branch, half of all flops, came out 1.3 ns early. Buffers behind each core_clk gate
+# bring its registers to the mean arrival of the free registers, about 0.2 ns a buffer at ss.
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
+  set gate [gate_above [[$inst findITerm CLK] getNet]]
+  dict lappend branches [expr {$gate eq "" ? "free" : [$gate getName]}] $pin
+}
+set target [late_latency [dict get $branches free]]
+set branch_buffers 0
+dict for {name pins} $branches {
+  if {$name eq "free"} continue
+  set gate [$block findInst $name]
+  set output [[$gate findITerm GCLK] getNet]
+  set stages [expr {round(($target - [late_latency $pins]) / 0.2)}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$output getName]] \
+      -location [list [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]]] \
+      -buffer_name [string map {. _} $name]_balance_$stage
+    incr branch_buffers
+  }
+}
+estimate_parasitics -placement
+puts [format "gated branches: %d buffers toward %.3f ns at ss" $branch_buffers $target]
+
+# SRAM PIN DELAY
+# Delay is added until each macro pin's edge comes at least 0.25 ns after its latest capture
+# register's at ss, since read data is lost just after the macro's next rising edge.
+set delays 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set short 0
+  foreach item $sram_pins {
+    lassign $item pin_name name location registers
+    if {[late_latency [get_pins $pin_name]] >= [latest_capture $registers] + 0.25} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
+      -location $location -buffer_name ${name}_delay_$delays
+    incr delays
+    incr short
+  }
+  if {!$short} break
+}
+foreach item $sram_pins {
+  lassign $item pin_name name location registers
+  puts [format "%-24s %.3f ns at ss, capture registers up to %.3f" $pin_name [late_latency [get_pins $pin_name]] [latest_capture $registers]]
+}
+puts "SRAM pins: $delays delay cells"
+
+# AXI CLOCK ALIGNMENT
+# axi_clk is core_clk divided at the source, and paths between the two are timed as synchronous.
+# Its tree is far shallower, so a chain of buffers at its root brings its mean arrival to core_clk's.
+set axi_root [[$block findBTerm axi_clk] getNet]
+set stages 0
+set lag [expr {[mean_clock_arrival core_clk $slow_corner] - [mean_clock_arrival axi_clk $slow_corner]}]
+while {$lag > 0.1} {
+  # About 0.2 ns a buffer at ss; the last steps are taken one at a time.
+  set step [expr {max(1, int($lag / 0.2) - 1)}]
+  for {set count 0} {$count < $step} {incr count} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$axi_root getName]] -buffer_name axi_clk_align_$stages
+    incr stages
+  }
+  estimate_parasitics -placement
+  set lag [expr {[mean_clock_arrival core_clk $slow_corner] - [mean_clock_arrival axi_clk $slow_corner]}]
+  if {$stages > 40} { error "axi_clk does not align with core_clk" }
+}
+puts [format "axi_clk aligned by %d buffers: mean arrival at ss %.3f ns, core_clk %.3f ns" $stages \
+  [mean_clock_arrival axi_clk $slow_corner] [mean_clock_arrival core_clk $slow_corner]]
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_min_period
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+save_stage cts_tree
+
+# TIMING REPAIR
+# Setup at ss and hold at ff, in one session with both corners.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_connect
+save_stage cts
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $build/reports
+set report $build/reports/cts_timing.txt
+sta::redirect_file_begin $report
+report_clock_skew -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+sta::redirect_file_end
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area

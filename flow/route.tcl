@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] session.tcl]
+set clock_tree_built 1
+open_stage cts [list $slow_corner $fast_corner]
+# Shift paths are repaired with the functional ones, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# GLOBAL ROUTING
+# met1 and met2 lose capacity to pin access and rails, so they are derated most.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+# Overflow is reported and left to the detailed router rather than stopping the stage, so that
+# every later stage runs and its misses are counted.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+save_stage global_route
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+global_connect
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# DETAILED ROUTING
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+save_stage routed
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v

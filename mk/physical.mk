@@ -1,0 +1,79 @@
+BUILD ?= build/colcal
+OPENROAD ?= openroad
+TCLSH ?= tclsh
+
+PHYS_REPORTS ?= $(BUILD)/reports
+PHYS_BAD := $(PHYS_REPORTS)/bad
+OUTLINE_FIGURES ?= $(PHYS_REPORTS)/utilization_figures.txt
+UTILIZATION_BAD ?= tests/cases/utilization_bad.tcl
+ARRIVAL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PHYS_RUN = $(OPENROAD) -no_init -exit
+
+.PHONY: clock-arrival clock-arrival-bad utilization utilization-bad outline outline-bad
+
+# DATABASES
+# Each check has its own database; DB= on the command line replaces it.
+clock-arrival: DB = $(BUILD)/cts.odb
+clock-arrival-bad: DB = $(BUILD)/placed.odb
+utilization utilization-bad: DB = $(BUILD)/final.odb
+
+# CLOCK ARRIVAL
+# One session for each corner, because latencies of several loaded corners mix.
+clock-arrival:
+	@test -f $(DB) || { echo "clock-arrival: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_REPORTS)
+	@failed=0; for corner in $(ARRIVAL_CORNERS); do \
+	  log=$(PHYS_REPORTS)/clock_arrival_$$corner.log; \
+	  DB=$(DB) CORNER=$$corner REPORTS=$(PHYS_REPORTS) $(PHYS_RUN) scripts/clock_arrival.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|CLOCK ARRIVAL)' $$log || { tail -5 $$log; failed=1; }; \
+	done; exit $$failed
+
+# The check must fail on the placed database, whose clocks are ideal.
+clock-arrival-bad:
+	@test -f $(DB) || { echo "clock-arrival-bad: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_BAD)
+	@if DB=$(DB) CORNER=ss_100C_1v60 REPORTS=$(PHYS_BAD) $(PHYS_RUN) scripts/clock_arrival.tcl > $(PHYS_BAD)/clock_arrival.log 2>&1; then \
+	  echo "clock_arrival passed a database with ideal clocks"; exit 1; fi
+	@grep -q '^FAIL tree/core_clk' $(PHYS_BAD)/clock_arrival.log || \
+	  { echo "clock_arrival failed, but not on the missing tree"; tail -5 $(PHYS_BAD)/clock_arrival.log; exit 1; }
+	@grep -E '^FAIL tree' $(PHYS_BAD)/clock_arrival.log
+	@echo "clock_arrival fails on the database with ideal clocks as it should"
+
+# UTILIZATION
+utilization:
+	@test -f $(DB) || { echo "utilization: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_REPORTS)
+	@DB=$(DB) REPORTS=$(PHYS_REPORTS) $(PHYS_RUN) scripts/utilization.tcl > $(PHYS_REPORTS)/utilization.log 2>&1; \
+	  status=$$?; grep -q '^UTILIZATION' $(PHYS_REPORTS)/utilization.log || { tail -5 $(PHYS_REPORTS)/utilization.log; exit 1; }; \
+	  sed -n '/^term/,$$p' $(PHYS_REPORTS)/utilization.log; exit $$status
+
+# The check must fail on the changes in the bad input, each on its own item.
+utilization-bad:
+	@test -f $(DB) || { echo "utilization-bad: no database $(DB)"; exit 1; }
+	@test -f $(UTILIZATION_BAD) || { echo "utilization-bad: no bad input $(UTILIZATION_BAD)"; exit 1; }
+	@mkdir -p $(PHYS_BAD)
+	@if DB=$(DB) UTILIZATION_CHANGE=$(UTILIZATION_BAD) REPORTS=$(PHYS_BAD) $(PHYS_RUN) scripts/utilization.tcl > $(PHYS_BAD)/utilization.log 2>&1; then \
+	  echo "utilization passed a bad database"; exit 1; fi
+	@for item in master_class utilization; do \
+	  grep -q "^FAIL $$item" $(PHYS_BAD)/utilization.log || { echo "utilization missed $$item"; tail -5 $(PHYS_BAD)/utilization.log; exit 1; }; done
+	@grep '^FAIL' $(PHYS_BAD)/utilization.log
+	@echo "utilization fails on the bad database as it should"
+
+# OUTLINE
+# The figures are those of the last utilization run, which writes them whether it passes or not.
+outline:
+	@test -f $(OUTLINE_FIGURES) || { echo "outline: no figures $(OUTLINE_FIGURES); make utilization writes them"; exit 1; }
+	$(TCLSH) scripts/solve_outline.tcl $(OUTLINE_FIGURES) $(PHYS_REPORTS)/outline.tcl
+
+# With 0.1 mm2 of cells the solved core is too narrow for the macro rows, and the solver must
+# refuse the end channels.
+outline-bad:
+	@test -f $(OUTLINE_FIGURES) || { echo "outline-bad: no figures $(OUTLINE_FIGURES); make utilization writes them"; exit 1; }
+	@mkdir -p $(PHYS_BAD)
+	@sed 's/^cell_area_um2 .*/cell_area_um2 100000.0/' $(OUTLINE_FIGURES) > $(PHYS_BAD)/figures_small.txt
+	@if $(TCLSH) scripts/solve_outline.tcl $(PHYS_BAD)/figures_small.txt > $(PHYS_BAD)/outline.log 2>&1; then \
+	  echo "solve_outline passed an outline with end channels below 50 um"; exit 1; fi
+	@grep -q '^FAIL end_channels' $(PHYS_BAD)/outline.log || \
+	  { echo "solve_outline failed, but not on the end channels"; tail -5 $(PHYS_BAD)/outline.log; exit 1; }
+	@grep -E '^(die|FAIL)' $(PHYS_BAD)/outline.log
+	@echo "solve_outline refuses end channels below 50 um as it should"
