@@ -166,4 +166,4 @@ check-floorplan-final: $(BUILD)/final.odb
 
 .PHONY: signoff signoff-command check-floorplan-final
 
-include mk/views.mk mk/physical.mk
+include mk/views.mk mk/physical.mk mk/verify.mk
