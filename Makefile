@@ -133,9 +133,10 @@ model:
 vectors:
 	$(PYTHON) model/gen_vectors.py tests/cases
 
-# CI: every landing. The model tests also regenerate the vectors and fail on any difference.
+# CI: every landing. The model tests also regenerate the vectors and fail on any difference, and
+# coverage is held from RTL freeze on.
 ci-signoff:
-	signoff run signoff/colcal.toml --only lock,design,bench,mutants -j 8 --out build/ci-signoff
+	signoff run signoff/colcal.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci-signoff
 
 ci:
 	$(MAKE) model

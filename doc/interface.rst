@@ -239,13 +239,17 @@ a core reset.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits; ``irq`` = OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - same bits, each an ordinary read-write bit (bit 2 holds a written 1
+       although ``DEFECT`` stays 0); ``irq`` = OR of ``IRQ_STATUS`` and
+       ``IRQ_ENABLE``
    * - 0x0014
      - ``FILL``
      - RW
      - 0
      - write 1 to bit 0 to start a fill; bit 1 ``COEF`` also fills the
-       ``coef`` memories; reads bit 0 as busy
+       ``coef`` memories; bit 0 reads as busy, bit 1 reads the ``COEF`` choice
+       of the last accepted write (a refused write or one during a fill leaves
+       it unchanged)
    * - 0x0018
      - ``FILL_COV``
      - RW
@@ -280,7 +284,8 @@ a core reset.
      - ``PERF_CLEAR``
      - WO
      - 
-     - any write clears ``CYCLES``, ``WB_COUNT``, ``WB_FIRST``, ``WB_LAST``
+     - any write clears ``CYCLES``, ``WB_COUNT``, ``WB_FIRST``, ``WB_LAST``;
+       reads 0
    * - 0x0034
      - ``CYCLES``
      - RO

@@ -236,7 +236,8 @@ zero. Every rounding in F is a truncation of the magnitude.
   c = 2^16 - t and y1 = (y0 * c) >> 15. For every m, y1 lies in
   [2^14, 2^15 - 2], so the result (sign, y1, -x - 29) needs no normalisation.
   Its relative error is below 1.43 * 2^-14. Zero gives the largest positive
-  magnitude, which cannot occur because d is never below lambda.
+  magnitude. Since d is never below lambda, this happens only with
+  ``LAMBDA`` = 0, and the gains then saturate at their limits.
 - ``tofix(a, p)``: floor(a * 2^p), saturated to a signed 24-bit integer. A
   negative magnitude is negated before the shift, so the truncation is toward
   minus infinity.
@@ -571,7 +572,10 @@ valid and realign the handshake:
 - ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles (8 ``core_clk`` cycles).
 
 Both clocks must run while a reset is low. Assertion takes effect 2 or 3 cycles
-after the pin falls, and release 2 or 3 cycles after it rises.
+after the pin falls, and release 2 or 3 cycles after it rises. An AXI access
+to a core register or memory issued within 3 core cycles after ``core_rst_n``
+rises may still end with SLVERR, with no effect; from the fourth cycle on it is
+served normally.
 
 Modes, scan and clock gating
 ============================

@@ -285,7 +285,7 @@ module colcal_tb;
         A_CTRL: begin kind = R_RW; mask = 32'h0000_0F1F; end
         A_STATUS: begin kind = R_RO; mask = 32'h0000_3FF3; end
         A_IRQ_STATUS: begin kind = R_W1C; mask = 32'h0000_0003; end
-        A_IRQ_ENABLE: begin kind = R_RW; mask = 32'h0000_0003; end
+        A_IRQ_ENABLE: begin kind = R_RW; mask = 32'h0000_0007; end
         A_FILL: begin kind = R_FILL; mask = 32'h0000_0003; end
         A_FILL_COV: begin kind = R_RW; mask = 32'hFFFF_FFFF; end
         A_FILL_COEF: begin kind = R_RW; mask = 32'hFFFF_FFFF; reset_value = 32'h0000_2000; end
@@ -333,13 +333,6 @@ module colcal_tb;
       all_regs.push_back(16'(a));
     for (int a = 16'h0200; a < 16'h0200 + 16'h10 * NUM_WINDOWS; a += 4)
       all_regs.push_back(16'(a));
-  endfunction
-
-  // IRQ_ENABLE bit 2 (DEFECT) is left out of comparisons, since revision A does not say whether it holds a written 1.
-  function automatic logic [31:0] compare_mask(logic [15:0] address);
-    if ((address & 16'hFFFC) == A_IRQ_ENABLE)
-      return 32'hFFFF_FFFB;
-    return 32'hFFFF_FFFF;
   endfunction
 
   // SHADOW OF SETTINGS AND MEMORIES
@@ -1253,7 +1246,7 @@ module colcal_tb;
   // Reads every setting and compares it with the shadow.
   task automatic check_settings();
     foreach (sh_reg[a])
-      reg_check(a, sh_reg[a], compare_mask(a));
+      reg_check(a, sh_reg[a]);
   endtask
 
   // The served lane in STATUS follows lane 0's line starts even while no lane runs.
@@ -1264,7 +1257,7 @@ module colcal_tb;
     foreach (all_regs[i]) begin
       reg_info(all_regs[i], kind, mask, reset_value);
       if (kind != R_CYCLES)
-        reg_check(all_regs[i], reset_value, compare_mask(all_regs[i]) & ((traffic && all_regs[i] == A_STATUS) ? 32'hFFFF_CFFF : 32'hFFFF_FFFF));
+        reg_check(all_regs[i], reset_value, (traffic && all_regs[i] == A_STATUS) ? 32'hFFFF_CFFF : 32'hFFFF_FFFF);
     end
   endtask
 
@@ -1724,6 +1717,91 @@ module colcal_tb;
 
   localparam logic [31:0] P0_WORD = 32'h7820_0400;   // p11 = p22 = 1/16, p12 = 0
 
+  // RUN: ENGINE, UPPER GAIN LIMIT AND SATURATED STEPS
+
+  localparam logic [31:0] INDEFINITE_WORD = 32'h8C36_07C0;  // p11 = 2048, p22 = 128, p12 = -768
+  localparam int LIMIT_COLUMNS = 96;
+
+  // The indefinite P with u1 near 0.5 gives s < 0, so s is clamped, and with residuals of 150 DN
+  // or more both steps saturate in tofix whatever the dither. Every update then writes GLIM.MAX
+  // and OLIM.MIN of its lane, and the ceiling holds P. LAMBDA = 0 makes the clamped d zero, so
+  // 1/d, k1 and k2 saturate in F and give the same words.
+  task automatic test_engine_limits();
+    int lane;
+    int x;
+    logic [31:0] coef;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      lane = (phase == 0) ? 1 : 3;
+
+      reg_write(A_CTRL, 32'h0);
+      wait_engine_idle();
+      do_fill(1, INDEFINITE_WORD, 32'h0000_2000);
+      for (int c = 0; c < LIMIT_COLUMNS; c += 8)
+        mem_write(lane, c, {5'(c / 8 + 17), 13'h0, 14'd8192});
+      for (int k = 0; k < LANES; k++) begin
+        set_lane_settings(k, 12'd1000, 12'h0);
+        reg_write(lane_addr(k, L_GLIM), {2'h0, 14'(9000 + 100 * k), 2'h0, 14'd7000});
+        reg_write(lane_addr(k, L_OLIM), {3'h0, 13'd900, 3'h0, 13'(-700 - 10 * k)});
+        for (int c = 0; c < COLUMNS; c++) begin
+          x_force[k][c] = -1;
+          ref_force[k][c] = -1;
+        end
+      end
+      reg_write(A_LAMBDA, (phase == 0) ? 32'h0000_FD71 : 32'h0);
+      reg_write(A_CEIL, 32'h05FF_05FF);
+      reg_write(win_addr(0, W_COL), {5'h0, 11'(512 * lane + LIMIT_COLUMNS - 1), 5'h0, 11'(512 * lane)});
+      reg_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+      reg_write(win_addr(0, W_EN), 32'h1);
+      for (int w = 1; w < NUM_WINDOWS; w++)
+        reg_write(win_addr(w, W_EN), 32'h0);
+      for (int k = 0; k < LANES; k++) begin
+        reg_write(lane_addr(k, L_UPDATES), 32'h0);
+        reg_write(lane_addr(k, L_GUARD0), 32'h0);
+        reg_write(lane_addr(k, L_GUARD1), 32'h0);
+        reg_write(lane_addr(k, L_GUARD2), 32'h0);
+      end
+      for (int c = 0; c < LIMIT_COLUMNS; c++)
+        ref_force[lane][c] = 2900 + 5 * c + 150 + (7 * c) % 340;
+      reg_write(A_CTRL, 32'h1F);
+
+      // lane `lane` is served in its line `lane`
+      for (int line = 0; line <= lane; line++)
+        for (int c = 0; c < COLUMNS; c++)
+          for (int k = 0; k < LANES; k++) begin
+            x = (k == lane && c < LIMIT_COLUMNS) ? 2900 + 5 * c : urange(1, 4094);
+            script[k].push_back(pixel_word(c == 0, c == 0 && line == 0, 12'(x)));
+          end
+      while (script[0].size() > 0)
+        core_edge();
+      wait_drain();
+      wait_engine_idle();
+
+      for (int c = 0; c < LIMIT_COLUMNS; c++) begin
+        coef = sh_coef[lane][c];
+        sh_coef[lane][c] = {coef[31:27], 13'(-700 - 10 * lane), 14'(9000 + 100 * lane)};
+        mem_check(lane, c);
+        mem_check(4 + lane, c);
+      end
+      for (int c = LIMIT_COLUMNS; c < LIMIT_COLUMNS + 4; c++) begin
+        mem_check(lane, c);
+        mem_check(4 + lane, c);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (k == lane) begin
+          reg_check(lane_addr(k, L_UPDATES), 32'(LIMIT_COLUMNS));
+          reg_check(lane_addr(k, L_GUARD0), {16'(LIMIT_COLUMNS), 16'd0});
+          reg_check(lane_addr(k, L_GUARD1), {16'(LIMIT_COLUMNS), 16'(LIMIT_COLUMNS)});
+          reg_check(lane_addr(k, L_GUARD2), {16'(LIMIT_COLUMNS), 16'(LIMIT_COLUMNS)});
+        end else begin
+          reg_check(lane_addr(k, L_UPDATES), 32'h0);
+          mem_check(k, 0);
+        end
+      end
+    end
+    reg_write(A_LAMBDA, 32'h0000_FD71);
+  endtask
+
   // RUN: REGS
 
   task automatic test_regs();
@@ -1776,12 +1854,12 @@ module colcal_tb;
       if (kind != R_RW)
         continue;
       reg_write(address, 32'hFFFF_FFFF);
-      reg_check(address, mask, compare_mask(address));
+      reg_check(address, mask);
       reg_write(address, 32'h0);
-      reg_check(address, 32'h0, compare_mask(address));
+      reg_check(address, 32'h0);
       value = urand();
       reg_write(address, value);
-      reg_check(address, value & mask, compare_mask(address));
+      reg_check(address, value & mask);
       reg_write(address, reset_value);
     end
     check_settings();
@@ -1874,17 +1952,23 @@ module colcal_tb;
     mem_check(6, 7);
     reg_write(A_FILL, 32'h3, SLVERR);
     reg_check(A_STATUS, 32'h0, 32'h2);
-    reg_check(A_FILL, 32'h0, 32'h1);
+    reg_check(A_FILL, 32'h0, 32'h3);
     mem_check(0, 0);
     mem_check(4, 0);
     reg_write(A_CTRL, 32'h0);
+
+    // FILL.COEF holds a written 1 without starting a fill
+    reg_write(A_FILL, 32'h2);
+    reg_check(A_FILL, 32'h2, 32'h3);
+    reg_check(A_STATUS, 32'h0, 32'h2);
+    reg_check(A_IRQ_STATUS, 32'h0, 32'h7);
 
     // fill of the covariance memories alone
     value = urand();
     reg_write(A_FILL_COV, value);
     reg_write(A_FILL, 32'h1);
     start = axi_response_cycle;
-    reg_check(A_FILL, 32'h1, 32'h1);
+    reg_check(A_FILL, 32'h1, 32'h3);
     reg_check(A_STATUS, 32'h2, 32'h3);
     reg_read(mem_addr(0, 3), data, SLVERR);
     reg_write(mem_addr(7, 9), urand(), SLVERR);
@@ -1908,8 +1992,25 @@ module colcal_tb;
       foreach (columns[i])
         mem_check(m, columns[i]);
 
+    // a FILL write during a fill is ignored, so the running fill keeps COEF clear
+    value = urand();
+    reg_write(A_FILL_COV, value);
+    reg_write(A_FILL_COEF, urand());
+    reg_write(A_FILL, 32'h1);
+    reg_write(A_FILL, 32'h3);
+    reg_check(A_FILL, 32'h1, 32'h3);
+    wait_status(32'h2, 32'h0, 3000, "fill never finished");
+    reg_check(A_FILL, 32'h0, 32'h3);
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++)
+        sh_cov[k][c] = value;
+    for (int m = 0; m < 8; m++)
+      foreach (columns[i])
+        mem_check(m, columns[i]);
+
     // fill with coefficients
     do_fill(1, urand(), urand());
+    reg_check(A_FILL, 32'h2, 32'h3);
     for (int m = 0; m < 8; m++) begin
       mem_check(m, 0);
       mem_check(m, urange(1, 510));
@@ -1919,6 +2020,9 @@ module colcal_tb;
     // interrupt
     reg_check(A_IRQ_STATUS, 32'h1, 32'h7);
     irq_check(1'b0, "FILL set, IRQ_ENABLE clear");
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    reg_check(A_IRQ_ENABLE, 32'h4);
+    irq_check(1'b0, "FILL set, only IRQ_ENABLE.DEFECT set");
     reg_write(A_IRQ_ENABLE, 32'h1);
     irq_check(1'b1, "FILL set and enabled");
     reg_write(A_IRQ_STATUS, 32'h0);
@@ -2736,6 +2840,73 @@ module colcal_tb;
       for (int k = 0; k < LANES; k++)
         gen_gap_pm[k] = 0;
     end
+    test_reset_bypass();
+  endtask
+
+  // RUN: RESET_BOTH, TEST MODE
+
+  // In test mode each reset pin acts at the next edge of its own clock, where the synchroniser
+  // would take two more. irq shows both domains, since axi_rst_n clears it directly and
+  // core_rst_n clears IRQ_STATUS behind it.
+  task automatic test_reset_bypass();
+    logic [31:0] old_word;
+    logic [1:0] resp;
+    int column;
+
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    do_fill(0, urand(), 32'h0);
+    irq_check(1'b1, "FILL done and enabled");
+    axi_edge();
+    test_mode = 1'b1;
+
+    // memories are deselected
+    column = urange(0, 511);
+    old_word = sh_coef[2][column];
+    axi_write(mem_addr(2, column), ~old_word, 4'hF, resp);
+    if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("memory write in test mode: response %0d", resp));
+
+    // AXI reset
+    axi_edge();
+    axi_reset_assert();
+    axi_sample();
+    if (irq !== 1'b1)
+      fail("irq fell before an axi edge had taken axi_rst_n");
+    axi_edge();
+    axi_sample();
+    if (irq !== 1'b0)
+      fail("irq still high one axi edge after axi_rst_n fell in test mode");
+    repeat (4) axi_edge();
+    axi_reset_release();
+    axi_edge();
+    axi_sample();
+    if (irq !== 1'b1)
+      fail("irq not restored one axi edge after axi_rst_n rose in test mode");
+
+    // core reset
+    axi_edge();
+    core_rst_n = 1'b0;
+    core_fall = cycle;
+    core_flush_pending = 1;
+    core_up = 0;
+    shadow_reset();
+    lane_model_reset();
+    axi_edge();
+    axi_sample();
+    if (irq !== 1'b0)
+      fail("irq still high one axi edge after core_rst_n fell in test mode");
+    wait_cycles(8);
+    core_rst_n = 1'b1;
+    core_rise = cycle;
+    wait_cycles(3);
+    core_up = 1;
+
+    axi_edge();
+    test_mode = 1'b0;
+    first_access_check(A_FILL_COV);
+    irq_check(1'b0, "IRQ_ENABLE cleared by the core reset");
+    check_settings();
+    mem_check(2, column);
   endtask
 
   // RUN: STRESS
@@ -2869,7 +3040,11 @@ module colcal_tb;
     bench_start();
     case (test_name)
       "workload": run_case("workload", 1);
-      "engine", "qualifier", "gaps", "malformed", "clip": run_case(test_name, 0);
+      "engine": begin
+        run_case(test_name, 0);
+        test_engine_limits();
+      end
+      "qualifier", "gaps", "malformed", "clip": run_case(test_name, 0);
       "regs": test_regs();
       "collisions": test_collisions();
       "reset_core": test_reset_core();
