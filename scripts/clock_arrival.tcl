@@ -203,8 +203,14 @@ foreach clock_name $clock_names {
     lassign [farthest $set $mean] off pin
     lappend table [format "%-9s %-16s %6d %8s %8s %8s %8s %9s %7s" $clock_name $label [dict size $set] \
       [ns $set_low] [ns $set_mean] [ns $set_high] [ns [expr {$set_high - $set_low}]] [ns $off] [ns $limit]]
-    judge "spread/$clock_name/[lindex $label 0]" [expr {$off <= $limit}] \
-      "worst $pin, [ns $off] ns from the mean [ns $mean], limit [ns $limit] (3% of [ns $period] or 0.5 ns)"
+    set detail "worst $pin, [ns $off] ns from the mean [ns $mean], limit [ns $limit] (3% of [ns $period] or 0.5 ns)"
+    # A macro pin is held to its own capture registers below, and its distance from the mean is
+    # given for the record.
+    if {$label eq "port registers"} {
+      judge "spread/$clock_name/port" [expr {$off <= $limit}] $detail
+    } else {
+      lappend lines [format "%-4s %-26s %s" note "spread/$clock_name/SRAM" $detail]
+    }
   }
 }
 set unclocked [dict filter $port_registers script {name port} {
@@ -275,12 +281,14 @@ dict for {wrapper sram} $srams {
     }
     set worst {}
     set unread {}
+    set capture_sum 0.0
     foreach inst [lsort -unique $registers] {
       set register [latency [sta_pin $inst CLK]]
       set hold [hold_time $inst]
       set credit [common_credit [[$inst findITerm CLK] getNet] $macro_net]
       if {$register eq "" || $hold eq "" || $credit eq ""} { lappend unread [$inst getName]; continue }
       lassign [lrange $register 1 2] register_early register_late
+      set capture_sum [expr {$capture_sum + ($register_early + $register_late) / 2}]
       set crpr [lindex $credit 1]
       set margin [expr {$macro_early - $register_late + $crpr - $hold - $hold_uncertainty}]
       set difference [expr {($macro_early + $macro_late) / 2 - ($register_early + $register_late) / 2}]
@@ -297,6 +305,13 @@ dict for {wrapper sram} $srams {
     lappend capture_table [format "%-8s %-5s %4d %-30s %8s %8s %8s %7s %7s %7s %8s" $wrapper dout$port \
       [llength [lsort -unique $registers]] $name [ns $macro_early] [ns $register_late] [ns $margin] [ns $crpr] [ns $hold] [ns $difference] [ns $needed]]
     judge capture/$wrapper/dout$port [expr {$margin > 0}] "worst $name, margin [ns $margin] ns"
+
+    # BALANCE
+    # The macro pin follows its capture registers' mean arrival, by no more than the port limit.
+    set balance [expr {($macro_early + $macro_late) / 2 - $capture_sum / [llength [lsort -unique $registers]]}]
+    set balance_limit [expr {max(0.03 * [get_property [get_clocks core_clk] period], 0.5)}]
+    judge balance/$wrapper/clk$port [expr {$balance > 0 && $balance <= $balance_limit}] \
+      "clk$port [ns $balance] ns after the mean of its [llength [lsort -unique $registers]] capture registers, within 0 to [ns $balance_limit]"
   }
 }
 
