@@ -8,14 +8,19 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # GLOBAL ROUTING
-# met1 and met2 lose capacity to pin access and rails, so they are derated most.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# The tree's non-default rules come off first: with them, the router spent its congestion rounds
+# taking them off a few nets at a time. met1 and met2 lose capacity to pin access and rails.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
 # Overflow is reported and left to the detailed router rather than stopping the stage, so that
 # every later stage runs and its misses are counted.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 save_stage global_route
 
 # ANTENNAS
@@ -30,7 +35,8 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # DETAILED ROUTING
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# The router stops after 20 rounds, which bounds its time on a layout that still overflows.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
 save_stage routed
 
 # FILL

@@ -82,7 +82,7 @@ proc registers_at_port {bterm depth} {
         if {[[$iterm getMTerm] getName] eq [expr {$input ? "D" : "Q"}]} { lappend found $inst }
         continue
       }
-      set next [expr {[regexp {__(clk)?buf_} $master] ? $level : $level + 1}]
+      set next [expr {[regexp {__(clk)?buf_|__dlygate|__dlymetal} $master] ? $level : $level + 1}]
       if {$next > $depth} continue
       if {$input && [$iterm isInputSignal]} {
         foreach other [$inst getITerms] { if {[$other isOutputSignal]} { lappend work [list [$other getNet] $next] } }

@@ -248,15 +248,17 @@ judge read_address [expr {![llength $far_addresses]}] [format "worst %.1f um fro
 
 # CLOCK GATES AND SCAN
 # A gate's test pin must come from scan_en and test_mode, never from a tie or a constant.
+# Buffers, such as scan_en's tree, do not count as a level.
 proc fan_in_ports {net depth} {
   set ports {}
   foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
   if {$depth == 0} { return $ports }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
+    set buffer [regexp {__(buf|clkbuf|dlygate\w*)_\d+$} [[[$iterm getInst] getMaster] getName]]
     foreach input [[$iterm getInst] getITerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      set ports [concat $ports [fan_in_ports [$input getNet] [expr {$depth - 1}]]]
+      set ports [concat $ports [fan_in_ports [$input getNet] [expr {$buffer ? $depth : $depth - 1}]]]
     }
   }
   return [lsort -unique $ports]
