@@ -145,6 +145,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 if {$place_timing_driven} {
   global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow 50
 } else {
-  global_placement -density $place_density
+  global_placement -density $place_density -routability_driven
 }
 save_stage place_global

@@ -37,13 +37,14 @@ set clock_gate_min_flops 8
 set test_enable_net gate_test_en
 
 # FLOORPLAN
-# Outline of revision A until RTL freeze; the macro rows and bands follow from it.
-set die_area {0 0 3120 2080}
-set core_area {15.18 10.88 3105.0 2069.92}
+# Outline solved at RTL freeze for 43% utilization and kept for revision B; the macro rows and
+# bands follow from it.
+set die_area {0 0 3300.33 2200.22}
+set core_area {15.18 10.88 3285.32 2189.60}
 set macro_gap 70.0
 set macro_halo 4.0
-set upper_row_top 1767.2                   ;# 0.8 um above 256 x 6.9 um
-set lower_row_top 732.2                    ;# 0.8 um above 106 x 6.9 um
+set upper_row_top 1829.30                  ;# 0.8 um above 265 x 6.9 um
+set lower_row_top 794.30                   ;# 0.8 um above 115 x 6.9 um
 set upper_row {u_coef0 u_cov0 u_cov1 u_coef1}
 set lower_row {u_coef2 u_cov2 u_cov3 u_coef3}
 set port_reach 100.0                       ;# port and capture registers to their pins
@@ -67,7 +68,7 @@ set met5_strap {width 3.2 pitch 54.4 offset 27.2}
 # PLACEMENT
 # Placement is timed at the slow corner alone; hold at the fast corner is repaired after the tree.
 set place_corners [list $slow_corner]
-set place_density 0.55
+set place_density 0.45                     ;# at 0.55 the logic packed band B's middle and overflowed
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 set min_routing_layer met1
 set max_routing_layer met4
