@@ -48,3 +48,63 @@ uncertainty; before the clock tree the clocks are ideal.
      - not run
      - 53,637 cells, 47.0%
      - placement_2.rst
+   * - clock tree 1, trial outline
+     - 370fcab
+     - clock tree, timing repair
+     - +0.054
+     - 0
+     - +0.05 (estimate)
+     - not run
+     - not run
+     - 48.0%
+     - clock_tree_1.rst
+   * - clock tree 2, trial outline
+     - 370fcab
+     - clock tree, timing repair
+     - -0.272
+     - -0.445
+     - +0.05 (estimate)
+     - not run
+     - not run
+     - 48.0%
+     - clock_tree_2.rst
+   * - global routing 1, trial outline
+     - 370fcab
+     - global routing, stopped
+     - 
+     - 
+     - 
+     - 34,709
+     - not run
+     - 48.0%
+     - global_route_1.rst
+   * - placement 3, solved outline
+     - aca78bc
+     - detailed placement
+     - +0.114
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42.2%
+     - placement_3.rst
+   * - clock tree 3, solved outline
+     - aca78bc
+     - clock tree, timing repair
+     - +0.242
+     - 0
+     - +0.021 (estimate)
+     - not run
+     - not run
+     - 43.1%
+     - clock_tree_3.rst
+   * - global routing 2, solved outline
+     - fd2d735
+     - global routing
+     - 
+     - 
+     - 
+     - 847
+     - not run
+     - 43.1%
+     - global_route_2.rst
