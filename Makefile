@@ -19,7 +19,7 @@ SRAM_KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sra
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SESSION := flow/session.tcl $(SETTINGS) constraints/colcal_func.sdc constraints/colcal_shift.sdc
 
-.PHONY: synth floorplan pdn global_place place scan cts route ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan pdn global_place place scan cts global_route route ci-flow check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -28,6 +28,7 @@ global_place: $(BUILD)/place_global.odb
 place: $(BUILD)/placed.odb
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/final.odb
 
 # CONTENT STAMPS
@@ -55,8 +56,10 @@ $(BUILD)/stamps/scan: $(BUILD)/placed.odb FORCE
 	$(call stamp,$(BUILD)/placed.odb flow/scan.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/cts: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
-$(BUILD)/stamps/route: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
+	$(call stamp,$(BUILD)/global_route.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 
 # STAGES
 $(BUILD)/views/.done: $(BUILD)/stamps/views
@@ -92,6 +95,10 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	@grep -E '^(worst slack|tns|Design area)' $(BUILD)/cts.log | tail -4
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
+	$(RUN) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	@grep -A8 'Final congestion report' $(BUILD)/global_route.log
 
 $(BUILD)/final.odb: $(BUILD)/stamps/route
 	$(RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }

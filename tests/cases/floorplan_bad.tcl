@@ -7,10 +7,10 @@ $macro setPlacementStatus PLACED
 $macro setOrient R0
 $macro setPlacementStatus FIRM
 
-# An SRAM pushed into the west end channel
+# An SRAM pushed into the west end channel, 20 um from the core edge
 set macro [$block findInst u_coef0.u_macro]
 $macro setPlacementStatus PLACED
-$macro setLocation [expr {[[$macro getBBox] xMin] - 40000}] [[$macro getBBox] yMin]
+$macro setLocation [expr {[[$block getCoreArea] xMin] + 20000}] [[$macro getBBox] yMin]
 $macro setPlacementStatus FIRM
 
 # A pixel pin on the east edge
@@ -18,7 +18,8 @@ set pin [lindex [[$block findBTerm {pix_data[0]}] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer 3119000 1000000 3120000 1000300
+set die_x1 [[$block getDieArea] xMax]
+odb::dbBox_create $pin $layer [expr {$die_x1 - 1000}] 1000000 $die_x1 1000300
 
 # A clock gate with its test pin tied low
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] bad_tie]
