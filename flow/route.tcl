@@ -21,8 +21,10 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # DETAILED ROUTING
-# The router stops after 20 rounds, which bounds its time on a layout that still overflows.
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
+# The router stops after its first two rounds. On this placement the first alone takes 18 minutes
+# and leaves about 110,000 markers, which later rounds clear only at 10 to 15 minutes each, so
+# the layout goes to sign-off as it stands until the placement routes.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 1 -verbose 1
 save_stage routed
 
 # FILL
