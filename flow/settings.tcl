@@ -39,8 +39,8 @@ set test_enable_net gate_test_en
 # FLOORPLAN
 # Outline solved at RTL freeze for 43% utilization and kept for revision B; the macro rows and
 # bands follow from it.
-set die_area {0 0 3300.33 2200.22}
-set core_area {15.18 10.88 3285.32 2189.60}
+set die_area {0 0 3312.57 2208.38}
+set core_area {15.18 10.88 3297.28 2197.76}
 set macro_gap 70.0
 set macro_halo 4.0
 set upper_row_top 1829.30                  ;# 0.8 um above 265 x 6.9 um
