@@ -604,6 +604,16 @@ Every clock gate, instantiated or inferred by synthesis, is
 ``sky130_fd_sc_hd__sdlclkp`` with its test pin driven by ``scan_en`` or
 ``test_mode`` (design review L3).
 
+RTL freeze
+==========
+
+Revision A's RTL is frozen from the commit that adds this section. The routed
+timing, the sign-off run and the design review called for no further change of
+``rtl/``. From freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and the run record that gives it. The outline below, the pin
+order that the floorplan writes and the macro placement are kept for
+revision B.
+
 Revision B provisions
 =====================
 
@@ -631,9 +641,12 @@ runs".
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long axis west to east. Until RTL freeze the
-die is 3,120 x 2,080 um and the core 3,090 x 2,060 um; at freeze the outline is
-solved again from revision A's routed figures and then kept for revision B.
+The outline is a 3:2 rectangle, long axis west to east, solved at RTL freeze
+for 43% utilization and kept for revision B: the die is 3,312.57 x 2,208.38 um
+(7.315 mm2) and the core 3,282.10 x 2,186.88 um, 15.18 um inside the die on the
+west and about 11 um on the other sides. The solve (``scripts/solve_outline.tcl``)
+takes revision A's routed cell area, with the clock tree, hold, repair and
+antenna cells, and scales the tap cells with the free row area.
 
 .. code-block:: text
 
@@ -661,19 +674,19 @@ Main sizes:
      - 4 x 683.1 um + 3 gaps of 70 um
      - 2,942 um
    * - end channels
-     - (3,090 - 2,942) / 2
-     - 74 um each
+     - (3,282.10 - 2,942) / 2, on the site grid
+     - 169.7 um each
    * - band B
-     - between the rows
-     - 620 um
+     - between the rows (row tops at 794.30 and 1,829.30 um)
+     - 618.5 um
    * - bands A and C
-     - (2,060 - 2 x 416.5 - 620) / 2
-     - 303 um each
+     - above the upper row, below the lower row
+     - 368.5 and 366.9 um
    * - macro area
      - 8 x 683.1 x 416.5 um
      - 2.28 mm2
-   * - utilization at 0.46 mm2 of cells
-     - (0.46 + 2.28) / (3.09 x 2.06)
+   * - utilization at 0.81 mm2 of cells and taps
+     - (0.81 + 2.28) / (3.282 x 2.187)
      - 43%
 
 The upper row is mirrored about the x axis (MX) and the lower row is in R0, so

@@ -113,7 +113,8 @@ foreach clock_name $clock_names {
   set root_net [[$block findBTerm $clock_name] getNet]
   set direct 0
   foreach iterm [$root_net getITerms] {
-    if {![regexp {__(clk)?(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
+    # An antenna diode on the port net is no load of the tree.
+    if {![regexp {__(clk)?(buf|inv)|__diode_} [[[$iterm getInst] getMaster] getName]]} { incr direct }
   }
   judge tree/$clock_name [expr {$direct == 0 && [dict get $buffers $clock_name] > 0}] \
     "[dict get $buffers $clock_name] buffers and inverters in the tree, $direct pins on the port net other than a buffer"

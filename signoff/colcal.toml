@@ -42,11 +42,6 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters only the two-flop synchroniser of its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronisers, and scan enable holds every register on its shift path"
 
 # PORTS beyond the specification's budgets, which are given for the functional mode
 # Scan ports are idle in functional mode; in shift mode they have half the 50 ns shift cycle.
@@ -74,3 +69,9 @@ output_ns = [0.0, 8.1]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+# The AXI4-Lite slave ignores address bits 1:0 and the protection bits, as the interface states.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and the slave gives every access the same protection"
