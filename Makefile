@@ -119,6 +119,14 @@ check-floorplan-bad: $(BUILD)/place_global.odb
 	@grep -E '^FAIL' $(BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan fails on the bad floorplan as it should"
 
+# The chain trace must fail on a stitched database with one flop cut out of chain 5.
+check-chains-bad: $(BUILD)/scan.odb
+	@if CHECK_STAGE=scan CHECK_CHANGE=tests/cases/scan_chain_bad.tcl $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_chains_bad.log 2>&1; then \
+	  echo "check_floorplan passed a broken chain"; exit 1; fi
+	@grep -q '^FAIL scan_chains' $(BUILD)/check_chains_bad.log || { echo "check_floorplan missed the broken chain"; exit 1; }
+	@grep '^FAIL scan_chains' $(BUILD)/check_chains_bad.log
+	@echo "check_floorplan fails on the broken chain as it should"
+
 # CI: the flow through global placement in its own folder, held to the floorplan and constraint
 # checks. Placement there is for wirelength alone, which keeps the run short.
 CI_BUILD ?= build/colcal-ci
@@ -172,6 +180,6 @@ check-floorplan-final: $(BUILD)/final.odb
 	  { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan_final.log; tail -5 $(BUILD)/check_floorplan_final.log; exit 1; }
 	@grep -E '^(FAIL|note|FLOORPLAN)' $(BUILD)/check_floorplan_final.log
 
-.PHONY: signoff signoff-command check-floorplan-final
+.PHONY: signoff signoff-command check-floorplan-final check-chains-bad
 
 include mk/views.mk mk/physical.mk mk/verify.mk

@@ -607,9 +607,11 @@ Every clock gate, instantiated or inferred by synthesis, is
 RTL freeze
 ==========
 
-Revision A's RTL is frozen from the commit that adds this section. The routed
-timing, the sign-off run and the design review called for no further change of
-``rtl/``. From freeze on, an RTL change needs a reason from a report, a review
+Revision A's RTL is frozen from the commit that adds this section. The first
+full pass made no change of ``rtl/``: its timing and layout misses lie in the
+unrepaired routing, and the sign-off command's register comparison against the
+RTL is still open while the equivalence proof and the gate-level bench pass.
+From freeze on, an RTL change needs a reason from a report, a review
 or a failing test, and the run record that gives it. The outline below, the pin
 order that the floorplan writes and the macro placement are kept for
 revision B.

@@ -293,30 +293,49 @@ judge clock_gate_test_pins [expr {![llength $bad_gates]}] "$gates gates, [llengt
 judge asynchronous_resets [expr {![llength $asynchronous]}] "[llength $asynchronous] registers with a reset or set pin [lrange $asynchronous 0 3]"
 judge scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
 
-# Chains are traced once they are stitched, that is once a scan input reaches a scan flop.
+# Chains are traced backward, from each scan flop's SCD pin and each scan_out port through buffers
+# to the flop or port that drives it, which keeps the trace linear in the flops.
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {[is_register $inst] && [[$driver getMTerm] getName] eq "Q"} { return [list flop $inst] }
+    return {}
+  }
+  return {}
+}
+
+set previous [dict create]
 set stitched 0
-for {set chain 0} {$chain < 16} {incr chain} {
-  if {[llength [registers_on [[$block findBTerm scan_in\[$chain\]] getNet] SCD]]} { incr stitched }
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL" || ![is_register $inst]} continue
+  set driver [scan_driver [$scan_data getNet]]
+  dict set previous $inst $driver
+  if {[lindex $driver 0] eq "port" && [string match scan_in* [lindex $driver 1]]} { incr stitched }
 }
 if {!$stitched} {
   lappend lines [format "%-4s %-22s %s" note scan_chains "not stitched yet, so chains are not traced"]
 } else {
-  set next_of [dict create]
   set chained 0
   set bad_chains {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
-    set clocks {}
+    set driver [scan_driver [[$block findBTerm scan_out\[$chain\]] getNet]]
     set length 0
-    while {1} {
-      set loads [registers_on $net SCD]
-      if {"scan_out\[$chain\]" in [ports_on $net]} break
-      if {[llength $loads] != 1 || $length > 100000} { lappend bad_chains "$chain broken after $length"; break }
-      set flop [lindex $loads 0]
-      lappend clocks [[[$flop findITerm CLK] getNet] getName]
+    while {[lindex $driver 0] eq "flop" && $length <= $scan_flops} {
       incr length
-      set net [[$flop findITerm Q] getNet]
+      set driver [dict get $previous [lindex $driver 1]]
     }
+    if {$driver ne [list port scan_in\[$chain\]]} { lappend bad_chains "$chain broken after $length from scan_out" }
     incr chained $length
   }
   judge scan_chains [expr {![llength $bad_chains] && $chained == $scan_flops}] "$chained of $scan_flops flops on 16 chains [lrange $bad_chains 0 3]"

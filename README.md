@@ -29,12 +29,12 @@ name the run and commit that made them; records are in runs/.
 | four-state check of control outputs after reset | no unknown | none in 1,278 cycles | `make four-state`, edd902c |
 | setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | -13.016 ns at ss (2,025 endpoints), -0.553 ns at tt; the routing is unrepaired | whole `signoff` run, routing 1, 68154ee |
 | hold at ff | >= 0 | -1.182 ns at ss, -0.745 at tt, -0.443 at ff | whole `signoff` run, routing 1, 68154ee |
-| clock arrival at port registers (own script) | within 0.5 ns of the mean | 0.134 ns at ss, 0.058 ns at ff, estimated wires | clock tree 3, aca78bc |
-| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns | 0.27 to 0.41 ns at ss; read-capture margin at least 0.244 ns | clock tree 3, aca78bc |
+| clock arrival at port registers (own script) | within 0.5 ns of the mean | 0.129 ns at ss on the routed database, estimated wires | `make clock-arrival`, routing 1, 8fa7c5c |
+| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | 0.27 to 0.41 ns at ss; read-capture margin at least 0.062 ns (ff), estimated wires | `make clock-arrival`, routing 1, 8fa7c5c |
 | scan shift through 16 chains of the routed netlist | every chain returns the pattern | 16 of 16 | `make scan-shift`, routing 1, 68154ee |
 | utilization (own script, routed) | 43% | 43.29% on the routed pass; the frozen outline is solved from it for 42.99% | `make utilization`, routing 1, 68154ee |
 | detailed routing | no marker | 74,173 markers after two rounds | routing 1, 68154ee |
-| `signoff` checks passed | all | lock, design, size, equiv, bench, coverage, mutants, gatesim (24 of 24 runs on both netlists), placement, macros, grid, parasitics, corners, power, ir, sdc, constrained, exceptions | whole `signoff` run, routing 1, 68154ee |
+| `signoff` checks passed | all | lock, design, size, equiv, bench, coverage, mutants, gatesim (24 of 24 runs on both netlists), placement, macros, grid, parasitics, corners, power, ir, sdc, constrained, exceptions; structure and crossings after a fix of the configuration (`--only` run) | whole `signoff` run, routing 1, 68154ee |
 | routing, antennas | clean | 448 nets over an antenna rule; the router's checker fails 16 of 20 rule items (met1 shorts and spacing most of them) | whole `signoff` run, routing 1, 68154ee |
 | electrical | Liberty and SDC limits | 24,752 pins over 1 ns slew at ss | whole `signoff` run, routing 1, 68154ee |
 | port-register skew and clock slew (`signoff` clocks) | 0.5 ns, 150 ps at tt | 0.651 ns (2 of 200 registers), 647 ps (52 pins) | whole `signoff` run, routing 1, 68154ee |
