@@ -40,8 +40,9 @@ name the run and commit that made them; records are in runs/.
 | port-register skew and clock slew (`signoff` clocks) | 0.5 ns, 150 ps at tt | 0.651 ns (2 of 200 registers), 647 ps (52 pins) | whole `signoff` run, routing 1, 68154ee |
 | SRAM power at 80 MHz (review finding B3) | about 6 mW each | 4.44 mW from Liberty plus 1.6 mW added, 6.04 mW each (estimate) | whole `signoff` run, routing 1, 68154ee |
 | static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 90.8 mW, fed over the 120 met5 pin shapes of each rail | whole `signoff` run, routing 1, 68154ee |
-| DRC, LVS | clean | LVS: 1,466 shorts and 5 wires into an SRAM's inner met1 and met2; DRC: DRC_FIG | whole `signoff` run, routing 1, 68154ee |
+| DRC, LVS | clean | LVS: 1,466 shorts and 5 wires into an SRAM's inner met1 and met2; DRC: 14 of 17 rule items fail (m1.2 spacing 8,256 the largest) | whole `signoff` run, routing 1, 68154ee |
 | RTL against the final netlist (`signoff` rtl) | every register matches | 1,752 of 11,426 registers differ by the command's comparison, cause not settled | whole `signoff` run, routing 1, 68154ee |
+| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | all built from the routed database of the first pass by `make views` (6 minutes) | routing 1, 8c6cf0c |
 | instances | about 35,000 (ceiling 70,000) | 53,637 synthesised | synthesis, 7520a29 |
 | outline | 3:2, 43% utilization, end channels of 50 um or more | 3,312.57 x 2,208.38 um (7.315 mm2), end channels 169.7 um; it places (global placement and the floorplan check) | `make global_place` and the floorplan check, 908a4c2 |
 | signal layers | met1 to met4 | met1 to met4 (floorplan check) | placement 3, aca78bc |
@@ -71,7 +72,14 @@ Open, each listed in `signoff/pending` with its figure:
   which has no repair after global routing and detours round the markers
   (runs/signoff_1.rst). Repair at global routing and an ECO stage on the
   routed database come next.
-- 448 nets break an antenna rule after one round of repair.
+- 448 nets break an antenna rule after one round of repair; DRC fails 14 of
+  17 rule items and LVS finds 1,466 shorts, from the same routing.
+- The floorplan check gave no verdict on the routed database within 40 minutes
+  (its loops over 523,517 fill cells); on the stitched placement it passes
+  every item except the outline, which the routed pass took from the earlier
+  solve.
+- `runs/signoff.csv` is not recorded while the figures describe an unrepaired
+  layout.
 - The command's `rtl` comparison finds 1,752 registers that differ from the
   RTL while `equiv` and `gatesim` pass; the cause is not settled.
 - Utilization of the routed pass is 43.29%; the outline in `flow/settings.tcl`
