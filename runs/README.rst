@@ -108,3 +108,13 @@ uncertainty; before the clock tree the clocks are ideal.
      - not run
      - 43.1%
      - global_route_2.rst
+   * - detailed routing 1 and sign-off 1, solved outline
+     - 68154ee
+     - fill, GDS, whole sign-off run
+     - -13.016 (extracted)
+     - 
+     - -1.182 at ss, -0.443 at ff
+     - 847
+     - 74,173 router markers; DRC 14 of 17 rules fail
+     - 43.29%
+     - route_1.rst, signoff_1.rst
