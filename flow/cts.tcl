@@ -36,7 +36,7 @@ dict for {wrapper sram} $srams {
     set pin [$sram findITerm clk$port]
     set registers [capture_registers $sram $port]
     if {[llength $registers] < 32} { error "$wrapper dout$port reaches [llength $registers] capture registers" }
-    lappend clock_pins [list $sram $pin [$pin getNet] $registers]
+    lappend clock_pins [list $sram $pin $registers]
     $pin disconnect
   }
 }
@@ -46,16 +46,17 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets
 
-proc ungated_net {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[llength [$net getBTerms]]} { return $net }
+# The clock gate above a clock net, or nothing on the free tree
+proc gate_above {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "" }
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} { error "clock net [$net getName] has no driver" }
-    if {[$driver findITerm GCLK] ne "NULL"} { return [[$driver findITerm CLK] getNet] }
+    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
     set net [[$driver findITerm A] getNet]
   }
-  error "no ungated net above [$net getName]"
+  error "no clock root above [$net getName]"
 }
 
 # SRAM PINS ON THE TREE
@@ -64,11 +65,12 @@ proc ungated_net {net} {
 # tree is timed.
 set sram_pins {}
 foreach item $clock_pins {
-  lassign $item sram pin original registers
+  lassign $item sram pin registers
   set count [dict create]
   foreach register $registers { dict incr count [[$register findITerm CLK] getNet] }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
-  set tap [ungated_net $leaf]
+  set gate [gate_above $leaf]
+  set tap [expr {$gate eq "" ? $leaf : [[$gate findITerm CLK] getNet]}]
   foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
   lassign [$driver getLocation] driver_x driver_y
   set box [$pin getBBox]
@@ -107,18 +109,6 @@ proc latest_capture {registers} {
     set latest [expr {max($latest, [late_latency [get_pins -quiet "[$register getName]/CLK"]])}]
   }
   return $latest
-}
-
-proc gate_above {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]]} { return "" }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq ""} { error "clock net [$net getName] has no driver" }
-    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
-    set net [[$driver findITerm A] getNet]
-  }
-  error "no clock root above [$net getName]"
 }
 
 # GATED BRANCHES

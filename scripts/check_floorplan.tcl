@@ -167,19 +167,6 @@ judge signal_wires [expr {$high_wires == 0}] "$high_wires signal nets with wires
 
 # REGISTERS BY THEIR PINS
 # Registers on a net, looking through buffers; side is D or SCD for loads, Q for the driver.
-# Output ports behind a net, through buffers
-proc ports_on {net {depth 0}} {
-  set found [lmap bterm [$net getBTerms] {$bterm getName}]
-  if {$depth >= 6} { return $found }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [regexp {__(buf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
-      set found [concat $found [ports_on [[$inst findITerm X] getNet] [expr {$depth + 1}]]]
-    }
-  }
-  return $found
-}
-
 proc registers_on {net side {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
