@@ -19,7 +19,7 @@ SRAM_KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sra
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SESSION := flow/session.tcl $(SETTINGS) constraints/colcal_func.sdc constraints/colcal_shift.sdc
 
-.PHONY: synth floorplan pdn global_place place scan cts global_route route ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan pdn global_place place scan cts global_route route eco ci-flow check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -29,7 +29,8 @@ place: $(BUILD)/placed.odb
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/final.odb
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or the tool changes. Each stamp holds a
@@ -57,9 +58,11 @@ $(BUILD)/stamps/scan: $(BUILD)/placed.odb FORCE
 $(BUILD)/stamps/cts: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl flow/clock_align.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$(BUILD)/global_route.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/clock_align.tcl $(SESSION),$(OPENROAD) -version)
 
 # STAGES
 $(BUILD)/views/.done: $(BUILD)/stamps/views
@@ -100,8 +103,12 @@ $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
 	$(RUN) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
 	@grep -A8 'Final congestion report' $(BUILD)/global_route.log
 
-$(BUILD)/final.odb: $(BUILD)/stamps/route
+$(BUILD)/route.odb: $(BUILD)/stamps/route
 	$(RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@grep -E 'Number of violations|elapsed time' $(BUILD)/route.log | tail -4
+
+$(BUILD)/final.odb: $(BUILD)/stamps/eco
+	$(RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	IMAGE_LEFS="$(KIT_LEFS) $(abspath $(BUILD))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	  $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/final.def $(BUILD)/final.png
 
@@ -114,7 +121,7 @@ check-floorplan: $(BUILD)/placed.odb
 check-floorplan-bad: $(BUILD)/place_global.odb
 	@if CHECK_STAGE=place_global CHECK_CHANGE=tests/cases/floorplan_bad.tcl $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@for item in macro_orientation pin_sides clock_gate_test_pins end_channels asynchronous_resets; do \
+	@for item in macro_orientation pin_sides clock_gate_test_pins end_channels end_channel_straps asynchronous_resets; do \
 	  grep -q "^FAIL $$item" $(BUILD)/check_floorplan_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; done
 	@grep -E '^FAIL' $(BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan fails on the bad floorplan as it should"
@@ -182,4 +189,4 @@ check-floorplan-final: $(BUILD)/final.odb
 
 .PHONY: signoff signoff-command check-floorplan-final check-chains-bad
 
-include mk/views.mk mk/physical.mk mk/verify.mk
+include mk/views.mk mk/physical.mk mk/verify.mk mk/eco.mk

@@ -149,8 +149,8 @@ Second review
        capture clock later than ``clk1`` passes sign-off and fails in use.
      - Each capture register's clock must arrive before its macro's ``clk1``
        by more than the skew and the register's hold time.
-     - The clock arrival script after clock tree synthesis, at every corner,
-       for both read ports (not built yet).
+     - ``scripts/clock_arrival.tcl`` (``make clock-arrival``) after clock
+       tree synthesis, at every corner, for both read ports.
    * - R4
      - An asynchronous reset assertion just before a clock edge can reach
        the macro's port-0 registers at different times and corrupt a column
@@ -175,3 +175,60 @@ Second review
        holds an update; while a fill runs, memory accesses and setting
        ``UPD_EN`` are refused.
      - Bench runs ``regs`` and ``collisions``.
+
+Floorplan review
+================
+
+The macro rows changed after routing 1: the gaps were widened from 70 to
+149 um and the end channels narrowed from 169.7 to about 51.5 um, on the same
+outline and pin order. One reviewer, given only the requirements and the
+specification, worked the changed floorplan again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - A 51.35 um end channel is narrower than the 54.4 um period of the
+       met4 straps, so for a third of all strap offsets one end channel holds
+       no VDD or no VSS strap, and its rows' rails float.
+     - medium
+     - Not a fault of this grid: the power grid stage puts VDD at 38.30 um
+       and VSS at 41.58 um in the west channels, and VSS at 3,251.18 um and
+       VDD at 3,278.38 um in the east ones (placement 4).
+     - The floorplan check counts both nets' straps in each end channel.
+   * - F2
+     - The specification put ``csb1`` and the other read-address pins on the
+       macro's right face near its outer edge, and port 0 on its outer
+       face. In the LEF only ``addr1[6:2]`` lie there; ``csb1`` sits 20 um
+       from the band B face, ``addr1[8:7]`` on the outer face and the port-0
+       controls on the left face.
+     - low
+     - The specification now states each group's face. Timing holds: every
+       read-address register reaches its pins within 0.5 mm.
+     - Placement timing report, class ``sram_inputs``.
+   * - F3
+     - 51.35 um and 149 um are not whole sites, so the macros cannot sit
+       where the specification's table put them.
+     - low
+     - The table gives the positions as placed on the 0.46 um grid: end
+       channels of 51.52 um and gaps of 149.04, 148.58 and 149.04 um.
+     - The floorplan check's ``end_channels`` and ``macro_gaps`` items.
+   * - F4
+     - Transport from lane 1 and 3's input registers at the west edge to
+       their read-address registers in the east channel is 3.6 to 4.2 mm,
+       not about 2.9 mm.
+     - low
+     - The budget table gives 3.6 to 4.2 mm; at 1 ns/mm buffered it fits
+       one cycle.
+     - Placement timing report, class ``lanes``.
+   * - F5
+     - The core sits 15.29 um inside the die on the east, not about 11 um.
+     - low
+     - Corrected in the specification.
+     - Floorplan check, item ``outline``.

@@ -460,3 +460,151 @@ Outcomes where requests meet
      - the held write-back is written first and the read in that cycle is
        undefined; this needs a line of one pixel, and the model claims exact
        results only for lines of 64 pixels or more
+
+Revision B
+==========
+
+Revision B keeps every port, its timing and the memory map. It adds the skip
+rule of the specification (section "Revision B: skip rule and defect bit"),
+whose settings, counters and interrupt are below. Rows not listed here are
+as in revision A.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x434C0002
+     - block identifier and revision
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 0 ``FILL``; 1 ``LINE``; 2 ``DEFECT``, set by a write-back that sets
+       the defect bit of a coefficient word
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits; bit 2 enables ``DEFECT``
+   * - 0x002C
+     - ``SKIP_MULT``
+     - RW
+     - 0x00000020
+     - 5:0 ``MULT``, threshold in quarters of the mean, 4 to 32 (1 to 8); 8
+       ``EN``, skip rule on
+   * - 0x0100 + 0x40 k + 0x10
+     - ``UPDATES``
+     - RO, write clears
+     - 0
+     - 15:0 accepted updates of lane k
+   * - 0x0100 + 0x40 k + 0x24
+     - ``SKIPS``
+     - RO, write clears
+     - 0
+     - 15:0 ``SKIP``, skipped updates of lane k; 31:16 ``DEFECT``, defect
+       bits set in lane k; each held at 65,535
+   * - 0x0100 + 0x40 k + 0x28
+     - ``MEAN_ABS``
+     - RO
+     - 0x0000FFFF
+     - 15:0 running mean absolute residual of lane k, 1/32 DN
+
+A write of ``MULT`` below 4 stores 4 and one above 32 stores 32, so the field
+always reads the multiple in use. Bits 7:6 of ``SKIP_MULT`` are ignored and
+read 0. ``MEAN_ABS`` also returns to 0xFFFF while a fill runs, and writes to
+it are ignored with OKAY. A write to ``SKIPS`` clears both fields, whatever
+its strobes.
+
+Coefficient word
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by the engine
+   * - 13:0
+     - g, gain, unsigned Q1.13
+     - accepted update, except in offset-only mode or while D is set
+   * - 26:14
+     - o, offset, signed, 1/32 DN
+     - accepted update
+   * - 30:27
+     - C, consecutive skips, 0 to 8
+     - every write-back: C + 1 (at most 8) when skipped, 0 when accepted
+   * - 31
+     - D, defect
+     - set by the eighth skip in a row, never cleared
+
+Software and a fill write the whole word, the skip field included. The lanes
+use only bits 26:0.
+
+Interrupt
+---------
+
+``irq`` is high while any of bits 2:0 is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``.
+``IRQ_STATUS.DEFECT`` is set at the edge after the write-back register of the
+update that sets a defect bit is loaded, t+40 for a pixel presented at t. It
+then stays set until a write of 1 to bit 2 clears it. A skip of a column whose
+defect bit is already set does not raise it again.
+
+Resets
+------
+
+``SKIP_MULT``, ``SKIPS``, ``MEAN_ABS``, ``IRQ_STATUS`` and ``IRQ_ENABLE``
+live on the core side and take their reset values on ``core_rst_n``, with the
+rule then off. ``axi_rst_n`` alone keeps them, and the engine goes on
+skipping and counting. The skip field of every coefficient word survives both
+resets.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - AXI read of a coefficient word and the engine's write-back of that
+       word at port 0 in the same cycle
+     - the write-back goes first and the read returns the written word, with
+       its new skip field
+   * - AXI read that the macro has taken before the engine's write-back of
+       that word
+     - the read returns the word before the write-back; a read never returns
+       a mix of two words
+   * - AXI write of a coefficient word while ``CTRL.UPD_EN`` is set or the
+       engine holds an update
+     - refused with SLVERR, memory unchanged, as in revision A; an AXI write
+       and an engine write-back of one word therefore never meet
+   * - AXI write of a coefficient word accepted while a held write-back of
+       that word waits at port 0
+     - the write-back is written first and the AXI word stands
+   * - ``SKIP_MULT`` written while updates run
+     - the new value acts on every update decided at E2 after the write takes
+       effect; updates past E2 keep their decision
+   * - ``CTRL.UPD_EN`` cleared while updates run
+     - updates past E2 are written, skipped or accepted; later candidates are
+       not decided and leave the skip field and the mean
+   * - ``MEAN_ABS`` read while updates of the lane run
+     - returns the mean of one cycle of the access; which one is free
+   * - ``SKIPS`` written in the cycle of a counted skip or defect
+     - the clear wins and the event is not counted, as for every counter
+   * - ``IRQ_STATUS`` bit 2 written with 1 in the cycle of a new defect
+     - the event wins and the bit stays set
+   * - the lane's port-1 read of a coefficient word in the cycle of its
+       write-back
+     - as in revision A: the write-back waits one cycle and the lane reads
+       the old word; a skipped update's write-back waits the same way

@@ -646,7 +646,7 @@ Floorplan
 The outline is a 3:2 rectangle, long axis west to east, solved at RTL freeze
 for 43% utilization and kept for revision B: the die is 3,312.57 x 2,208.38 um
 (7.315 mm2) and the core 3,282.10 x 2,186.88 um, 15.18 um inside the die on the
-west and about 11 um on the other sides. The solve (``scripts/solve_outline.tcl``)
+west, 15.29 um on the east and 10.75 um on the north and south. The solve (``scripts/solve_outline.tcl``)
 takes revision A's routed cell area, with the clock tree, hold, repair and
 antenna cells, and scales the tap cells with the free row area.
 
@@ -673,11 +673,11 @@ Main sizes:
      - derivation
      - value
    * - macro row width
-     - 4 x 683.1 um + 3 gaps of 70 um
-     - 2,942 um
+     - 4 x 683.1 um + 3 gaps of about 149 um, macros on the 0.46 um site grid
+     - 3,179.06 um (gaps 149.04, 148.58 and 149.04 um)
    * - end channels
-     - (3,282.10 - 2,942) / 2, on the site grid
-     - 169.7 um each
+     - (3,282.10 - 3,179.06) / 2
+     - 51.52 um each
    * - band B
      - between the rows (row tops at 794.30 and 1,829.30 um)
      - 618.5 um
@@ -693,10 +693,25 @@ Main sizes:
 
 The upper row is mirrored about the x axis (MX) and the lower row is in R0, so
 every macro's top face, with ``dout1``, ``addr1[1:0]`` and ``clk1``, looks into
-band B. The other read-address pins and ``csb1`` lie on the macro's right face
-near its outer edge, and port 0 on its outer face, so each read-address
-register is placed in the gap or end channel beside that corner, and port-0
-staging in the outer band.
+band B. On the macro's right face, ``csb1`` sits 20 um from the band B face
+and ``addr1[6:2]`` 68 to 97 um from the outer face, and ``addr1[8:7]`` lie on
+the outer face. Port 0 has its data and mask pins on the outer face and its
+controls (``csb0``, ``web0``, ``clk0``, ``addr0[8:2]``) on the left face. Each
+read-address register is placed in the gap or end channel beside the
+macro's right face, and port-0 staging in the outer band.
+
+The macros block met1 to met4 over all but a few microns of their area, so
+every net between band B and an outer band crosses a row in a gap or an end
+channel. The engine's write-back and fill words, the settings and the AXI
+slave's requests cross near the middle of the die, and the end channels see
+little traffic. In routing 1, with 70 um gaps and 170 um end channels, each gap
+carried 116 to 144 crossing nets on about 185 free vertical tracks (met2 and
+met4, less the supply straps) and global routing overflowed at the gap mouths,
+while the end channels carried 4 to 30 nets on about 480 tracks
+(``scripts/row_crossings.tcl``). The end channels were therefore narrowed to
+just over 50 um, which still holds the outer macros' left-face and right-face
+pins, their registers and tap rows, and a VDD and a VSS strap each, and the
+gaps take the rest. A 149 um gap has about 460 free vertical tracks.
 
 Utilization is the area of all placed standard cells (taps, scan flops, clock
 tree and repair buffers included, fill and decap excluded) plus the macros,
@@ -734,7 +749,7 @@ At ss, 1.60 V, 100 C, after 375 ps of setup uncertainty and with 5% OCV
      - 6.25 (half cycle) - 0.53 access x 1.1 - 0.375 - setup
      - about 5 ns (estimate from the typical-only model)
    * - transport across the die (lane 0 and 2 output, lane 1 and 3 input)
-     - about 2.9 mm on met3 and met4, buffered
+     - 3.6 to 4.2 mm on met3 and met4, buffered
      - one full cycle, register to register
 
 The east budgets leave about a third of a cycle inside the block, because the
@@ -995,3 +1010,276 @@ output error over the last quarter. The expected lag is the drift rate over
 
 Rounded to nearest, an offset step below 1/64 DN is lost, so the offset
 stalls until the lag reaches about 15 DN.
+
+Revision B: skip rule and defect bit
+====================================
+
+Revision B makes the engine skip an update whose residual is far larger than
+the recent residuals of its lane, and marks a column as a defect once it has
+been skipped eight times in a row. Revision A's pins, macros, outline,
+placement, lane pipeline and engine stages are kept. The new and changed
+registers are given in the interface description, section "Revision B". With
+``SKIP_MULT.EN`` clear and bits 31:27 of every coefficient word at 0,
+revision B writes the same memory words as revision A.
+
+Skip rule
+---------
+
+A decided update is one that meets every update condition of revision A,
+the clip rule included, so it is exactly an update that revision A would write
+back. For each decided update of lane k the engine compares the magnitude of
+the integer residual with the running mean M of lane k:
+
+.. code-block:: text
+
+   r    = |32 y - S32|                      1/32 DN, 21 bits (the E1 residual)
+   skip = SKIP_MULT.EN and 4 r > MULT * M   MULT = SKIP_MULT.MULT, 4 to 32
+
+MULT counts quarters, so the threshold runs from 1 to 8 times the mean in
+steps of 0.25. A residual equal to the threshold is accepted. The product and
+the comparison are exact integers.
+
+A skipped update changes nothing of the fit. Gain, offset and covariance keep
+the values read, and only the skip field of the coefficient word is written.
+The engine computes the update as usual and discards it at the write-back.
+
+Running mean
+------------
+
+Each lane has a 22-bit unsigned accumulator A, which holds 64 times the mean
+in 1/32 DN. Every decided update of the lane steps it once:
+
+.. code-block:: text
+
+   a  = min(r, 65,535)
+   A' = A - (A >> 6) + a                    >> truncates
+   M  = A >> 6                              16 bits, 1/32 DN
+
+The comparison uses A before the update's own step. A never overflows: with
+A = 64q + s (s below 64) and a at most 65,535, A' = 63q + s + a, which is at
+most 2^22 - 1 for q up to 65,535.
+
+- Every decided update steps the mean of its lane, skipped or accepted, and
+  whether ``SKIP_MULT.EN`` is set or not. Candidates dropped by the clip rule
+  and pixels that are not candidates leave it.
+- After ``core_rst_n`` and while a fill runs, every A is held at its start
+  value 2^22 - 1 (M = 65,535, 2,047.97 DN). At this value and a multiple of 1,
+  only residuals above 2,047.97 DN are skipped.
+- While the residuals are small, M falls by a factor e every 64 decided
+  updates. From the start value it reaches a mean of 3 DN after about 420
+  updates, within the lane's first served line.
+- Below A = 64, M is 0. A zero residual is then accepted and every other one
+  is skipped. With zero residuals A stops at a value below 64.
+
+We let a skipped residual step the mean because a mean that left them out
+could only fall. At a multiple of 1, or after a change that raises every
+residual of a lane (illumination, focus), every column would then end as a
+defect. The cost is that one outlier raises M by up to 1,024 (32 DN), which
+decays with a time constant of 64 updates. A milder outlier in the next
+hundred or so columns of the same line can then be accepted, so a weak defect
+that follows a strong one that closely can stay hidden.
+
+Skip field
+----------
+
+Bits 31:27 of the coefficient word hold the skip field: the defect bit D in
+bit 31 and the consecutive-skip count C in bits 30:27. Each decided update
+writes the field back as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - update
+     - C written
+     - D written
+     - gain, offset and covariance
+   * - accepted, D = 0
+     - 0
+     - 0
+     - updated as in revision A
+   * - accepted, D = 1
+     - 0
+     - 1
+     - updated as in offset-only mode, so the gain is written back unchanged
+   * - skipped
+     - min(C + 1, 8)
+     - 1 when the new C is 8, otherwise D
+     - unchanged
+
+- The eighth skip in a row of a column sets D in the same write-back. That
+  write-back also counts in ``SKIPS.DEFECT`` of the lane and sets
+  ``IRQ_STATUS.DEFECT``. A skip of a column whose D is already set counts
+  only in ``SKIPS.SKIP``.
+- C counts decided updates only. A candidate dropped by the clip rule, a pixel
+  outside every window and a line in which the lane is not served leave C
+  as it is, so a run is broken only by an accepted update.
+- The engine never writes C above 8. A value of 9 to 15 loaded by software
+  becomes 8 at the next skip, which also sets D.
+- D is acted on whether the rule is enabled or not. With ``SKIP_MULT.EN``
+  clear no update is skipped, so every decided update clears C.
+
+While D is set the gain of the column is frozen. The engine updates the column
+as in offset-only mode (u1 = 0, g written back unchanged), so the offset keeps
+tracking through the one-parameter fit within ``OLIM``, the covariance follows
+that fit, and the skip rule still applies. D stays set until software writes
+the word.
+
+Counting
+--------
+
+- ``SKIPS.SKIP`` of a lane counts its skipped updates, and ``SKIPS.DEFECT``
+  counts the write-backs that set a D that was clear.
+- ``UPDATES`` counts accepted updates only, and the guard counters
+  (``SCLAMP``, ``CEIL``, ``HOLD``, ``GSAT``, ``OSAT``) count only at accepted
+  updates. ``GUARD0.CLIP`` is unchanged.
+- ``WB_COUNT``, ``WB_FIRST`` and ``WB_LAST`` count every write-back, skipped
+  ones included.
+- The dither LFSR steps once per write-back, skipped ones included, so the
+  dither of an accepted update does not depend on the threshold.
+
+Reading and clearing a defect
+-----------------------------
+
+Software learns of a new defect from ``IRQ_STATUS.DEFECT`` (and ``irq`` when
+``IRQ_ENABLE.DEFECT`` is set). ``SKIPS.DEFECT`` tells which lanes have new
+defects, and a read of that lane's ``coef`` memory shows which columns have
+bit 31 set. AXI reads of the memory are served while updates run.
+
+To clear a defect, software does the following:
+
+1. Clears ``CTRL.UPD_EN`` and waits until ``STATUS.ENGINE_BUSY`` reads 0.
+2. Writes the coefficient word with bits 31:27 at 0 and the gain and offset
+   it wants.
+3. Writes 0x4 to ``IRQ_STATUS`` and any value to the lane's ``SKIPS``, which
+   clears both of its fields.
+4. Sets ``CTRL.UPD_EN`` again.
+
+Memory writes are refused with SLVERR while ``CTRL.UPD_EN`` is set or the
+engine holds an update, as in revision A, because an update in flight would
+otherwise write the old word back over the new one. A fill with ``FILL.COEF`` writes ``FILL_COEF`` whole, bits 31:27 included, so
+it clears every count and defect or loads a chosen field. A fill without
+``FILL.COEF`` keeps every count and defect bit.
+
+Pipeline, write enable and latency
+----------------------------------
+
+The rule uses revision A's stages and adds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - revision B addition
+   * - E0 (t+9)
+     - D of the coefficient word that the lane read joins ``CTRL.OFS_ONLY``
+       of the lane in the offset-mode bit, so a defective column is updated
+       with u1 = 0
+   * - E2 (t+11)
+     - skip decision from the E1 residual and M of the update's lane; A of
+       that lane steps at the same edge; the new skip field is formed from
+       bits 31:27 of the word read and the skip bit
+   * - E3 to E29
+     - the skip bit and the new skip field travel with the update
+   * - E24 to E28
+     - at the limits, a skipped update takes the gain and offset read, with
+       no saturation flags
+   * - write-back (t+39)
+     - coefficient word with the new skip field; covariance write enable;
+       counter pulses, with ``UPDATES`` and the guards masked by the skip
+       bit
+
+The E2 logic is a 6 x 16 bit product, a 23-bit comparison and a 22-bit
+add-subtract, in the stage that revision A kept free for it. Each accumulator
+closes a loop of one cycle, because the updates of a lane can arrive on
+consecutive cycles.
+
+The write enable of the read-modify-write changes as follows. In revision A
+every write-back writes both macros of its lane. In revision B the engine
+sends a second enable with each write-back, the covariance write enable,
+which is low for a skipped update. The port-0 arbiter then selects only the
+coefficient macro, and the covariance word stays as it is. The coefficient
+macro is written at every write-back, as before. Both enables leave the engine
+from registers loaded at t+39 from a bit decided at E2, so the only logic
+added between the engine and the eight macros is one AND gate in each arbiter,
+ahead of the covariance chip-select staging register. A held write-back keeps
+its covariance enable. A write-back still waits one cycle for a same-address
+port-1 read of either macro, whether or not it writes the covariance macro.
+
+The rule adds no latency. The decision is made at t+11, the words are written
+from the write-back register loaded at t+39 as in revision A, and ``SKIPS``,
+``UPDATES`` and ``IRQ_STATUS.DEFECT`` change at the edge after it. The lane
+uses the new word from the next line on, and the skip field does not reach
+the lane's arithmetic.
+
+Resets and fills in a skip run
+------------------------------
+
+- ``core_rst_n`` alone. ``SKIP_MULT`` returns to 0x20, so the rule is off
+  until software enables it again. Every A returns to its start value, and
+  ``SKIPS``, ``IRQ_STATUS.DEFECT`` and ``IRQ_ENABLE`` to 0. The memories keep
+  every C and D. An update in flight when the reset takes effect is either
+  written or lost, and its coefficient word is written whole, so a column
+  holds the count from before that update or the one after it. Once the rule
+  is enabled again each run goes on from its stored count, against a mean
+  that restarts from its start value.
+- ``axi_rst_n`` alone. Nothing of the rule is on the AXI side. The engine goes
+  on skipping, counting and setting defects, and ``SKIP_MULT`` and the
+  counters are kept. ``irq`` is low while the AXI side is in reset and
+  follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again after release, so a defect
+  raised during the reset is still signalled.
+- A fill can only start while ``CTRL.UPD_EN`` is clear and the engine is idle,
+  so it never meets a decided update. It restarts every mean. It keeps each C
+  and D unless ``FILL.COEF`` is set, in which case every field takes bits
+  31:27 of ``FILL_COEF``.
+
+The minimum reset lengths are those of revision A, because the new state is
+set in one cycle.
+
+Choice of the multiple
+----------------------
+
+For residuals of normal columns with a Gaussian distribution, the mean
+absolute residual is 0.80 sigma. The table gives the chance p that one update
+of a normal column is skipped, and the expected number of runs of eight,
+(1 - p) p^8 per update, that mark a normal column as a defect. It is derived
+from the Gaussian form, not from a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - multiple
+     - p
+     - false defects per 10^9 updates
+   * - 1
+     - 0.42
+     - 6.1 x 10^5
+   * - 1.5
+     - 0.23
+     - 6.3 x 10^3
+   * - 2
+     - 0.11
+     - 20
+   * - 2.5
+     - 0.046
+     - 0.02
+   * - 3
+     - 0.017
+     - 6 x 10^-6
+
+At one update per cycle the engine makes 10^9 updates in 12.5 s. A multiple
+of 2 then marks a normal column every second or so and 2.5 about once in ten
+minutes, while 3 and above mark none in practice. Real residuals have heavier
+tails than a Gaussian, so we expect the usable multiples to start higher. ``MEAN_ABS`` gives the mean of each lane before the rule is enabled.
+
+Model of revision B
+-------------------
+
+Revision B's model is revision A's with the model patch of the ECO applied.
+``make revb-src`` applies it to a copy of the sources and ``make revb-model``
+runs its tests there. They hold the rule as written here: the threshold at 1,
+8 and a quarter step between, the mean at both ends of its range, the
+counters of each lane, a run of eight, a run broken at seven, a defect on the
+last column of a line, the frozen gain and the offset-only update that
+follows, the interrupt, clearing by software, a fill and a core reset in a
+run, and the rule switched off. The generated testbench case ``defect``
+exercises the rule on all four lanes, and revision A's cases are unchanged.

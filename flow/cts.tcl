@@ -3,7 +3,6 @@ open_stage scan [list $slow_corner $fast_corner]
 # Shift paths are repaired with the functional ones, so scan_en is left free.
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 set srams [find_srams]
 
@@ -41,10 +40,28 @@ dict for {wrapper sram} $srams {
   }
 }
 
+# CLOCK GATES
+# Synthesis maps the gates at the smallest size. Each drives the root of its branch's tree, which
+# the builder puts at the centre of the branch's registers, often hundreds of microns away.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+  incr upsized
+}
+puts "clock gates upsized: $upsized"
+
 # TREES
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets
+
+# ROOT BUFFER
+# The tree's first stages are spread over the die; a buffer beside the pin keeps that load off
+# the port (in sign-off 1 the port drove 292 fF at 1.27 ns slew).
+set clock_pin [[$block findBTerm core_clk] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets core_clk] \
+  -location [list [microns [$clock_pin xMin]] [expr {[microns [$clock_pin yMax]] + 15.0}]] -buffer_name core_clk_root
 
 # The clock gate above a clock net, or nothing on the free tree
 proc gate_above {net} {

@@ -143,8 +143,8 @@ $scan_enable setDoNotTouch 1
 # repair_design. The CI run places for wirelength only, since it judges constraints and legality.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow 50
+  global_placement -timing_driven -density $place_density -pad_left $global_padding -pad_right $global_padding -timing_driven_net_reweight_overflow 50
 } else {
-  global_placement -density $place_density -routability_driven
+  global_placement -density $place_density -routability_driven -pad_left $global_padding -pad_right $global_padding
 }
 save_stage place_global

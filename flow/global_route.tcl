@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_align.tcl]
 set clock_tree_built 1
 open_stage cts [list $slow_corner $fast_corner]
 # Shift paths are repaired with the functional ones, so scan_en is left free.
@@ -7,18 +8,69 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# GLOBAL ROUTING
-# The tree's non-default rules come off first: with them, the router spent its congestion rounds
-# taking them off a few nets at a time. met1 and met2 lose capacity to pin access and rails.
+# NON-DEFAULT RULES
+# The tree's rules come off first: with them on all of its nets, the router spent its congestion
+# rounds taking them off a few nets at a time.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
 
-# Overflow is reported and left to the detailed router rather than stopping the stage, so that
-# every later stage runs and its misses are counted.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+# LAYER ADJUSTMENTS
+# The router already sees the rails, the met4 straps with their via stacks and the macros. What it
+# doesn't see is pin access: the cells' pins are on li1 and land on met1 through mcon, then climb
+# through via1 onto met2. At the densest bins of routing 1 (0.2 pins per um2, about 0.55 pins per
+# um of row) the landings took about a tenth of met1's six free tracks a row and as much of met2,
+# and three quarters of that run's markers were met1 shorts and spacing. met1 keeps 0.4 and met2
+# 0.3 of their tracks back for access and the detailed router's jogs; met3 and met4 keep 0.1 for
+# the via landings from below.
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# GLOBAL ROUTING
+# Overflow is reported rather than stopping the stage, so that every later stage runs and its
+# misses are counted; detailed routing starts only from a run without overflow.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "before repair at global routing:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# REPAIR ON GLOBAL ROUTES
+# The clocks are aligned first, since hold repair follows their arrivals. Setup is repaired at ss
+# and hold at ff, with ss watched, in one session with both corners.
+global_route -start_incremental
+align_axi_clock -global_routing
+repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+
+# ANTENNAS
+# Long nets were buffered by repair, so few need diodes; the margin covers the detailed router's
+# departures from the global routes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+check_placement
+global_connect
 save_stage global_route
+
+# REPORTS
+estimate_parasitics -global_routing
+set report $build/reports/global_route_timing.txt
+sta::redirect_file_begin $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+puts "after repair at global routing:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+puts [format "axi_clk %.3f ns, core_clk %.3f ns mean arrival at ss" \
+  [mean_clock_arrival axi_clk $slow_corner] [mean_clock_arrival core_clk $slow_corner]]

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 open_stage place_global $place_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
 # RELEASE ANCHORS
@@ -17,7 +16,9 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets test_mode] -buffer_name test_mode_buffer
 
 # REPAIR
-repair_design
+# Nets longer than 800 um get buffers now: in sign-off 1 such wires gave most of the antenna
+# misses and the slews over 1 ns. The margins leave room for the routed detours.
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 save_stage place_repair
 

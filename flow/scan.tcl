@@ -5,7 +5,6 @@ open_stage placed $place_corners
 # holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_y0 [microns [$core yMin]]

@@ -32,6 +32,10 @@ proc open_stage {stage {corners ""}} {
   read_views $corners
   read_db $::build/$stage.odb
   read_constraints
+
+  # conb_1 beside some cells breaks npc.2, so it keeps one site clear on each side.
+  set_placement_padding -global -left $::detail_padding -right $::detail_padding
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
 }
 
 proc save_stage {stage} {

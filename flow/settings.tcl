@@ -41,7 +41,10 @@ set test_enable_net gate_test_en
 # bands follow from it.
 set die_area {0 0 3312.57 2208.38}
 set core_area {15.18 10.88 3297.28 2197.76}
-set macro_gap 70.0
+# Gaps take the width that the end channels don't need. In routing 1 each 70 um gap carried 116 to
+# 144 crossing nets on 184 free vertical tracks and overflowed at its mouths, while the 170 um end
+# channels carried 4 to 30 on 480 (runs/route_2.rst).
+set macro_gap 149.0                        ;# end channels 51.35 um
 set macro_halo 4.0
 set upper_row_top 1829.30                  ;# 0.8 um above 265 x 6.9 um
 set lower_row_top 794.30                   ;# 0.8 um above 115 x 6.9 um
@@ -69,6 +72,8 @@ set met5_strap {width 3.2 pitch 54.4 offset 27.2}
 # Placement is timed at the slow corner alone; hold at the fast corner is repaired after the tree.
 set place_corners [list $slow_corner]
 set place_density 0.45                     ;# at 0.55 the logic packed band B's middle and overflowed
+set global_padding 2                       ;# sites each side, for pin access on met1
+set detail_padding 1
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 set min_routing_layer met1
 set max_routing_layer met4

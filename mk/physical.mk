@@ -54,7 +54,7 @@ utilization-bad:
 	@mkdir -p $(PHYS_BAD)
 	@if DB=$(DB) UTILIZATION_CHANGE=$(UTILIZATION_BAD) REPORTS=$(PHYS_BAD) $(PHYS_RUN) scripts/utilization.tcl > $(PHYS_BAD)/utilization.log 2>&1; then \
 	  echo "utilization passed a bad database"; exit 1; fi
-	@for item in master_class utilization; do \
+	@for item in master_class outline; do \
 	  grep -q "^FAIL $$item" $(PHYS_BAD)/utilization.log || { echo "utilization missed $$item"; tail -5 $(PHYS_BAD)/utilization.log; exit 1; }; done
 	@grep '^FAIL' $(PHYS_BAD)/utilization.log
 	@echo "utilization fails on the bad database as it should"

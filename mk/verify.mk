@@ -39,3 +39,41 @@ four-state-bad:
 	@cat $(XCHECK_BAD_LOG)
 	@grep -q '^UNKNOWN s_axi_' $(XCHECK_BAD_LOG) || { echo "four-state check failed without an unknown AXI output"; exit 1; }
 	@echo "four-state check fails on the register without reset as it should"
+
+# REVISIONS
+# Revision B keeps revision A's die area, pins and macro placement exactly. REVB_DB names B's
+# routed database and has no default.
+OPENROAD ?= openroad
+REVA_DB ?= $(BUILD)/final.odb
+REVB_DB ?=
+COMPARE_OUT ?= $(BUILD)/compare
+COMPARE_RUN = $(OPENROAD) -no_init -exit scripts/compare_revisions.tcl
+COMPARE_LOG = $(COMPARE_OUT)/compare_revisions.log
+
+.PHONY: compare-revisions compare-revisions-bad
+
+compare-revisions:
+	@test -n "$(REVB_DB)" || { echo "compare-revisions: REVB_DB= must name revision B's database"; exit 1; }
+	@test -f $(REVA_DB) || { echo "compare-revisions: no database $(REVA_DB)"; exit 1; }
+	@test -f $(REVB_DB) || { echo "compare-revisions: no database $(REVB_DB)"; exit 1; }
+	@mkdir -p $(COMPARE_OUT)
+	@REVA_DB=$(REVA_DB) REVB_DB=$(REVB_DB) $(COMPARE_RUN) > $(COMPARE_LOG) 2>&1; status=$$?; \
+	  grep -q '^REVISION COMPARE' $(COMPARE_LOG) || { tail -5 $(COMPARE_LOG); exit 1; }; \
+	  grep -E '^(FAIL|revision|REVISION)' $(COMPARE_LOG); exit $$status
+
+# Revision A against itself must fail with each change below, on that change's own item alone.
+COMPARE_BAD_CASES := revision_pin_moved/pin/pix_data[0] revision_macro_moved/macro/u_cov1.u_macro
+
+compare-revisions-bad:
+	@test -f $(REVA_DB) || { echo "compare-revisions-bad: no database $(REVA_DB)"; exit 1; }
+	@mkdir -p $(COMPARE_OUT)/bad
+	@set -f; for case in $(COMPARE_BAD_CASES); do \
+	  change=$${case%%/*}; rest=$${case#*/}; item=$${rest%%/*}; name=$${rest#*/}; log=$(COMPARE_OUT)/bad/$$change.log; \
+	  if REVA_DB=$(REVA_DB) REVB_DB=$(REVA_DB) COMPARE_CHANGE=tests/cases/$$change.tcl $(COMPARE_RUN) > $$log 2>&1; then \
+	    echo "compare_revisions passed revision A against itself with tests/cases/$$change.tcl"; exit 1; fi; \
+	  awk -v item="$$item" -v name="$$name" '$$1 == "FAIL" { failed++; if ($$2 == item && $$3 == name) caught = 1 } \
+	    END { exit !(failed == 1 && caught) }' $$log || \
+	    { echo "compare_revisions did not fail on $$item $$name alone"; grep -E '^(FAIL|REVISION)' $$log; tail -3 $$log; exit 1; }; \
+	  grep -E '^(FAIL|REVISION)' $$log; \
+	done
+	@echo "compare_revisions fails on the moved pin and the moved macro, each on its own item, as it should"

@@ -93,3 +93,32 @@ $(VIEWS_OUT)/colcal.sdc: $(DB) $(if $(filter 1,$(ROUTED)),$(VIEWS_OUT)/colcal_$(
 $(VIEWS_OUT)/colcal_pin_order.tcl: $(DB) $(BUILD)/pin_order.tcl scripts/view_pins.tcl $(VIEW_SESSION)
 	@mkdir -p $(dir $@)
 	VIEW_OUT=$@ $(VIEW_RUN) scripts/view_pins.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# REVISION B LEF
+# Revision B's abstract must equal revision A's byte for byte. REVB_LEF is B's abstract, written
+# here from REVB_DB, B's routed database, unless it is given.
+REVB_DB ?=
+REVB_VIEWS ?= $(BUILD)/revb_views
+REVB_LEF ?= $(REVB_VIEWS)/colcal.lef
+LEF_BAD ?= $(BUILD)/lef_bad
+
+.PHONY: lef-compare lef-compare-bad
+
+lef-compare: $(VIEWS_OUT)/colcal.lef $(REVB_LEF)
+	@cmp $(VIEWS_OUT)/colcal.lef $(REVB_LEF) || { echo "the LEF of revision B differs from revision A's"; exit 1; }
+	@echo "the LEF of revision B ($(REVB_LEF)) is identical to revision A's ($(VIEWS_OUT)/colcal.lef)"
+
+# Written on every run, because REVB_DB may name a database older than the last file.
+$(REVB_VIEWS)/colcal.lef: $(REVB_DB) scripts/view_lef.tcl $(VIEW_SESSION) FORCE
+	@test -n "$(REVB_DB)" || { echo "lef-compare: REVB_DB= must name revision B's database, or REVB_LEF= its LEF"; exit 1; }
+	@mkdir -p $(dir $@)
+	VIEW_DB=$(REVB_DB) VIEW_OUT=$@ $(OPENROAD) -no_init -exit scripts/view_lef.tcl > $(basename $@).lef.log 2>&1 || { tail -20 $(basename $@).lef.log; exit 1; }
+
+# The comparison must fail on a LEF written from revision A's database with one pin moved.
+lef-compare-bad: $(VIEWS_OUT)/colcal.lef
+	@mkdir -p $(LEF_BAD)
+	@VIEW_DB=$(DB) VIEW_CHANGE=tests/cases/revision_pin_moved.tcl VIEW_OUT=$(LEF_BAD)/colcal.lef $(OPENROAD) -no_init -exit scripts/view_lef.tcl \
+	  > $(LEF_BAD)/colcal.lef.log 2>&1 || { tail -20 $(LEF_BAD)/colcal.lef.log; exit 1; }
+	@if cmp $(VIEWS_OUT)/colcal.lef $(LEF_BAD)/colcal.lef; then echo "lef-compare passed a LEF with a moved pin"; exit 1; fi
+	@diff $(VIEWS_OUT)/colcal.lef $(LEF_BAD)/colcal.lef | grep -E '^[<>]' | head -8
+	@echo "lef-compare fails on the LEF with a moved pin as it should"

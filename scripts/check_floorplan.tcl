@@ -41,6 +41,32 @@ proc distance {box_a box_b} {
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
+# PHYSICAL CELLS
+# Fill, decap and tap cells are found by master class and carry no signal pin. They are most of the
+# instances of a routed block, so the loops below take the other cells (and the taps where they
+# count), and the supply pins of all three are counted by master.
+set physical_types [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} continue
+    set signal_pins 0
+    foreach mterm [$master getMTerms] { if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins } }
+    if {!$signal_pins} { dict set physical_types $master [$master getType] }
+  }
+}
+set cells {}
+set taps {}
+set physical_counts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $physical_types $master]} {
+    lappend cells $inst
+    continue
+  }
+  dict incr physical_counts $master
+  if {[dict get $physical_types $master] eq "CORE_WELLTAP"} { lappend taps $inst }
+}
+
 # OUTLINE
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -52,7 +78,7 @@ set core_area_um2 [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # MACROS
 set srams {}
-foreach inst [$block getInsts] {
+foreach inst $cells {
   if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
 }
 judge macro_count [expr {[llength $srams] == 8}] "[llength $srams] SRAMs"
@@ -77,14 +103,42 @@ foreach inst $srams {
   dict lappend rows [microns [$box yMin]] $box
 }
 judge macro_rows [expr {[dict size $rows] == 2}] "[dict size $rows] rows"
+
+# Upright met4 straps of a supply net inside an x span, reaching over a y span
+proc straps_within {net_name x0 x1 y0 y1} {
+  set count 0
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met4" || [$box getDY] < [$box getDX]} continue
+      if {[microns [$box xMin]] < $x0 || [microns [$box xMax]] > $x1} continue
+      if {[microns [$box yMin]] > $y0 || [microns [$box yMax]] < $y1} continue
+      incr count
+    }
+  }
+  return $count
+}
+
 dict for {row boxes} $rows {
   set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
   set left [expr {[microns [[lindex $boxes 0] xMin]] - $core_x0}]
   set right [expr {$core_x1 - [microns [[lindex $boxes end] xMax]]}]
   judge end_channels [expr {$left >= 50.0 && $right >= 50.0}] [format "row at %.2f: %.2f and %.2f um, at least 50" $row $left $right]
+
+  # The rows of an end channel reach the grid only through straps between the core edge and the
+  # macro's halo, so each channel needs one of each supply net over the row's height.
+  set row_y0 [microns [[lindex $boxes 0] yMin]]
+  set row_y1 [microns [[lindex $boxes 0] yMax]]
+  set west_edge [expr {[microns [[lindex $boxes 0] xMin]] - $macro_halo}]
+  set east_edge [expr {[microns [[lindex $boxes end] xMax]] + $macro_halo}]
+  foreach {side x0 x1} [list west $core_x0 $west_edge east $east_edge $core_x1] {
+    set found {}
+    foreach net_name {VDD VSS} { lappend found $net_name [straps_within $net_name $x0 $x1 $row_y0 $row_y1] }
+    judge end_channel_straps [expr {[dict get $found VDD] > 0 && [dict get $found VSS] > 0}] \
+      [format "row at %.2f, %s channel: %s met4 straps" $row $side $found]
+  }
   for {set index 1} {$index < [llength $boxes]} {incr index} {
     set gap [microns [expr {[[lindex $boxes $index] xMin] - [[lindex $boxes [expr {$index - 1}]] xMax]}]]
-    judge macro_gaps [expr {$gap >= 60.0 && $gap <= 80.0}] [format "row at %.2f: gap %.2f um, 60 to 80" $row $gap]
+    judge macro_gaps [expr {$gap >= 140.0 && $gap <= 160.0}] [format "row at %.2f: gap %.2f um, 140 to 160" $row $gap]
   }
 }
 
@@ -93,15 +147,19 @@ set intruders 0
 set soft_blockages 0
 foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft_blockages } }
 set halo_dbu [expr {round($macro_halo * $dbu)}]
-foreach inst [$block getInsts] {
+set keepouts {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+foreach inst [concat $cells $taps] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
-  foreach sram $srams {
-    set keepout [$sram getBBox]
-    if {[$box xMin] < [$keepout xMax] + $halo_dbu && [$keepout xMin] - $halo_dbu < [$box xMax] &&
-        [$box yMin] < [$keepout yMax] + $halo_dbu && [$keepout yMin] - $halo_dbu < [$box yMax]} {
-      incr intruders
-    }
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach keepout $keepouts {
+    lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+    if {$x0 < $keep_x1 && $keep_x0 < $x1 && $y0 < $keep_y1 && $keep_y0 < $y1} { incr intruders }
   }
 }
 # Global placement leaves cells off the rows, so halos are judged once cells are legal.
@@ -116,7 +174,7 @@ judge channel_keepouts [expr {$soft_blockages >= 10}] "$soft_blockages soft bloc
 # Cells of every kind, taps included, plus the macros, over the core.
 set cell_area 0.0
 set unplaced 0
-foreach inst [$block getInsts] {
+foreach inst [concat $cells $taps] {
   set master [$inst getMaster]
   if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
   if {![$inst isPlaced]} { incr unplaced }
@@ -152,13 +210,14 @@ judge pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pin
 judge routing_layers [expr {$max_routing_layer eq "met4" && $min_routing_layer eq "met1"}] "signals on $min_routing_layer to $max_routing_layer"
 set high_wires 0
 set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
+# The decoder returns its opcodes as numbers, so the end is compared with the enum's value.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[$decoder next] ne "END_DECODE"} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires; break }
   }
@@ -255,7 +314,7 @@ set bad_gates {}
 set plain_flops 0
 set scan_flops 0
 set asynchronous {}
-foreach inst [$block getInsts] {
+foreach inst $cells {
   set master [[$inst getMaster] getName]
   # Both resets act synchronously, so no register may have a reset or set pin.
   if {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"} {
@@ -303,7 +362,7 @@ proc scan_driver {net} {
 
 set previous [dict create]
 set stitched 0
-foreach inst [$block getInsts] {
+foreach inst $cells {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL" || ![is_register $inst]} continue
   set driver [scan_driver [$scan_data getNet]]
@@ -330,11 +389,27 @@ if {!$stitched} {
 
 # SUPPLIES
 set floating 0
-foreach inst [$block getInsts] {
+set cell_held_pins 0
+foreach inst $cells {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { incr floating }
+    } elseif {[$net getSigType] in {POWER GROUND}} {
+      incr cell_held_pins
+    }
   }
 }
+
+# Fill, decap and tap cells have supply pins alone. Those of their pins that the supply nets do not
+# hold, once the other cells' pins are taken off, are unconnected.
+set physical_pins 0
+dict for {master count} $physical_counts { incr physical_pins [expr {$count * [$master getMTermCount]}] }
+set held_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { incr held_pins [$net getITermCount] }
+}
+incr floating [expr {$physical_pins - ($held_pins - $cell_held_pins)}]
 judge supply_pins [expr {$floating == 0}] "$floating supply pins unconnected"
 # Before legalization the cells sit off their rails, so only the grid, the macros and the taps are
 # checked then, with the other cells taken out of the placement in this session only.

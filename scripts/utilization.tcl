@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set frozen_die $die_area
+set frozen_core $core_area
 set_thread_count 4
 
 if {![info exists ::env(DB)] || $::env(DB) eq ""} { error "utilization: DB is not set" }
@@ -112,7 +114,7 @@ lappend report "" \
   [format "taps               %12.1f um2 (%d)" $tap_area [lindex [dict get $terms taps] 0]] \
   [format "macros             %12.1f um2 (%d)" $macro_area [lindex [dict get $terms macros] 0]] \
   [format "core               %12.1f um2, rows %.1f um2, die %.1f um2" $core_area $row_area $die_area_um2] \
-  [format "utilization        %12.2f %%, limit %.1f %%" $utilization $utilization_max] ""
+  [format "utilization        %12.2f %%, against %.1f %% at RTL freeze" $utilization $utilization_max] ""
 
 # CHECKS
 set failures 0
@@ -124,7 +126,17 @@ judge master_class [expr {![dict size $unknown]}] "masters of no known class: [d
 judge placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 judge macros [expr {[lindex [dict get $terms macros] 0] == 8}] "[lindex [dict get $terms macros] 0] SRAMs"
 judge taps [expr {[lindex [dict get $terms taps] 0] > 0}] "[lindex [dict get $terms taps] 0] tap cells"
-judge utilization [expr {$utilization <= $utilization_max}] [format "%.2f %%, at most %.1f %%" $utilization $utilization_max]
+# The outline was fixed at RTL freeze for 43%. From then on the die and core must be exactly the
+# frozen ones, and the utilization is reported beside the freeze figure.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($units)} }]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($units)} }]
+set same 1
+foreach value [concat $outline $core_box] frozen [concat $frozen_die $frozen_core] {
+  if {abs($value - $frozen) > 0.0005} { set same 0 }
+}
+judge outline $same "die {$outline} core {$core_box}, frozen die {$frozen_die} core {$frozen_core}"
 set verdict [expr {$failures ? "UTILIZATION FAIL ($failures)" : "UTILIZATION PASS"}]
 lappend report $verdict
 

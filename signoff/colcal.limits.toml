@@ -99,3 +99,21 @@ max = 8
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze from revision A at 43% utilization: 3,312.57 x 2,208.38 um, a 3:2 rectangle
+# with its long axis west to east. Revision B keeps it.
+[[goal]]
+figure = "die_width_um"
+min = 3312.565
+max = 3312.575
+
+[[goal]]
+figure = "die_height_um"
+min = 2208.375
+max = 2208.385
+
+[[goal]]
+figure = "die_area_um2"
+min = 7315400
+max = 7315430

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_align.tcl]
+set clock_tree_built 1
+open_stage route [list $slow_corner $fast_corner]
+# Shift paths are repaired with the functional ones, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set block [ord::get_db_block]
+file mkdir $build/reports $build/eco
+
+# EXTRACTION
+# Each corner is extracted in a session of its own from the routed database, because extraction
+# drops the router's patches from the database it runs on.
+set rules_dir $pdk/libs.tech/openlane
+foreach {corner rules} [list $slow_corner max $fast_corner min] {
+  set spef $build/eco/$corner.spef
+  set script $build/eco/extract_$corner.tcl
+  set channel [open $script w]
+  puts $channel "read_db $build/route.odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre"
+  puts $channel "write_spef $spef.tmp"
+  puts $channel "file rename -force $spef.tmp $spef"
+  close $channel
+  exec openroad -no_init -exit -threads $threads $script > $build/eco/extract_$corner.log 2>@1
+  read_spef -corner $corner $spef
+}
+puts "before the ECO, on extracted parasitics:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SNAPSHOT
+# Cells and connections as routed, to find afterwards what the repairs touched.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+}
+remove_fillers
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] { dict set connections [$net getName] [net_pins $net] }
+
+# REPAIR
+global_route -start_incremental
+align_axi_clock ""
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.02
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Cells that the repairs left alone are locked, so that legalizing moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} continue
+  lassign [dict get $cells $name] master
+  if {[[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+check_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# TOUCHED NETS
+# A net whose pins changed, or which reaches a new, resized or moved cell, loses its wires and is
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] &&
+      [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: [llength $locked] cells kept in place, [dict size $touched] nets touched, $rewired unrouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+
+# DETAILED ROUTING
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $build/reports/eco_antenna_$round.rpt]
+  if {!$violations} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  check_placement
+  detailed_route -output_drc $build/reports/eco_drc_$round.rpt -verbose 1
+}
+check_antennas
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v

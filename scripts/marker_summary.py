@@ -1,0 +1,52 @@
+import collections
+import re
+import sys
+
+report_path = sys.argv[1]
+upper_row = (1412.76, 1829.30)   # y span of the macro rows
+lower_row = (377.76, 794.30)
+column_width = 330.0
+
+pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+by_type = collections.Counter()
+by_place = collections.Counter()
+count = 0
+kind = None
+with open(report_path) as report:
+    for line in report:
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].strip()
+            continue
+        found = pattern.search(line)
+        if not found:
+            if "bbox" in line:
+                raise SystemExit(f"{report_path}: unread marker line: {line.strip()}")
+            continue
+        if kind is None:
+            raise SystemExit(f"{report_path}: marker without a type: {line.strip()}")
+        x0, y0, x1, y1 = (float(value) for value in found.groups()[:4])
+        y = (y0 + y1) / 2
+        if y > upper_row[1]:
+            band = "A"
+        elif y >= upper_row[0]:
+            band = "upper row"
+        elif y > lower_row[1]:
+            band = "B"
+        elif y >= lower_row[0]:
+            band = "lower row"
+        else:
+            band = "C"
+        by_type[(kind, found.group(5))] += 1
+        by_place[(band, int(((x0 + x1) / 2) // column_width))] += 1
+        count += 1
+        kind = None
+
+if kind is not None:
+    raise SystemExit(f"{report_path}: marker '{kind}' without a box")
+
+print(f"markers: {count}")
+for (kind, layer), number in by_type.most_common():
+    print(f"{number:8d}  {kind} on {layer}")
+print(f"by band and {column_width:.0f} um column, west to east:")
+for band in ("A", "upper row", "B", "lower row", "C"):
+    print(f"{band:10s} " + " ".join(f"{by_place[(band, column)]:5d}" for column in range(11)))
