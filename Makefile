@@ -189,4 +189,4 @@ check-floorplan-final: $(BUILD)/final.odb
 
 .PHONY: signoff signoff-command check-floorplan-final check-chains-bad
 
-include mk/views.mk mk/physical.mk mk/verify.mk mk/eco.mk
+include mk/views.mk mk/physical.mk mk/verify.mk mk/eco.mk mk/revb.mk

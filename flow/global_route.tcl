@@ -42,8 +42,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # REPAIR ON GLOBAL ROUTES
 # The clocks are aligned first, since hold repair follows their arrivals. Setup is repaired at ss
 # and hold at ff, with ss watched, in one session with both corners.
+# In incremental mode the resizer keeps the routed parasitics up to date, so the alignment names
+# no estimate of its own.
 global_route -start_incremental
-align_axi_clock -global_routing
+align_axi_clock ""
 repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
