@@ -58,11 +58,11 @@ $(BUILD)/stamps/scan: $(BUILD)/placed.odb FORCE
 $(BUILD)/stamps/cts: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl flow/clock_align.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$(BUILD)/global_route.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/clock_align.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version)
 
 # STAGES
 $(BUILD)/views/.done: $(BUILD)/stamps/views

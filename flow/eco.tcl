@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] session.tcl]
-source [file join [file dirname [info script]] clock_align.tcl]
 set clock_tree_built 1
 open_stage route [list $slow_corner $fast_corner]
 # Shift paths are repaired with the functional ones, so scan_en is left free.
@@ -46,7 +45,6 @@ foreach net [$block getNets] { dict set connections [$net getName] [net_pins $ne
 
 # REPAIR
 global_route -start_incremental
-align_axi_clock ""
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02

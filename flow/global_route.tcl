@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] session.tcl]
-source [file join [file dirname [info script]] clock_align.tcl]
 set clock_tree_built 1
 open_stage cts [list $slow_corner $fast_corner]
 # Shift paths are repaired with the functional ones, so scan_en is left free.
@@ -40,12 +39,10 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR ON GLOBAL ROUTES
-# The clocks are aligned first, since hold repair follows their arrivals. Setup is repaired at ss
-# and hold at ff, with ss watched, in one session with both corners.
-# In incremental mode the resizer keeps the routed parasitics up to date, so the alignment names
-# no estimate of its own.
+# Setup is repaired at ss and hold at ff, with ss watched, in one session with both corners. The
+# trees keep the alignment of the tree stage: on these routes it held within 0.4 ns, and an
+# alignment step here stopped the stage (EST-0005 inside incremental mode, EST-0104 after it).
 global_route -start_incremental
-align_axi_clock ""
 repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05

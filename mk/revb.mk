@@ -40,11 +40,11 @@ $(BUILD_REVB)/stamps/scan: $(BUILD_REVB)/placed.odb FORCE
 $(BUILD_REVB)/stamps/cts: $(BUILD_REVB)/scan.odb FORCE
 	$(call stamp,$(BUILD_REVB)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/global_route: $(BUILD_REVB)/cts.odb FORCE
-	$(call stamp,$(BUILD_REVB)/cts.odb flow/global_route.tcl flow/clock_align.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD_REVB)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/route: $(BUILD_REVB)/global_route.odb FORCE
 	$(call stamp,$(BUILD_REVB)/global_route.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/eco: $(BUILD_REVB)/route.odb FORCE
-	$(call stamp,$(BUILD_REVB)/route.odb flow/eco.tcl flow/clock_align.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD_REVB)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version)
 
 # STAGES
 $(BUILD_REVB)/views/.done: $(BUILD_REVB)/stamps/views
