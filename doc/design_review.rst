@@ -232,3 +232,97 @@ specification, worked the changed floorplan again.
      - low
      - Corrected in the specification.
      - Floorplan check, item ``outline``.
+
+Revision B review
+=================
+
+One reviewer, given only the requirements and the revision B sections,
+worked the skip rule. The rule itself is the requirements' (one running mean
+per lane); where a finding asks to change it, the limit is stated instead.
+Rows whose fix is not yet in the specification, model, RTL or bench are
+marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - B-R1
+     - One lane with windows at two noise levels (1 and 5 DN): at multiple 3
+       the columns just past the edge are skipped on most visits, and about
+       ten are marked as defects within 1,600 lines.
+     - high
+     - None to the rule, which the requirements define per lane. The
+       specification is to state that a lane's windows must share one noise
+       level, and drop the claim that multiples of 3 and above mark no
+       column in practice. Open.
+     - Model run with two levels in one line (open).
+   * - B-R2
+     - A column whose residual starts above the threshold (after a fill, or
+       a cleared defect written with a wrong offset) is skipped from its
+       first visit and marked again.
+     - medium
+     - The specification is to require the rule off during a fill and until
+       the fit has settled, and to say that clearing a defect re-marks the
+       column unless the written coefficients already meet the threshold.
+       Open.
+     - Model test of a fill with the rule on (open).
+   * - B-R3
+     - A column with its defect bit set still steps the lane's mean, so a
+       1,000 DN defect hides a 20 DN outlier in the next 70 columns on every
+       line.
+     - medium
+     - Updates of a column whose word has D set are not to step the mean.
+       Open: a change to the model, RTL and bench patches.
+     - Model test of an outlier behind a marked column (open).
+   * - B-R4
+     - The skip decision, a lane select, MULT x M and a 23-bit compare in one
+       stage, adds up to about 13.5 ns at ss.
+     - medium
+     - MULT x M is to be registered at E2 and compared at E3; no stage needs
+       the decision before the write-back. The RTL patch's synthesis and
+       the revision B flow give the path's slack. Open.
+     - Revision B placement and routing timing reports (open).
+   * - B-R5
+     - With noise-free residuals the mean falls to 0 and any residual is
+       skipped at every multiple.
+     - low
+     - None; a sensor's residual always carries noise. The specification is
+       to state it. Open.
+     - Model test of zero residuals (open).
+   * - B-R6
+     - In lines of 38 pixels or fewer a column's second update reads its
+       count and defect bit before the first is written.
+     - low
+     - Stated as a condition, like the model's 64-pixel line limit. Open.
+     - Bench run with 16-pixel lines (open).
+   * - B-R7
+     - ``SKIPS.DEFECT`` has no atomic read and clear, so a defect counted
+       between software's read and write is lost to the counter.
+     - low
+     - None; ``IRQ_STATUS.DEFECT`` is set again and software scans the
+       memories. The specification is to say so. Open.
+     - Bench run of a defect in the cycle of the ``SKIPS`` write (open).
+   * - B-R8
+     - After a core reset the mean restarts at its top, so a run's stored
+       count is cleared by the first accepted update, not continued.
+     - low
+     - The specification's text is to be corrected. Open.
+     - Model test of a core reset in a run (to be sharpened).
+   * - B-R9
+     - Revision A's interface says ``irq`` is the OR of ``IRQ_STATUS`` and
+       ``IRQ_ENABLE``; revision B says a bit set in both.
+     - low
+     - The RTL raises ``irq`` for a bit set in both (the OR of their AND);
+       revision A's text now says so.
+     - Bench runs ``regs`` (revision A) and the revision B interrupt run.
+   * - B-R10
+     - A column stuck at 0 or 4,095 fails the clip rule, is never decided and
+       never marked.
+     - low
+     - Stated in the specification as what the defect bit cannot show. Open.
+     - Model case of a stuck column (open).

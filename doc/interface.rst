@@ -240,8 +240,8 @@ a core reset.
      - RW
      - 0
      - same bits, each an ordinary read-write bit (bit 2 holds a written 1
-       although ``DEFECT`` stays 0); ``irq`` = OR of ``IRQ_STATUS`` and
-       ``IRQ_ENABLE``
+       although ``DEFECT`` stays 0); ``irq`` is high while any bit is set
+       in both ``IRQ_STATUS`` and ``IRQ_ENABLE``
    * - 0x0014
      - ``FILL``
      - RW

@@ -38,11 +38,13 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+save_stage global_route_unrepaired
+
 # REPAIR ON GLOBAL ROUTES
 # Setup is repaired at ss and hold at ff, with ss watched, in one session with both corners. The
 # trees keep the alignment of the tree stage: on these routes it held within 0.4 ns, and an
 # alignment step here stopped the stage (EST-0005 inside incremental mode, EST-0104 after it).
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -71,5 +73,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
-puts [format "axi_clk %.3f ns, core_clk %.3f ns mean arrival at ss" \
-  [mean_clock_arrival axi_clk $slow_corner] [mean_clock_arrival core_clk $slow_corner]]

@@ -118,3 +118,33 @@ uncertainty; before the clock tree the clocks are ideal.
      - 74,173 router markers; DRC 14 of 17 rules fail
      - 43.29%
      - route_1.rst, signoff_1.rst
+   * - placement 4, widened gaps, padding
+     - 3c5d3f5
+     - detailed placement
+     - +0.316
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42%
+     - placement_4.rst
+   * - clock tree 4, upsized gates, port buffer
+     - 3c5d3f5
+     - clock tree, timing repair
+     - +0.066
+     - 0
+     - +0.039 (estimate)
+     - not run
+     - not run
+     - 43%
+     - clock_tree_4.rst
+   * - global routing 3
+     - 3c5d3f5
+     - global routing, repair not finished
+     - -3.246 before repair
+     - -62.9 before repair
+     - -1.292 before repair
+     - 153
+     - not run
+     - 
+     - global_route_3.rst

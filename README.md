@@ -32,7 +32,7 @@ name the run and commit that made them; records are in runs/.
 | clock arrival at port registers (own script) | within 0.5 ns of the mean | 0.129 ns at ss on the routed database, estimated wires | `make clock-arrival`, routing 1, 8fa7c5c |
 | SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | 0.27 to 0.41 ns at ss; read-capture margin at least 0.062 ns (ff), estimated wires | `make clock-arrival`, routing 1, 8fa7c5c |
 | scan shift through 16 chains of the routed netlist | every chain returns the pattern | 16 of 16 | `make scan-shift`, routing 1, 68154ee |
-| utilization (own script, routed) | 43% | 43.29% on the routed pass; the frozen outline is solved from it for 42.99% | `make utilization`, routing 1, 68154ee |
+| utilization (own script, routed) | frozen outline, reported beside 43% at freeze | 43.29% on the first routed pass (earlier outline); 43% design area by OpenROAD after clock tree 4 on the frozen outline (own script not yet run on it) | `make utilization`, routing 1, 68154ee; clock tree 4, 3c5d3f5 |
 | detailed routing | no marker | 74,173 markers after two rounds | routing 1, 68154ee |
 | `signoff` checks passed | all | lock, design, size, equiv, bench, coverage, mutants, gatesim (24 of 24 runs on both netlists), placement, macros, grid, parasitics, corners, power, ir, sdc, constrained, exceptions; structure and crossings after a fix of the configuration (`--only` run) | whole `signoff` run, routing 1, 68154ee |
 | routing, antennas | clean | 448 nets over an antenna rule; the router's checker fails 16 of 20 rule items (met1 shorts and spacing most of them) | whole `signoff` run, routing 1, 68154ee |
@@ -44,7 +44,7 @@ name the run and commit that made them; records are in runs/.
 | RTL against the final netlist (`signoff` rtl) | every register matches | 1,752 of 11,426 registers differ by the command's comparison, cause not settled | whole `signoff` run, routing 1, 68154ee |
 | hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | all built from the routed database of the first pass by `make views` (6 minutes) | routing 1, 8c6cf0c |
 | instances | about 35,000 (ceiling 70,000) | 53,637 synthesised | synthesis, 7520a29 |
-| outline | 3:2, 43% utilization, end channels of 50 um or more | 3,312.57 x 2,208.38 um (7.315 mm2), end channels 169.7 um; it places (global placement and the floorplan check) | `make global_place` and the floorplan check, 908a4c2 |
+| outline | 3:2, 43% utilization, end channels of 50 um or more | 3,312.57 x 2,208.38 um (7.315 mm2), gaps about 149 um, end channels 51.52 um; placement 4 and the floorplan check pass | placement 4, 3c5d3f5 |
 | signal layers | met1 to met4 | met1 to met4 (floorplan check) | placement 3, aca78bc |
 
 Figures on SRAM paths are estimates from the macro's typical-only model.
@@ -63,27 +63,34 @@ from `make signoff` and each fails on its bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Detailed routing is far from clean: the router stops after two rounds, with
-  74,173 markers left, mostly met1 shorts and spacing in band B
-  (runs/route_1.rst). Every layout, deck and timing figure of this pass rests
-  on that layout.
-- Setup (-13.0 ns at ss) and hold (-1.18 ns at ss, -0.44 ns at ff), slew and
-  capacitance, port-register skew and clock slew all miss on this layout,
-  which has no repair after global routing and detours round the markers
-  (runs/signoff_1.rst). Repair at global routing and an ECO stage on the
-  routed database come next.
-- 448 nets break an antenna rule after one round of repair; DRC fails 14 of
-  17 rule items and LVS finds 1,466 shorts, from the same routing.
-- The floorplan check gave no verdict on the routed database within 40 minutes
-  (its loops over 523,517 fill cells); on the stitched placement it passes
-  every item except the outline, which the routed pass took from the earlier
-  solve.
+- The second pass is under way and has reached global routing. Routing 1's
+  markers and overflow were read by type, layer and place: they followed the
+  funnel of the 70 um macro gaps (runs/route_1.rst, `runs/markers_route_1.png`,
+  `runs/congestion_global_route_2.png`). The gaps now take the end channels'
+  width (about 149 um, end channels 51.52 um, reviewed again as F1 to F5 of
+  doc/design_review.rst), cells are padded for pin access and long nets
+  buffered. Global routing overflow fell from 847 to 153 (runs/global_route_3.rst);
+  the repair after global routing, detailed routing to convergence with its
+  antenna rounds and the ECO stage (`flow/eco.tcl`) have not yet run to the
+  end, so every timing, routing, antenna, DRC and LVS figure in the table is
+  still the first pass's.
+- Clock tree 4 (runs/clock_tree_4.rst) brings `core_clk`'s mean arrival at ss
+  from 5.78 to 4.83 ns on estimated wires; port skew, clock slew and the
+  `axi_clk` crossing on routed wires are open until the pass is routed. The
+  flow's STA removes common-path pessimism; a trunk with non-default rules
+  was not built.
+- The command's `rtl` comparison: its cause is settled on the synthesised
+  netlist (clock gates opened by `test_mode`, renamed 2-D register arrays, a
+  recoded state machine), and `test_mode` is now held in the configuration;
+  the synthesis change that passed `--only rtl` waits for the next full run.
 - `runs/signoff.csv` is not recorded while the figures describe an unrepaired
   layout.
-- The command's `rtl` comparison finds 1,752 registers that differ from the
-  RTL while `equiv` and `gatesim` pass; the cause is not settled.
-- Utilization of the routed pass is 43.29%; the outline in `flow/settings.tcl`
-  is solved again from it and placed, but not yet routed.
+- Revision B: the specification and interface sections, the model patch
+  (`eco/model.patch`), its review (B-R1 to B-R10, most of them still open),
+  the revision B flow (`flow/revb_floorplan.tcl`, `mk/revb.mk`,
+  `signoff/colcal_revb.toml`) and the revision compare and LEF compare
+  scripts exist; the RTL and bench patches do not yet, so no revision B
+  netlist or layout exists.
 - The 32-bit covariance word needs the lane's pivot within about one standard
   deviation of the raw spread (specification, "Covariance word").
 
@@ -92,7 +99,7 @@ Open, each listed in `signoff/pending` with its figure:
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: model tests, vector check, `signoff` on lock, design and bench, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make scan`, `make cts`, `make global_route`, `make route` | one flow stage each, from the stage before; a stage runs again only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make scan`, `make cts`, `make global_route`, `make route`, `make eco` | one flow stage each, from the stage before; a stage runs again only when the content of its inputs changes |
 | `make signoff` | the flow to GDS, the `signoff` command on it, and our own checks: scan shift, four-state simulation, utilization, clock arrival and the floorplan check (use `make -k` to run them all whatever fails) |
 | `make views` | hand-off views of the routed database: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC and pin order |
 | `make model` | the model's tests (`python3 -m pytest model -q`) |
