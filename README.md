@@ -89,8 +89,12 @@ Open, each listed in `signoff/pending` with its figure:
   (`eco/model.patch`), its review (B-R1 to B-R10, most of them still open),
   the revision B flow (`flow/revb_floorplan.tcl`, `mk/revb.mk`,
   `signoff/colcal_revb.toml`) and the revision compare and LEF compare
-  scripts exist; the RTL and bench patches do not yet, so no revision B
-  netlist or layout exists.
+  scripts exist. The RTL patch (`eco/rtl.patch`) applies after the model
+  patch and synthesises to 55,789 cells (+4.0%); the model's defect vectors
+  pass on it, and revision A's bench passes 8 of 12 runs, the other four
+  differing only where revision B is specified to (ID, new reset values, a
+  defect bit loaded by the engine run). The revision B bench patch does not
+  exist yet, so no revision B bench, layout or sign-off has run.
 - The 32-bit covariance word needs the lane's pivot within about one standard
   deviation of the raw spread (specification, "Covariance word").
 
