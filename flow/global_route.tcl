@@ -38,8 +38,6 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage global_route_unrepaired
-
 # REPAIR ON GLOBAL ROUTES
 # Setup is repaired at ss and hold at ff, with ss watched, in one session with both corners. The
 # trees keep the alignment of the tree stage: on these routes it held within 0.4 ns, and an
@@ -55,7 +53,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # ANTENNAS
 # Long nets were buffered by repair, so few need diodes; the margin covers the detailed router's
 # departures from the global routes.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+# The routes keep some overflow, which the repair's reroute must accept as the router did.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
 check_placement
 global_connect
 save_stage global_route

@@ -140,7 +140,7 @@ uncertainty; before the clock tree the clocks are ideal.
      - clock_tree_4.rst
    * - global routing 3
      - 3c5d3f5
-     - global routing, repair not finished
+     - global routing; repair ran, antenna repair stopped (GRT-0232)
      - -3.246 before repair
      - -62.9 before repair
      - -1.292 before repair

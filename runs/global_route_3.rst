@@ -49,8 +49,20 @@ The fourth attempt ran:
    [INFO RSZ-0032] Inserted 11 hold buffers.
    [INFO GRT-0015] Inserted 5594 diodes.
 
-Its final figures after repair, the antenna rounds and detailed routing were
-not reached in this run; the slack after repair and the hold at ff are not
-known. Only 11 hold buffers for 462 endpoints is itself a question for the
-next run (the 1.29 ns hold miss was not read by path). The repairs took about
-70 minutes, most in ``repair_design`` with 61,495 nets to check.
+The stage then stopped in its antenna repair, after legalizing the diodes of
+the first round:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 5594 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 58 GRT-0232
+
+``repair_antennas`` reroutes the nets it changes and, like the incremental
+start before it, refuses the remaining overflow unless told to accept it; it
+now takes ``-allow_congestion``. So no repaired database was saved, and the
+slack after repair, the hold at ff and detailed routing are not known. The
+long-wire buffers did not cut the diodes: 5,594 against 5,733 in routing 1's
+single round. Only 11 hold buffers for 462 endpoints is itself a question for
+the next run (the 1.29 ns hold miss was not read by path). The repairs took
+about 70 minutes, most in ``repair_design`` with 61,495 nets to check.

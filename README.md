@@ -70,9 +70,9 @@ Open, each listed in `signoff/pending` with its figure:
   width (about 149 um, end channels 51.52 um, reviewed again as F1 to F5 of
   doc/design_review.rst), cells are padded for pin access and long nets
   buffered. Global routing overflow fell from 847 to 153 (runs/global_route_3.rst);
-  the repair after global routing, detailed routing to convergence with its
-  antenna rounds and the ECO stage (`flow/eco.tcl`) have not yet run to the
-  end, so every timing, routing, antenna, DRC and LVS figure in the table is
+  the repair after global routing ran, but the stage stopped in its antenna
+  repair (GRT-0232, now allowed the remaining overflow), so detailed routing
+  and the ECO stage (`flow/eco.tcl`) have not run, and every timing, routing, antenna, DRC and LVS figure in the table is
   still the first pass's.
 - Clock tree 4 (runs/clock_tree_4.rst) brings `core_clk`'s mean arrival at ss
   from 5.78 to 4.83 ns on estimated wires; port skew, clock slew and the
