@@ -679,7 +679,7 @@ Main sizes:
      - (3,282.10 - 3,179.06) / 2
      - 51.52 um each
    * - band B
-     - between the rows (row tops at 794.30 and 1,829.30 um)
+     - between the rows (row tops at 794.00 and 1,829.00 um)
      - 618.5 um
    * - bands A and C
      - above the upper row, below the lower row
@@ -1033,11 +1033,13 @@ the integer residual with the running mean M of lane k:
 .. code-block:: text
 
    r    = |32 y - S32|                      1/32 DN, 21 bits (the E1 residual)
-   skip = SKIP_MULT.EN and 4 r > MULT * M   MULT = SKIP_MULT.MULT, 4 to 32
+   skip = SKIP_MULT.EN and settled and 4 r > MULT * M
+                                            MULT = SKIP_MULT.MULT, 4 to 32
 
 MULT counts quarters, so the threshold runs from 1 to 8 times the mean in
 steps of 0.25. A residual equal to the threshold is accepted. The product and
-the comparison are exact integers.
+the comparison are exact integers. A lane is settled except in the first
+updates after a fill (section "Settling after a fill").
 
 A skipped update changes nothing of the fit. Gain, offset and covariance keep
 the values read, and only the skip field of the coefficient word is written.
@@ -1047,7 +1049,8 @@ Running mean
 ------------
 
 Each lane has a 22-bit unsigned accumulator A, which holds 64 times the mean
-in 1/32 DN. Every decided update of the lane steps it once:
+in 1/32 DN. Every decided update of a column whose defect bit is clear steps
+it once:
 
 .. code-block:: text
 
@@ -1059,9 +1062,10 @@ The comparison uses A before the update's own step. A never overflows: with
 A = 64q + s (s below 64) and a at most 65,535, A' = 63q + s + a, which is at
 most 2^22 - 1 for q up to 65,535.
 
-- Every decided update steps the mean of its lane, skipped or accepted, and
-  whether ``SKIP_MULT.EN`` is set or not. Candidates dropped by the clip rule
-  and pixels that are not candidates leave it.
+- Every decided update of a column without the defect bit steps the mean of
+  its lane, skipped or accepted, and whether ``SKIP_MULT.EN`` is set or not.
+  Updates of a column whose coefficient word has D set, candidates dropped by
+  the clip rule and pixels that are not candidates leave it.
 - After ``core_rst_n`` and while a fill runs, every A is held at its start
   value 2^22 - 1 (M = 65,535, 2,047.97 DN). At this value and a multiple of 1,
   only residuals above 2,047.97 DN are skipped.
@@ -1069,7 +1073,9 @@ most 2^22 - 1 for q up to 65,535.
   updates. From the start value it reaches a mean of 3 DN after about 420
   updates, within the lane's first served line.
 - Below A = 64, M is 0. A zero residual is then accepted and every other one
-  is skipped. With zero residuals A stops at a value below 64.
+  is skipped. With zero residuals A stops at a value below 64. A sensor's
+  residuals always carry noise, so this needs a noise-free stimulus and is
+  not met in use.
 
 We let a skipped residual step the mean because a mean that left them out
 could only fall. At a multiple of 1, or after a change that raises every
@@ -1077,7 +1083,37 @@ residual of a lane (illumination, focus), every column would then end as a
 defect. The cost is that one outlier raises M by up to 1,024 (32 DN), which
 decays with a time constant of 64 updates. A milder outlier in the next
 hundred or so columns of the same line can then be accepted, so a weak defect
-that follows a strong one that closely can stay hidden.
+that follows a strong one that closely can stay hidden. A column already
+marked as a defect leaves the mean for that reason, because it would otherwise
+raise it on every line. A 1,000 DN defect would hide a 20 DN outlier in the
+next 70 columns of each line.
+
+Settling after a fill
+---------------------
+
+A fill writes covariance words, and usually coefficients, that the fit has
+not seen yet. A column whose filled coefficients are far off would be skipped
+from its first visit and never corrected, so the rule is off in each lane
+until the fits have had time to settle:
+
+- A fill clears the settling count of every lane. Each decided update of the
+  lane counts, and the lane is not settled while the count is below 1,024.
+  The 1,024th decided update after the fill is the last one that can't be
+  skipped, and the count then stays at 1,024.
+- An update decided while the lane settles is written like one with
+  ``SKIP_MULT.EN`` clear, so it steps the mean and clears the count of its
+  column.
+- ``core_rst_n`` sets every count to 1,024, because a reset leaves the memory
+  words and their fits as they were.
+
+With windows that pass all 512 columns of a lane, settling gives every column
+two accepted updates and the mean 16 of its time constants. Two updates bring
+a column's residual close to its noise only if the fill's covariance is in
+proportion to the error of the fill's coefficients. With a small covariance a
+column that starts 100 DN off keeps most of that error after two updates and
+can still be marked later. Software should therefore fill with a
+covariance that matches how well it knows the coefficients, or leave
+``SKIP_MULT.EN`` clear until ``MEAN_ABS`` and the columns have settled.
 
 Skip field
 ----------
@@ -1145,6 +1181,11 @@ Software learns of a new defect from ``IRQ_STATUS.DEFECT`` (and ``irq`` when
 defects, and a read of that lane's ``coef`` memory shows which columns have
 bit 31 set. AXI reads of the memory are served while updates run.
 
+``SKIPS`` has no atomic read and clear. A defect counted between software's
+read of ``SKIPS`` and its write is lost to the counter, because the clear wins.
+``IRQ_STATUS.DEFECT`` is set again by that defect, so software that scans the
+``coef`` memory of every lane on each interrupt still finds every marked column.
+
 To clear a defect, software does the following:
 
 1. Clears ``CTRL.UPD_EN`` and waits until ``STATUS.ENGINE_BUSY`` reads 0.
@@ -1153,6 +1194,10 @@ To clear a defect, software does the following:
 3. Writes 0x4 to ``IRQ_STATUS`` and any value to the lane's ``SKIPS``, which
    clears both of its fields.
 4. Sets ``CTRL.UPD_EN`` again.
+
+A cleared column is judged against the lane's mean from its next update on,
+with no settling. Unless the written gain and offset already bring its residual
+within the threshold, it is skipped again and marked again after eight visits.
 
 Memory writes are refused with SLVERR while ``CTRL.UPD_EN`` is set or the
 engine holds an update, as in revision A, because an update in flight would
@@ -1175,9 +1220,10 @@ The rule uses revision A's stages and adds none.
        of the lane in the offset-mode bit, so a defective column is updated
        with u1 = 0
    * - E2 (t+11)
-     - skip decision from the E1 residual and M of the update's lane; A of
-       that lane steps at the same edge; the new skip field is formed from
-       bits 31:27 of the word read and the skip bit
+     - skip decision from the E1 residual, M and the settling count of the
+       update's lane; A of that lane steps at the same edge unless the word
+       read has D set, and the settling count counts; the new skip field is
+       formed from bits 31:27 of the word read and the skip bit
    * - E3 to E29
      - the skip bit and the new skip field travel with the update
    * - E24 to E28
@@ -1188,10 +1234,15 @@ The rule uses revision A's stages and adds none.
        counter pulses, with ``UPDATES`` and the guards masked by the skip
        bit
 
-The E2 logic is a 6 x 16 bit product, a 23-bit comparison and a 22-bit
-add-subtract, in the stage that revision A kept free for it. Each accumulator
-closes a loop of one cycle, because the updates of a lane can arrive on
-consecutive cycles.
+The E2 logic is a 6 x 16 bit product and a 24-bit comparison, in the stage
+that revision A kept free for it. The product stays in carry-save form and a
+row of full adders folds -4r into it, so the comparison costs one carry chain
+after the multiplier's rows rather than a product adder followed by a
+comparator. The
+mean of the update's lane is selected by a lane decoded at E1, one AND-OR
+level. Beside the comparison run a 22-bit add-subtract for the mean and the
+11-bit settling counter. Each accumulator closes a loop of one cycle, because
+the updates of a lane can arrive on consecutive cycles.
 
 The write enable of the read-modify-write changes as follows. In revision A
 every write-back writes both macros of its lane. In revision B the engine
@@ -1219,18 +1270,22 @@ Resets and fills in a skip run
   ``SKIPS``, ``IRQ_STATUS.DEFECT`` and ``IRQ_ENABLE`` to 0. The memories keep
   every C and D. An update in flight when the reset takes effect is either
   written or lost, and its coefficient word is written whole, so a column
-  holds the count from before that update or the one after it. Once the rule
-  is enabled again each run goes on from its stored count, against a mean
-  that restarts from its start value.
+  holds the count from before that update or the one after it. Settling after
+  a fill ends. Once the rule is enabled again, the mean restarts from its start
+  value, so an outlier decided in the lane's first few hundred updates after
+  the reset is accepted and clears its column's count. Only a residual above
+  2,047.97 DN, or one decided after the mean has fallen, continues a run.
 - ``axi_rst_n`` alone. Nothing of the rule is on the AXI side. The engine goes
   on skipping, counting and setting defects, and ``SKIP_MULT`` and the
   counters are kept. ``irq`` is low while the AXI side is in reset and
   follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again after release, so a defect
   raised during the reset is still signalled.
 - A fill can only start while ``CTRL.UPD_EN`` is clear and the engine is idle,
-  so it never meets a decided update. It restarts every mean. It keeps each C
-  and D unless ``FILL.COEF`` is set, in which case every field takes bits
-  31:27 of ``FILL_COEF``.
+  so it never meets a decided update. It restarts every mean and the settling
+  of every lane. It keeps each C and D unless ``FILL.COEF`` is set, in which
+  case every field takes bits 31:27 of ``FILL_COEF``. Every column decided
+  while its lane settles has its count cleared, so a loaded count lasts only
+  in columns that the windows do not pass during settling.
 
 The minimum reset lengths are those of revision A, because the new state is
 set in one cycle.
@@ -1268,8 +1323,17 @@ from the Gaussian form, not from a run.
 
 At one update per cycle the engine makes 10^9 updates in 12.5 s. A multiple
 of 2 then marks a normal column every second or so and 2.5 about once in ten
-minutes, while 3 and above mark none in practice. Real residuals have heavier
-tails than a Gaussian, so we expect the usable multiples to start higher. ``MEAN_ABS`` gives the mean of each lane before the rule is enabled.
+minutes. Real residuals have heavier tails than a Gaussian, so we expect the
+usable multiples to start higher. ``MEAN_ABS`` gives the mean of each lane
+before the rule is enabled.
+
+The table holds only when every column that a lane's windows pass has the
+same noise, because the lane has one mean. The windows of a lane must
+therefore pass areas of one noise level. With windows at 1 and 5 DN in one
+lane, the columns of the noisier area are skipped far more often than the
+table gives, most of all just past the edge from the quieter area, where the
+mean is still near the low level. They can then be marked at a multiple of 3
+or more.
 
 Model of revision B
 -------------------
@@ -1281,5 +1345,19 @@ runs its tests there. They hold the rule as written here: the threshold at 1,
 counters of each lane, a run of eight, a run broken at seven, a defect on the
 last column of a line, the frozen gain and the offset-only update that
 follows, the interrupt, clearing by software, a fill and a core reset in a
-run, and the rule switched off. The generated testbench case ``defect``
-exercises the rule on all four lanes, and revision A's cases are unchanged.
+run, the rule switched off, settling after a fill up to its last update, a
+marked column that leaves the mean, and stuck columns that are never
+decided. The generated testbench case ``defect`` exercises the rule on all
+four lanes. It writes every memory word instead of filling, so that the rule
+acts from its first line, and revision A's cases are unchanged.
+
+Revision B's testbench is revision A's with the bench patch applied. It keeps
+every revision A run. The four short cases of revision A run one after another
+in the run ``cases``, with both resets between them. The runs ``defect``,
+``skip_rule`` and ``skip_resets`` cover the rule. ``skip_rule`` holds the
+threshold at 1, 8 and 3.25 times the mean, the counters of each lane, runs of
+eight to a defect with the frozen gain and the interrupt, a run broken at
+seven, clearing a defect, settling after a fill, loaded counts and the rule
+switched off, and compares ``MEAN_ABS`` with the bench's own mean after every
+step. ``skip_resets`` applies each reset alone, and both together, in the
+middle of a skip run.

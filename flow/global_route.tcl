@@ -14,6 +14,22 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# ROUTING OVER THE MACROS
+# The SRAM's abstract blocks met1 and met2 over the whole macro but leaves gaps in met3 and met4
+# over its arrays, and its pins sit at the faces. met3 and met4 are blocked over the macro inside
+# a 1.2 um rim, so that no wire relies on the abstract's gaps and every pin is reached from
+# outside. The rim keeps the blockage out of the global-routing cells beyond the faces; probes of
+# this stage on clock tree 4 ended with no overflow both with and without it.
+set tech [ord::get_db_tech]
+set rim [dbu 1.2]
+foreach inst [dict values [find_srams]] {
+  set box [$inst getBBox]
+  foreach layer {met3 met4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $rim}] \
+      [expr {[$box yMin] + $rim}] [expr {[$box xMax] - $rim}] [expr {[$box yMax] - $rim}]
+  }
+}
+
 # LAYER ADJUSTMENTS
 # The router already sees the rails, the met4 straps with their via stacks and the macros. What it
 # doesn't see is pin access: the cells' pins are on li1 and land on met1 through mcon, then climb
@@ -51,10 +67,10 @@ check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 
 # ANTENNAS
-# Long nets were buffered by repair, so few need diodes; the margin covers the detailed router's
-# departures from the global routes.
-# The routes keep some overflow, which the repair's reroute must accept as the router did.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+# Long nets were buffered by repair, so few need diodes. The 30% margin covers the detailed
+# router's departures from the global routes, so that later rounds, each a pass of the detailed
+# router, are rarely needed.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement
 global_connect
 save_stage global_route

@@ -46,8 +46,11 @@ set core_area {15.18 10.88 3297.28 2197.76}
 # channels carried 4 to 30 on 480 (runs/route_2.rst).
 set macro_gap 149.0                        ;# end channels 51.35 um
 set macro_halo 4.0
-set upper_row_top 1829.30                  ;# 0.8 um above 265 x 6.9 um
-set lower_row_top 794.30                   ;# 0.8 um above 115 x 6.9 um
+# The top face of each row sits 0.5 um above a global-routing cell boundary, so the
+# macro's obstruction (0.62 um inside its edge) stays out of the cell row above. At 0.8 um the
+# obstruction took that row's vertical tracks, and the read-data pins of u_cov2 overflowed there.
+set upper_row_top 1829.00                  ;# 0.5 um above 265 x 6.9 um
+set lower_row_top 794.00                   ;# 0.5 um above 115 x 6.9 um
 set upper_row {u_coef0 u_cov0 u_cov1 u_coef1}
 set lower_row {u_coef2 u_cov2 u_cov3 u_coef3}
 set port_reach 100.0                       ;# port and capture registers to their pins

@@ -21,11 +21,20 @@ foreach path [dict get $design files] { lappend slang_args $root/$path }
 read_slang {*}$slang_args
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Register arrays are mapped to flops word by word before synth. Its memory passes would first widen
+# an array and name the flops after the wider words (e_q[0][48] for e_q[2][0]), which the comparison
+# with the RTL then pairs with the wrong registers.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS, ONE MODULE AT A TIME
 # Hierarchy stays until mapping is done, so equal registers of different lanes are never merged
 # into one flop that would have to serve the whole die.
 # Adders get a Kogge-Stone carry tree: the ripple chain of a 21-bit lane sum took 11 ns at ss.
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
+# State machines keep their RTL encoding. Recoding the AXI state to one-hot left two bits of the old
+# register without names, beside new bits that took the old names.
+synth -top $top -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # CLOCK GATES FOR ENABLE REGISTERS

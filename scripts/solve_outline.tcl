@@ -95,9 +95,9 @@ set west_channel [expr {[lindex $columns 0] - $core_x0}]
 set east_channel [expr {$core_x0 + $core_width - [lindex $columns end] - $macro_width}]
 
 # Band B between the rows keeps its present height and bands A and C share the rest. Row tops keep
-# the grid of the present settings, 0.8 um above a multiple of 6.9 um.
+# the grid of the present settings, 0.5 um above a multiple of 6.9 um.
 set pitch [grid 6.9]
-set offset [grid 0.8]
+set offset [grid 0.5]
 set band_b [expr {[grid $upper_row_top] - $macro_height - [grid $lower_row_top]}]
 set outer [expr {($core_height - 2 * $macro_height - $band_b) / 2.0}]
 set lower_steps [expr {round(($core_y0 + $outer + $macro_height - $offset) / double($pitch))}]
@@ -145,8 +145,8 @@ set fragment [list \
   "set die_area {0 0 [microns $width] [microns $height]}" \
   "set core_area {[lmap value $new_core {microns $value}]}" \
   "set macro_gap [microns $gap]" \
-  [format "%-42s ;# 0.8 um above %d x 6.9 um" "set upper_row_top [microns $upper_top]" $upper_steps] \
-  [format "%-42s ;# 0.8 um above %d x 6.9 um" "set lower_row_top [microns $lower_top]" $lower_steps]]
+  [format "%-42s ;# 0.5 um above %d x 6.9 um" "set upper_row_top [microns $upper_top]" $upper_steps] \
+  [format "%-42s ;# 0.5 um above %d x 6.9 um" "set lower_row_top [microns $lower_top]" $lower_steps]]
 puts ""
 puts [join $fragment "\n"]
 if {$fragment_file ne ""} {
