@@ -237,9 +237,10 @@ Revision B review
 =================
 
 One reviewer, given only the requirements and the revision B sections,
-worked the skip rule. The rule itself is the requirements' (one running mean
-per lane); where a finding asks to change it, the limit is stated instead.
-Rows whose fix is not yet in the specification, model, RTL or bench are
+worked the skip rule. The rule keeps the one running mean per lane that the
+requirements define, so a finding that needs another mean is answered by a
+stated limit. Two findings changed the rule within that (B-R2, B-R3). Rows
+whose fix or test is not yet in the specification, model, RTL or bench are
 marked open.
 
 .. list-table::
@@ -257,62 +258,85 @@ marked open.
        ten are marked as defects within 1,600 lines.
      - high
      - None to the rule, which the requirements define per lane. The
-       specification is to state that a lane's windows must share one noise
-       level, and drop the claim that multiples of 3 and above mark no
-       column in practice. Open.
-     - Model run with two levels in one line (open).
+       specification now states that a lane's windows must pass areas of
+       one noise level, and no longer claims that multiples of 3 and above
+       mark no column in practice. Fixed as a statement.
+     - Model test ``test_two_noise_levels_in_one_lane``, 40 visits at 1
+       and 5 DN and a multiple of 3.
    * - B-R2
      - A column whose residual starts above the threshold (after a fill, or
        a cleared defect written with a wrong offset) is skipped from its
        first visit and marked again.
      - medium
-     - The specification is to require the rule off during a fill and until
-       the fit has settled, and to say that clearing a defect re-marks the
-       column unless the written coefficients already meet the threshold.
-       Open.
-     - Model test of a fill with the rule on (open).
+     - A fill now turns the rule off in every lane until 1,024 decided
+       updates of that lane have followed it, two per column for full-width
+       windows (model, RTL and bench patches). The specification adds that
+       the fill's covariance must match the error of its coefficients for
+       two updates to settle a column, and that a cleared column is marked
+       again unless the written coefficients meet the threshold. Fixed.
+     - Model tests ``test_settling_after_a_fill``,
+       ``test_settling_with_a_small_covariance`` and
+       ``test_fill_during_a_skip_run``; bench runs ``skip_rule`` and
+       ``skip_resets``, settling of every lane after a fill up to its
+       1,024th update.
    * - B-R3
      - A column with its defect bit set still steps the lane's mean, so a
        1,000 DN defect hides a 20 DN outlier in the next 70 columns on every
        line.
      - medium
-     - Updates of a column whose word has D set are not to step the mean.
-       Open: a change to the model, RTL and bench patches.
-     - Model test of an outlier behind a marked column (open).
+     - Updates of a column whose word has D set no longer step the mean
+       (model, RTL and bench patches). Fixed.
+     - Model test ``test_marked_column_leaves_the_mean``; bench runs
+       ``skip_rule`` and ``skip_resets``, which read ``MEAN_ABS`` against
+       the bench's mean after every step with marked columns in the line.
    * - B-R4
      - The skip decision, a lane select, MULT x M and a 23-bit compare in one
        stage, adds up to about 13.5 ns at ss.
      - medium
-     - MULT x M is to be registered at E2 and compared at E3; no stage needs
-       the decision before the write-back. The RTL patch's synthesis and
-       the revision B flow give the path's slack. Open.
+     - Not registered as proposed. The RTL patch keeps the decision at E2
+       but leaves MULT x M in carry-save form and folds -4r into it with one
+       row of full adders, so the stage has one 24-bit carry chain, and the
+       lane is decoded at E1. Open until revision B's placement and routing,
+       not yet run, give the path's slack; the stage split stays the
+       fallback.
      - Revision B placement and routing timing reports (open).
    * - B-R5
      - With noise-free residuals the mean falls to 0 and any residual is
        skipped at every multiple.
      - low
-     - None; a sensor's residual always carries noise. The specification is
-       to state it. Open.
-     - Model test of zero residuals (open).
+     - None; a sensor's residual always carries noise, which the
+       specification now states. Fixed as a statement.
+     - Model test ``test_mean_at_the_bottom_of_its_range``; bench run
+       ``skip_rule``, mean at the bottom of its range.
    * - B-R6
      - In lines of 38 pixels or fewer a column's second update reads its
        count and defect bit before the first is written.
      - low
-     - Stated as a condition, like the model's 64-pixel line limit. Open.
-     - Bench run with 16-pixel lines (open).
+     - Stated in the specification as a condition, which the model's
+       64-pixel line limit already implies. Fixed as a statement.
+     - Bench run with 16-pixel lines (open: not written, because neither
+       the model nor the bench claims exact results for lines below 64
+       pixels, so such a run could only check for unknown or missing
+       outputs).
    * - B-R7
      - ``SKIPS.DEFECT`` has no atomic read and clear, so a defect counted
        between software's read and write is lost to the counter.
      - low
      - None; ``IRQ_STATUS.DEFECT`` is set again and software scans the
-       memories. The specification is to say so. Open.
-     - Bench run of a defect in the cycle of the ``SKIPS`` write (open).
+       memories, which the specification now says. Fixed as a statement.
+     - Bench run of a defect in the cycle of the ``SKIPS`` write (open: the
+       bench cannot see in which core cycle a register write takes effect,
+       so it could make the meeting but not judge it; ``SKIPS`` is built
+       from revision A's counter, whose clear wins).
    * - B-R8
      - After a core reset the mean restarts at its top, so a run's stored
        count is cleared by the first accepted update, not continued.
      - low
-     - The specification's text is to be corrected. Open.
-     - Model test of a core reset in a run (to be sharpened).
+     - Corrected in the specification: an outlier decided while the
+       restarted mean is high is accepted and ends the run, and only a
+       residual above 2,047.97 DN or a later one continues it. Fixed.
+     - Model test ``test_core_reset_in_a_skip_run`` (column 20 ends its
+       run, column 480 continues); bench run ``skip_resets``.
    * - B-R9
      - Revision A's interface says ``irq`` is the OR of ``IRQ_STATUS`` and
        ``IRQ_ENABLE``; revision B says a bit set in both.
@@ -324,5 +348,6 @@ marked open.
      - A column stuck at 0 or 4,095 fails the clip rule, is never decided and
        never marked.
      - low
-     - Stated in the specification as what the defect bit cannot show. Open.
-     - Model case of a stuck column (open).
+     - Stated in the specification as what the defect bit cannot show.
+       Fixed as a statement.
+     - Model test ``test_stuck_column_is_never_decided``.

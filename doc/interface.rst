@@ -569,6 +569,11 @@ rule then off. ``axi_rst_n`` alone keeps them, and the engine goes on
 skipping and counting. The skip field of every coefficient word survives both
 resets.
 
+A fill also turns the rule off in each lane until that lane has settled, as
+the specification gives in section "Settling after a fill". While a lane
+settles its ``SKIPS`` does not count, whatever ``SKIP_MULT`` holds.
+``core_rst_n`` ends the settling of every lane.
+
 Outcomes where requests meet
 ----------------------------
 

@@ -1085,8 +1085,8 @@ decays with a time constant of 64 updates. A milder outlier in the next
 hundred or so columns of the same line can then be accepted, so a weak defect
 that follows a strong one that closely can stay hidden. A column already
 marked as a defect leaves the mean for that reason, because it would otherwise
-raise it on every line. A 1,000 DN defect would hide a 20 DN outlier in the
-next 70 columns of each line.
+raise it on every line. A 1,000 DN defect would then hide a 20 DN outlier 30
+columns after it at three times the mean, on every line.
 
 Settling after a fill
 ---------------------
@@ -1101,8 +1101,8 @@ until the fits have had time to settle:
   The 1,024th decided update after the fill is the last one that can't be
   skipped, and the count then stays at 1,024.
 - An update decided while the lane settles is written like one with
-  ``SKIP_MULT.EN`` clear, so it steps the mean and clears the count of its
-  column.
+  ``SKIP_MULT.EN`` clear, so it is accepted and clears the count of its
+  column. It steps the mean as any other decided update.
 - ``core_rst_n`` sets every count to 1,024, because a reset leaves the memory
   words and their fits as they were.
 
@@ -1111,9 +1111,9 @@ two accepted updates and the mean 16 of its time constants. Two updates bring
 a column's residual close to its noise only if the fill's covariance is in
 proportion to the error of the fill's coefficients. With a small covariance a
 column that starts 100 DN off keeps most of that error after two updates and
-can still be marked later. Software should therefore fill with a
-covariance that matches how well it knows the coefficients, or leave
-``SKIP_MULT.EN`` clear until ``MEAN_ABS`` and the columns have settled.
+can still be marked later. Software should therefore fill with a covariance
+that matches how well it knows the coefficients, or leave ``SKIP_MULT.EN``
+clear until ``MEAN_ABS`` and the columns have settled.
 
 Skip field
 ----------
@@ -1159,6 +1159,18 @@ as in offset-only mode (u1 = 0, g written back unchanged), so the offset keeps
 tracking through the one-parameter fit within ``OLIM``, the covariance follows
 that fit, and the skip rule still applies. D stays set until software writes
 the word.
+
+The defect bit marks only columns that are decided. A column stuck at 0 or
+4,095 fails the clip rule on every visit, so it is never decided, never
+skipped and never marked. It shows in ``GUARD0.CLIP`` of its lane instead.
+
+Each decided update reads the skip field of the word that the lane read when
+the pixel arrived (t), and its own field is written from the write-back
+register loaded at t+39. A lane whose lines are 38 pixels or shorter can
+decide the same column again in one line of lane 0 that serves it, before
+that write, and the second update then starts from the old count and defect
+bit. The rule is exact only for longer lines, which the model's limit of 64
+pixels already requires.
 
 Counting
 --------
@@ -1346,10 +1358,11 @@ counters of each lane, a run of eight, a run broken at seven, a defect on the
 last column of a line, the frozen gain and the offset-only update that
 follows, the interrupt, clearing by software, a fill and a core reset in a
 run, the rule switched off, settling after a fill up to its last update, a
-marked column that leaves the mean, and stuck columns that are never
-decided. The generated testbench case ``defect`` exercises the rule on all
-four lanes. It writes every memory word instead of filling, so that the rule
-acts from its first line, and revision A's cases are unchanged.
+marked column that leaves the mean, stuck columns that are never decided, and
+two noise levels in the windows of one lane. The generated testbench case
+``defect`` exercises the rule on all four lanes. It writes every memory word
+instead of filling, so that the rule acts from its first line, and revision
+A's cases are unchanged.
 
 Revision B's testbench is revision A's with the bench patch applied. It keeps
 every revision A run. The four short cases of revision A run one after another

@@ -120,7 +120,7 @@ index 7bb9246..69ec16b 100644
    localparam logic [1:0]  RESP_SLVERR = 2'b10;
    localparam logic [1:0]  RESP_DECERR = 2'b11;
 diff --git a/rtl/colcal_engine.sv b/rtl/colcal_engine.sv
-index dd56026..dd5709e 100644
+index dd56026..b3c9a65 100644
 --- a/rtl/colcal_engine.sv
 +++ b/rtl/colcal_engine.sv
 @@ -43,12 +43,15 @@ module colcal_engine (
@@ -195,7 +195,7 @@ index dd56026..dd5709e 100644
          column1_q <= column0_q;
          coef1_q <= coef0_q;
          cov1_q <= cov0_q;
-@@ -277,6 +289,83 @@ module colcal_engine (
+@@ -277,6 +289,103 @@ module colcal_engine (
  
      assign engine_busy = |valid_q;
  
@@ -211,6 +211,8 @@ index dd56026..dd5709e 100644
 +    logic [23:0] difference;
 +    logic [15:0] residual_limited;
 +    logic [21:0] mean_stepped;
++    logic [10:0] settle_count [4];          // decided updates since the last fill, up to 1,024
++    logic settled;
 +    logic skip_next;
 +    logic [3:0] skip_count;
 +    logic defect_read;
@@ -221,8 +223,10 @@ index dd56026..dd5709e 100644
 +    // The lane is decoded one stage early, so the mean is selected by one AND-OR level.
 +    always_comb begin
 +        mean_selected = '0;
++        settled = 1'b0;
 +        for (int k = 0; k < 4; k++) begin
 +            mean_selected = mean_selected | (lane_select1_q[k] ? mean_sum[k] : 22'd0);
++            settled = settled | (lane_select1_q[k] & settle_count[k][10]);
 +        end
 +    end
 +
@@ -240,18 +244,34 @@ index dd56026..dd5709e 100644
 +    assign compare_majority = (threshold_sum & threshold_carry) | (threshold_sum & ~residual_scaled) | (threshold_carry & ~residual_scaled);
 +    assign compare_carry = {compare_majority[22:0], 1'b1};
 +    assign difference = compare_sum + compare_carry;
-+    assign skip_next = skip_enable && difference[23];
++    assign skip_next = skip_enable && settled && difference[23];
 +
 +    assign residual_limited = |residual1_q[20:16] ? 16'hFFFF : residual1_q[15:0];
 +    assign mean_stepped = mean_selected - 22'(mean_selected[21:6]) + 22'(residual_limited);
 +
 +    // A reset or a fill restarts each mean at its top value, at which few residuals are skipped.
++    // Updates of a column whose defect bit is set leave the mean, so that a marked column does
++    // not hide the outliers of the columns after it.
 +    always_ff @(posedge clk) begin
 +        for (int k = 0; k < 4; k++) begin
 +            if (!rst_n || fill_busy) begin
 +                mean_sum[k] <= '1;
-+            end else if (update_next && lane_select1_q[k]) begin
++            end else if (update_next && lane_select1_q[k] && !coef1_q[31]) begin
 +                mean_sum[k] <= mean_stepped;
++            end
++        end
++    end
++
++    // The rule is off in a lane until 1,024 decided updates have followed a fill, so that the
++    // fits of the filled words can settle. A reset leaves the words, so it ends the settling.
++    always_ff @(posedge clk) begin
++        for (int k = 0; k < 4; k++) begin
++            if (!rst_n) begin
++                settle_count[k] <= 11'd1024;
++            end else if (fill_busy) begin
++                settle_count[k] <= '0;
++            end else if (update_next && lane_select1_q[k] && !settle_count[k][10]) begin
++                settle_count[k] <= settle_count[k] + 11'd1;
 +            end
 +        end
 +    end
@@ -279,7 +299,7 @@ index dd56026..dd5709e 100644
      // CLOCK GATE FOR THE ARITHMETIC PIPELINE
      logic pipe_clk;
  
-@@ -327,6 +416,8 @@ module colcal_engine (
+@@ -327,6 +436,8 @@ module colcal_engine (
      logic [8:0] column_q [DECIDE:WRITE-1];
      logic [31:0] coef_q [DECIDE:ADDED-1];
      logic offset_mode_q [DECIDE:ADDED-1];
@@ -288,7 +308,7 @@ index dd56026..dd5709e 100644
      logic ceiling_q [DECIDE:WRITE-1];
      logic [31:0] cov_q [DECIDE:FORGET];
      logic [23:0] u1_carry_q [DECIDE:GAIN_A];
-@@ -351,8 +442,10 @@ module colcal_engine (
+@@ -351,8 +462,10 @@ module colcal_engine (
      always_ff @(posedge pipe_clk) begin
          lane_q[DECIDE] <= lane1_q;
          column_q[DECIDE] <= column1_q;
@@ -300,7 +320,7 @@ index dd56026..dd5709e 100644
          ceiling_q[DECIDE] <= ceiling1_q;
          cov_q[DECIDE] <= cov1_q;
          u1_carry_q[DECIDE] <= u1_q;
-@@ -364,6 +457,8 @@ module colcal_engine (
+@@ -364,6 +477,8 @@ module colcal_engine (
              lane_q[n] <= lane_q[n-1];
              column_q[n] <= column_q[n-1];
              ceiling_q[n] <= ceiling_q[n-1];
@@ -309,7 +329,7 @@ index dd56026..dd5709e 100644
          end
          for (int n = DECIDE + 1; n < ADDED; n++) begin
              coef_q[n] <= coef_q[n-1];
-@@ -573,6 +668,8 @@ module colcal_engine (
+@@ -573,6 +688,8 @@ module colcal_engine (
      logic offset_saturated_q [LIMITED:WRITE-1];
      logic keep_gain_q;
      logic [13:0] gain_kept_q;
@@ -318,7 +338,7 @@ index dd56026..dd5709e 100644
  
      colcal_tofix #(.POINT(9)) u_gain_fixed (
          .a(gain_delta),
-@@ -601,8 +698,10 @@ module colcal_engine (
+@@ -601,8 +718,10 @@ module colcal_engine (
          offset_step_q <= offset_dithered[24:8];
          gain_sum_q <= 19'(coef_q[ADDED-1][13:0]) + 19'(signed'(gain_step_q));
          offset_sum_q <= 19'(signed'(coef_q[ADDED-1][26:14])) + 19'(signed'(offset_step_q));
@@ -330,7 +350,7 @@ index dd56026..dd5709e 100644
          spare_q[ADDED] <= coef_q[ADDED-1][31:27];
          for (int n = ADDED + 1; n < WRITE; n++) begin
              spare_q[n] <= spare_q[n-1];
-@@ -645,7 +744,10 @@ module colcal_engine (
+@@ -645,7 +764,10 @@ module colcal_engine (
              gain_saturated_q[LIMITED] <= 1'b0;
          end
  
@@ -342,7 +362,7 @@ index dd56026..dd5709e 100644
              offset_carry_q[LIMITED] <= offset_max;
              offset_saturated_q[LIMITED] <= 1'b1;
          end else if (offset_sum_q < offset_min_wide) begin
-@@ -769,6 +871,7 @@ module colcal_engine (
+@@ -769,6 +891,7 @@ module colcal_engine (
      always_ff @(posedge clk) begin
          if (!rst_n) begin
              wb_valid <= 4'd0;
@@ -350,7 +370,7 @@ index dd56026..dd5709e 100644
              wb_any <= 1'b0;
              inc_update <= 4'd0;
              inc_sclamp <= 4'd0;
-@@ -776,16 +879,22 @@ module colcal_engine (
+@@ -776,16 +899,22 @@ module colcal_engine (
              inc_hold <= 4'd0;
              inc_gsat <= 4'd0;
              inc_osat <= 4'd0;

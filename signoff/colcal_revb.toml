@@ -47,6 +47,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into 16 chains after placement; the RTL has the scan ports with scan_out tied low"
 
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "synthesis"
+reason = "synthesis turns enable registers into clock gates whose test enable is gate_test_en, so with test_mode high they load every cycle where the RTL's registers hold"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
