@@ -19,7 +19,7 @@ SRAM_KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sra
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SESSION := flow/session.tcl $(SETTINGS) constraints/colcal_func.sdc constraints/colcal_shift.sdc
 
-.PHONY: synth floorplan pdn global_place place scan cts global_route route eco ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan pdn global_place place scan cts global_route global_route_repair route eco ci-flow check-floorplan check-floorplan-bad FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -29,6 +29,7 @@ place: $(BUILD)/placed.odb
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
+global_route_repair: $(BUILD)/global_route_repair.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/final.odb
 
@@ -59,8 +60,10 @@ $(BUILD)/stamps/cts: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
-$(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$(BUILD)/global_route.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/global_route_repair: $(BUILD)/global_route.odb FORCE
+	$(call stamp,$(BUILD)/global_route.odb flow/global_route_repair.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/route: $(BUILD)/global_route_repair.odb FORCE
+	$(call stamp,$(BUILD)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version)
 
@@ -102,6 +105,10 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
 	$(RUN) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
 	@grep -A8 'Final congestion report' $(BUILD)/global_route.log
+
+$(BUILD)/global_route_repair.odb: $(BUILD)/stamps/global_route_repair
+	$(RUN) flow/global_route_repair.tcl > $(BUILD)/global_route_repair.log 2>&1 || { tail -20 $(BUILD)/global_route_repair.log; exit 1; }
+	@grep -A8 'Final congestion report' $(BUILD)/global_route_repair.log | tail -9
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	$(RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 set clock_tree_built 1
-open_stage global_route [list $slow_corner $fast_corner]
+open_stage global_route_repair [list $slow_corner $fast_corner]
 # Shift paths are repaired with the functional ones, so scan_en is left free.
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer

@@ -5,7 +5,7 @@ REVA_PDN ?= $(BUILD)/pdn.odb
 REVB_ENV = FLOW_BUILD=$(abspath $(BUILD_REVB)) DESIGN_JSON=$(abspath $(BUILD_REVB))/design.json
 REVB_RUN = $(REVB_ENV) $(OPENROAD) -no_init -exit
 
-.PHONY: revb-design revb-synth revb-floorplan revb-global_place revb-place revb-scan revb-cts revb-global_route \
+.PHONY: revb-design revb-synth revb-floorplan revb-global_place revb-place revb-scan revb-cts revb-global_route revb-global_route_repair \
   revb-route revb-eco revb-final revb-gds
 
 revb-design: $(BUILD_REVB)/design.json
@@ -16,6 +16,7 @@ revb-place: $(BUILD_REVB)/placed.odb
 revb-scan: $(BUILD_REVB)/scan.odb
 revb-cts: $(BUILD_REVB)/cts.odb
 revb-global_route: $(BUILD_REVB)/global_route.odb
+revb-global_route_repair: $(BUILD_REVB)/global_route_repair.odb
 revb-route: $(BUILD_REVB)/route.odb
 revb-eco: $(BUILD_REVB)/final.odb
 revb-gds: $(BUILD_REVB)/final.gds
@@ -41,8 +42,10 @@ $(BUILD_REVB)/stamps/cts: $(BUILD_REVB)/scan.odb FORCE
 	$(call stamp,$(BUILD_REVB)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/global_route: $(BUILD_REVB)/cts.odb FORCE
 	$(call stamp,$(BUILD_REVB)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
-$(BUILD_REVB)/stamps/route: $(BUILD_REVB)/global_route.odb FORCE
-	$(call stamp,$(BUILD_REVB)/global_route.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD_REVB)/stamps/global_route_repair: $(BUILD_REVB)/global_route.odb FORCE
+	$(call stamp,$(BUILD_REVB)/global_route.odb flow/global_route_repair.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD_REVB)/stamps/route: $(BUILD_REVB)/global_route_repair.odb FORCE
+	$(call stamp,$(BUILD_REVB)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/eco: $(BUILD_REVB)/route.odb FORCE
 	$(call stamp,$(BUILD_REVB)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version)
 
@@ -106,6 +109,10 @@ $(BUILD_REVB)/cts.odb: $(BUILD_REVB)/stamps/cts
 $(BUILD_REVB)/global_route.odb: $(BUILD_REVB)/stamps/global_route
 	$(REVB_RUN) flow/global_route.tcl > $(BUILD_REVB)/global_route.log 2>&1 || { tail -20 $(BUILD_REVB)/global_route.log; exit 1; }
 	@grep -A8 'Final congestion report' $(BUILD_REVB)/global_route.log
+
+$(BUILD_REVB)/global_route_repair.odb: $(BUILD_REVB)/stamps/global_route_repair
+	$(REVB_RUN) flow/global_route_repair.tcl > $(BUILD_REVB)/global_route_repair.log 2>&1 || { tail -20 $(BUILD_REVB)/global_route_repair.log; exit 1; }
+	@grep -A8 'Final congestion report' $(BUILD_REVB)/global_route_repair.log | tail -9
 
 $(BUILD_REVB)/route.odb: $(BUILD_REVB)/stamps/route
 	$(REVB_RUN) flow/route.tcl > $(BUILD_REVB)/route.log 2>&1 || { tail -20 $(BUILD_REVB)/route.log; exit 1; }

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] session.tcl]
+set clock_tree_built 1
+open_stage global_route [list $slow_corner $fast_corner]
+# Shift paths are repaired with the functional ones, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# GLOBAL ROUTING OF THE REPAIRED NETLIST
+# The reroutes of the repair and the antenna rounds before this stage ended with overflow, and
+# nets that detoured round it reached 3.6 ns of slew. The whole netlist, with its buffers and
+# diodes, is routed again from scratch, with the adjustments derived in the global routing stage.
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_rerouted.rpt -verbose
+estimate_parasitics -global_routing
+puts "before repair on the new routes:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# REPAIR
+global_route -start_incremental -allow_congestion
+repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_rerouted_repair.rpt
+global_connect
+save_stage global_route_repair
+
+# REPORTS
+estimate_parasitics -global_routing
+set report $build/reports/global_route_repair_timing.txt
+sta::redirect_file_begin $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+puts "after repair on the new routes:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
