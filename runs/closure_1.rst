@@ -1,0 +1,92 @@
+=========
+Closure 1
+=========
+
+The first full run of revision A on the present floorplan (commits 99f4d86 to
+4babb37): synthesis that keeps register and state names, macro rows 0.5 um
+above the routing grid, met3 and met4 blocked over the macros, and a second
+global routing of the repaired netlist. Threads are pinned at 8; slack is at
+ss with 5% OCV and 375 ps uncertainty, hold at ff, on the parasitics of the
+stage named.
+
+Placement 5 and clock tree 5
+============================
+
+Synthesis gave 53,805 cells (53,637 before the name-keeping change).
+
+.. code-block:: text
+
+   placement:  [INFO RSZ-0038] Inserted 2788 buffers in 1896 nets.
+               worst slack max 0.048      Design area 3019438 um^2 42% utilization.
+   scan:       16 chains of 814 or 815 flops; [INFO RSZ-0038] Inserted 164 buffers in 53 nets.
+   clock tree: gated branches: 45 buffers toward 5.251 ns at ss
+               axi_clk aligned by 19 buffers: mean arrival at ss 4.975 ns, core_clk 4.992 ns
+               [INFO RSZ-0032] Inserted 1206 hold buffers.
+               worst slack max 0.019  worst slack min 0.048  Design area 3085386 um^2 43% utilization.
+
+Global routing 4
+================
+
+Global routing of clock tree 5 ended with no overflow, as the probes had
+shown (runs/global_route_probes.rst). Its repair did not hold:
+
+.. code-block:: text
+
+   before repair at global routing:   worst slack max -4.961  worst slack min -0.333
+   [INFO RSZ-0038] Inserted 1489 buffers in 1006 nets.
+   repair_timing -setup: WNS -1.332 -> -0.320 (RSZ-0062, one endpoint left)
+   [INFO GRT-0015] Inserted 9017 diodes.      (and 532, 67 and 10 in later iterations)
+   [WARNING GRT-0115] Global routing finished with congestion.
+   after repair at global routing:    worst slack max -1.954  worst slack min -0.206
+
+The worst path before repair ran through a ``nand2_1`` whose 405 um net had
+been routed on about 1.9 mm of met1 and 1.6 mm of met2 guides, a detour
+round congestion that the probes' final solution no longer had; after repair
+the worst paths ran through a ``buf_4`` driving 473 fF (1.9 ns slew) and the
+reset nets reached 3.6 ns of slew. The incremental reroutes of the repair and
+of the antenna rounds have no congestion iterations of their own, so they
+left overflow, and the nets round it detoured.
+
+Fix: a global routing repair stage (``flow/global_route_repair.tcl``) routes
+the repaired netlist with its diodes again from scratch and repairs once more.
+
+Global routing repair 1
+=======================
+
+.. code-block:: text
+
+   Total          3398354        853565           25.12%             0 /  0 /  0
+   before repair on the new routes:   worst slack max -0.213  worst slack min -0.129
+   [INFO RSZ-0038] Inserted 407 buffers in 438 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   after repair on the new routes:    worst slack max -0.003  worst slack min 0.007
+   Design area 3138826 um^2 44% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global routing 3 (clock tree 4)
+     - global routing 4
+     - global routing repair 1
+   * - overflow
+     - 153
+     - 0 (overflow again after its reroutes)
+     - 0
+   * - WNS after repair (ns)
+     - not reached
+     - -1.954
+     - -0.003
+   * - hold after repair (ns)
+     - not reached
+     - -0.206
+     - +0.007
+   * - diodes
+     - 5,594 (stopped)
+     - 9,626
+     - 9,626
+
+Left for the ECO stage: the ``test_mode`` net (3.74 ns slew, 25 loads), which
+repair passes over because the mode holds it constant, and one read-data pin
+of u_cov2 over its fanout and capacitance limits (SRAM figures are estimates
+from the typical-only model). Detailed routing started from this database.
