@@ -179,21 +179,57 @@ ci:
 FORCE:
 
 # SIGN-OFF
-# The command judges the routed database and the GDS; our own scripts cover scan, four-state
-# simulation, utilization, clock arrival at ports and macros, and the floorplan targets. make -k
-# runs every one of them whatever fails first.
+# The command judges each revision's routed database and GDS; our own scripts cover scan, four-state
+# simulation, utilization, clock arrival at ports and macros, and the floorplan targets, and the two
+# revisions are compared. Both revisions' views are built too. make -k runs every one of them
+# whatever fails first.
 SIGNOFF_OUT ?= build/signoff/colcal
+SIGNOFF_REVB_OUT ?= build/signoff/colcal_revb
+BUILD_REVB ?= build/revb
 
-signoff: signoff-command scan-shift four-state utilization clock-arrival check-floorplan-final
+REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival check-floorplan-final views
+REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utilization revb-clock-arrival \
+  revb-check-floorplan-final revb-views revb-compare lef-compare
+
+signoff: $(REVA_SIGNOFF) $(REVB_SIGNOFF)
 
 signoff-command: $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run signoff/colcal.toml -j 8 --out $(SIGNOFF_OUT)
 
-check-floorplan-final: $(BUILD)/final.odb
-	CHECK_STAGE=final $(RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_final.log 2>&1 || \
-	  { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan_final.log; tail -5 $(BUILD)/check_floorplan_final.log; exit 1; }
-	@grep -E '^(FAIL|note|FLOORPLAN)' $(BUILD)/check_floorplan_final.log
+# Argument: build folder
+define check_floorplan_final
+	CHECK_STAGE=final FLOW_BUILD=$(abspath $(1)) $(RUN) scripts/check_floorplan.tcl > $(1)/check_floorplan_final.log 2>&1 || \
+	  { grep -E '^(FAIL|FLOORPLAN)' $(1)/check_floorplan_final.log; tail -5 $(1)/check_floorplan_final.log; exit 1; }
+	@grep -E '^(FAIL|note|FLOORPLAN)' $(1)/check_floorplan_final.log
+endef
 
-.PHONY: signoff signoff-command check-floorplan-final check-chains-bad
+check-floorplan-final: $(BUILD)/final.odb
+	$(call check_floorplan_final,$(BUILD))
+
+# REVISION B
+# make builds a target once a run, so a check that revision A has run already is run again for
+# revision B in a make of its own, with B's files on its command line.
+revb-signoff-command: $(BUILD_REVB)/final.odb $(BUILD_REVB)/final.gds $(BUILD)/final.odb
+	signoff run signoff/colcal_revb.toml -D revb=$(BUILD_REVB) -j 8 --out $(SIGNOFF_REVB_OUT)
+
+revb-scan-shift: $(BUILD_REVB)/final.v
+	$(MAKE) scan-shift NETLIST=$(BUILD_REVB)/final.v CHAINS=$(BUILD_REVB)/scan_chains.tsv SCAN_BUILD=$(BUILD_REVB)/scan-sim
+
+revb-four-state: revb-src
+	$(PYTHON) $(REVB_SRC)/tb/xcheck/xcheck.py --build $(BUILD_REVB)/xcheck/rtl
+
+revb-utilization: $(BUILD_REVB)/final.odb
+	$(MAKE) utilization DB=$(BUILD_REVB)/final.odb PHYS_REPORTS=$(BUILD_REVB)/reports
+
+revb-clock-arrival: $(BUILD_REVB)/cts.odb
+	$(MAKE) clock-arrival DB=$(BUILD_REVB)/cts.odb PHYS_REPORTS=$(BUILD_REVB)/reports
+
+revb-check-floorplan-final: $(BUILD_REVB)/final.odb
+	$(call check_floorplan_final,$(BUILD_REVB))
+
+revb-compare: $(BUILD)/final.odb $(BUILD_REVB)/final.odb
+	$(MAKE) compare-revisions REVB_DB=$(BUILD_REVB)/final.odb
+
+.PHONY: signoff signoff-command check-floorplan-final check-chains-bad $(REVB_SIGNOFF)
 
 include mk/views.mk mk/physical.mk mk/verify.mk mk/eco.mk mk/revb.mk

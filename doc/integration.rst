@@ -23,11 +23,14 @@ is in the README's table of results.
 Views
 =====
 
-The views are built by make from the final routed database of the flow
-(``build/colcal/final.odb``) into the build folder, which git ignores. They are
-never committed. ``make eco`` runs the flow from a clean checkout to that
-database, and ``make views`` then builds every view. Each view also has its own
-target:
+The views of each revision are built by make from that revision's final
+routed database into its build folder, which git ignores. They are never
+committed. Revision A's come from ``build/colcal/final.odb`` (``make eco``
+runs the flow to it), and revision B's from ``build/revb/final.odb``
+(``make revb-final``, with ``BUILD_REVB=`` for another folder). ``make views``
+and ``make revb-views`` build every view of one revision. Both revisions use
+the same rules and scripts, and each view has its own target, with the prefix
+``revb-`` for revision B:
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ target:
      - how it is written
    * - GDS
      - ``make gds``
-     - ``build/colcal/final.gds``
+     - ``final.gds`` in the build folder
      - ``scripts/stream_gds.py`` under KLayout's Python reads the final DEF
        with the technology LEF, the cell LEFs and the run-time SRAM LEF, fills
        every master from the kit's cell and SRAM GDS, and writes the stream
@@ -53,9 +56,8 @@ target:
        ``ff_n40C_1v95``)
      - ``colcal_ss_100C_1v60.lib``, ``colcal_tt_025C_1v80.lib``,
        ``colcal_ff_n40C_1v95.lib``
-     - ``scripts/view_lib.tcl``, OpenSTA's ``write_timing_model`` in one
-       session for each corner, with that corner's SPEF and the functional
-       constraints
+     - ``scripts/view_lib.tcl``, OpenSTA's ``write_timing_model`` with that
+       corner's SPEF and the functional constraints
    * - netlist
      - ``make view-netlist``
      - ``colcal.v`` without supply pins, ``colcal.pg.v`` with them
@@ -71,21 +73,29 @@ target:
        ``write_spef``
    * - SDC
      - ``make view-sdc``
-     - ``colcal.sdc``
-     - ``scripts/view_sdc.tcl`` reads the ss SPEF and the functional
-       constraints with propagated clocks and writes them with
+     - ``colcal_func.sdc``, ``colcal_shift.sdc``
+     - ``scripts/view_sdc.tcl`` reads the ss SPEF and one mode's constraints
+       with propagated clocks and writes them with
        ``write_sdc -no_timestamp``
    * - pin order
      - ``make view-pins``
      - ``colcal_pin_order.tcl``
      - ``scripts/view_pins.tcl`` checks that every signal pin of the database
-       stands exactly where ``build/colcal/pin_order.tcl`` puts it, and then
-       copies that file
+       stands exactly where the build folder's ``pin_order.tcl`` puts it, and
+       then copies that file
 
-Files without a folder are in ``build/colcal/views_out`` (``VIEWS_OUT=``).
-``DB=`` names another database. ``ROUTED=0`` runs the timing views on a placed
-database with ideal clocks and parasitics estimated from placement, which is
-for trials only and gives no view for hand-off.
+Files without a folder are in ``views_out`` of the build folder, that is
+``build/colcal/views_out`` (``VIEWS_OUT=``) and ``build/revb/views_out``
+(``REVB_VIEWS_OUT=``). ``DB=`` names another database for revision A.
+``ROUTED=0`` runs the timing views on a placed database with ideal clocks and
+parasitics estimated from placement, which is for trials only and gives no
+view for hand-off.
+
+Every view is written in an OpenROAD session of its own. Each Liberty model
+is written in a session that has loaded its own corner alone, because with
+several corners loaded ``write_timing_model`` gives every model the slow
+clock-to-output delays. Each SPEF is extracted with its own corner's rules,
+and the netlist and SDC sessions load the slow corner alone.
 
 Each view script fails rather than write a partial view. The SPEF is refused
 when any signal net has no wiring, and the Liberty model is refused when any
@@ -101,16 +111,17 @@ Notes on the views:
   kept off the clock ports while the model is written, because
   ``write_timing_model`` would otherwise add that cell's delay to every arc,
   and the parent's own clock tree already carries it.
-- Every arc of the Liberty models that passes through an SRAM rests on the
-  macro's typical-only model, so the models are estimates from that model.
-  The files do not carry this mark themselves.
+- The SRAM has a typical model only, which serves every corner. Each Liberty
+  model marks itself as an estimate from that model in its library
+  ``comment`` attribute, and gives there the number of ports that have a path
+  to or from an SRAM at its corner. The script counts them with
+  ``find_timing_paths`` before the model is written.
 - ``colcal.v`` is the logical netlist, with every physical-only cell (fill,
   decap and taps) left out. ``colcal.pg.v`` holds every cell with its supply
   connections.
-- ``colcal.sdc`` holds the functional mode only. The shift mode's constraints
-  are ``constraints/colcal_shift.sdc``, which has no written view.
 - The pin order file holds the signal pins only. The supply pins are made
-  later by the power grid stage.
+  later by the power grid stage. Revision B's file is the one that its own
+  floorplan wrote from revision A's pins.
 
 The first full pass showed the time and size of the views. ``make views``
 built every view from the routed database of routing 1 in 6 minutes, with a
@@ -118,6 +129,14 @@ LEF of 62 KB and SPEF files of about 105 MB each (sign-off 1, commit
 68154ee). That layout was not repaired, so none of those views was handed
 over. The final timing of the views is given in the README's table of
 results with its run.
+
+``make signoff`` builds and signs off both revisions, and builds both
+revisions' views. For revision B it runs
+``signoff run signoff/colcal_revb.toml -D revb=build/revb`` into
+``build/signoff/colcal_revb``, our own scan shift, four-state, utilization,
+clock arrival and floorplan checks on revision B's files, and the revision
+compare and LEF compare below. ``make -k signoff`` runs every one of them
+whatever fails first.
 
 Abstract and revision check
 ===========================

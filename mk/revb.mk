@@ -6,7 +6,7 @@ REVB_ENV = FLOW_BUILD=$(abspath $(BUILD_REVB)) DESIGN_JSON=$(abspath $(BUILD_REV
 REVB_RUN = $(REVB_ENV) $(OPENROAD) -no_init -exit
 
 .PHONY: revb-design revb-synth revb-floorplan revb-global_place revb-place revb-scan revb-cts revb-global_route revb-global_route_repair \
-  revb-route revb-eco revb-final revb-gds
+  revb-route revb-eco revb-final
 
 revb-design: $(BUILD_REVB)/design.json
 revb-synth: $(BUILD_REVB)/synth.v
@@ -19,7 +19,6 @@ revb-global_route: $(BUILD_REVB)/global_route.odb
 revb-global_route_repair: $(BUILD_REVB)/global_route_repair.odb
 revb-route: $(BUILD_REVB)/route.odb
 revb-eco: $(BUILD_REVB)/final.odb
-revb-gds: $(BUILD_REVB)/final.gds
 revb-final: $(BUILD_REVB)/final.odb $(BUILD_REVB)/final.gds
 
 # CONTENT STAMPS
@@ -124,14 +123,3 @@ $(BUILD_REVB)/final.odb: $(BUILD_REVB)/stamps/eco
 	$(REVB_RUN) flow/eco.tcl > $(BUILD_REVB)/eco.log 2>&1 || { tail -20 $(BUILD_REVB)/eco.log; exit 1; }
 	IMAGE_LEFS="$(KIT_LEFS) $(abspath $(BUILD_REVB))/views/$(SRAM_NAME).lef" \
 	  $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD_REVB)/final.def $(BUILD_REVB)/final.png
-
-# GDS
-REVB_STREAM = $(KLAYOUT_PYTHON) scripts/stream_gds.py --top colcal \
-  --tech $(KIT)/libs.tech/klayout/tech/sky130A.lyt --map $(KIT)/libs.tech/klayout/tech/sky130A.map \
-  --lef $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef --lef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef \
-  --lef $(CELL_KIT)/lef/sky130_ef_sc_hd.lef --lef $(BUILD_REVB)/views/$(SRAM_NAME).lef \
-  --gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds --gds $(KIT)/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
-
-$(BUILD_REVB)/final.gds: $(BUILD_REVB)/final.def scripts/stream_gds.py $(BUILD_REVB)/views/.done
-	$(REVB_STREAM) $(BUILD_REVB)/final.def $@ > $(BUILD_REVB)/final.stream.log 2>&1 || { tail -25 $(BUILD_REVB)/final.stream.log; exit 1; }
-	@grep -E '^(note|components|vias|stream_gds)' $(BUILD_REVB)/final.stream.log

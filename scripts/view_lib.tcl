@@ -58,5 +58,37 @@ if {$::env(VIEW_ROUTED) && [llength $unannotated]} {
   error "the SPEF leaves [llength $unannotated] drivers without parasitics, for example [lrange $unannotated 0 4]"
 }
 
+# SRAM PATHS
+# The SRAM's typical-only view serves every corner, so any arc through it is an estimate.
+set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
+if {[llength $srams] != 8} { error "found [llength $srams] SRAMs" }
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set ports [concat [all_inputs -no_clocks] [all_outputs]]
+set sram_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {[llength [find_timing_paths -from $port -to $sram_inputs -path_delay min_max]]} { lappend sram_ports [get_full_name $port] }
+}
+foreach port [all_outputs] {
+  if {[llength [find_timing_paths -through $sram_outputs -to $port -path_delay min_max]]} { lappend sram_ports [get_full_name $port] }
+}
+puts "ports with a path through an SRAM: [llength $sram_ports] of [llength $ports] [lrange $sram_ports 0 9]"
+
 write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEW_OUT).tmp
+
+# ESTIMATE MARK
+# The library's own comment attribute carries it, so that every Liberty reader keeps the mark.
+set sram_model [file rootname [file tail $sram_lib]]
+set mark "estimate: every figure on an SRAM path comes from the macro's typical-only model $sram_model,\
+  which serves every corner; [llength $sram_ports] of [llength $ports] ports have such a path at $corner"
+set channel [open $::env(VIEW_OUT).tmp]
+set liberty [read $channel]
+close $channel
+if {![regsub {\n(\s*comment\s*:\s*)"";} $liberty "\n\\1\"$mark\";" liberty]} {
+  error "the timing model has no empty library comment to carry the estimate mark"
+}
+set channel [open $::env(VIEW_OUT).tmp w]
+puts -nonewline $channel $liberty
+close $channel
 file rename -force $::env(VIEW_OUT).tmp $::env(VIEW_OUT)
+puts "lib $corner: $mark"

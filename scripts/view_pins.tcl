@@ -30,4 +30,7 @@ foreach floorplan_line $floorplan_order database_line $database_order {
   }
 }
 puts "pins: [llength $floorplan_order] signal pins as the floorplan placed them, [llength $supply_pins] supply pins"
+
+# file copy keeps the source's time, which make would see as newer than the view.
 file copy -force $build/pin_order.tcl $::env(VIEW_OUT)
+file mtime $::env(VIEW_OUT) [clock seconds]

@@ -9,7 +9,7 @@ if {$::env(VIEW_ROUTED)} {
   read_spef $::env(VIEW_SPEF)
 }
 set ::clock_tree_built $::env(VIEW_ROUTED)
-read_constraints func
+read_constraints $::env(VIEW_MODE)
 
 write_sdc -no_timestamp $::env(VIEW_OUT).tmp
 file rename -force $::env(VIEW_OUT).tmp $::env(VIEW_OUT)
