@@ -7,7 +7,8 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 PLACE_TIMING_DRIVEN ?= 0
-export DESIGN_JSON PLACE_TIMING_DRIVEN
+ECO_REPAIR ?= 1
+export DESIGN_JSON PLACE_TIMING_DRIVEN ECO_REPAIR
 export FLOW_BUILD := $(abspath $(BUILD))
 RUN = $(OPENROAD) -no_init -exit
 
@@ -65,7 +66,7 @@ $(BUILD)/stamps/global_route_repair: $(BUILD)/global_route.odb FORCE
 $(BUILD)/stamps/route: $(BUILD)/global_route_repair.odb FORCE
 	$(call stamp,$(BUILD)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version; echo $(ECO_REPAIR))
 
 # STAGES
 $(BUILD)/views/.done: $(BUILD)/stamps/views

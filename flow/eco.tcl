@@ -7,6 +7,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set block [ord::get_db_block]
 file mkdir $build/reports $build/eco
 
+# ECO_REPAIR=0 leaves the repair out, so that the routed database is judged as it was routed.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  save_stage final
+  write_def $build/final.def
+  write_verilog $build/final.v
+  exit
+}
+
 # EXTRACTION
 # Each corner is extracted in a session of its own from the routed database, because extraction
 # drops the router's patches from the database it runs on.

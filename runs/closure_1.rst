@@ -90,3 +90,82 @@ Left for the ECO stage: the ``test_mode`` net (3.74 ns slew, 25 loads), which
 repair passes over because the mode holds it constant, and one read-data pin
 of u_cov2 over its fanout and capacitance limits (SRAM figures are estimates
 from the typical-only model). Detailed routing started from this database.
+
+Routing 2
+=========
+
+Detailed routing of global routing repair 1 converged without a cut in its
+rounds, at 8 threads, in ten rounds and 38 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 49595.     (round 0)
+   [INFO DRT-0199]   Number of violations = 20844.
+   [INFO DRT-0199]   Number of violations = 18890.
+   [INFO DRT-0199]   Number of violations = 2041.
+   [INFO DRT-0199]   Number of violations = 125.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 6017062 um.
+
+The antenna rounds then found 957 nets over a rule, gave them 2,319 diodes,
+and routed again to 0 markers; the second and third rounds took 46 and 5 nets
+(58 and 6 diodes), and one net was left over a rule after the third. Routing 1
+had stopped at 74,173 markers after two rounds.
+
+Extraction
+==========
+
+The ECO stage extracted the routed database at ss and ff (OpenRCX with the
+kit's calibre-derived rules) and found what global routing had not:
+
+.. code-block:: text
+
+   before the ECO, on extracted parasitics:
+   worst slack max -7.983
+   worst slack min -0.965
+   tns max -6009.879
+   [INFO RSZ-0034] Found 2767 slew violations.
+
+Global routing repair 1 had estimated -0.003 ns on the same wires. A fit of
+extracted capacitance and resistance to routed length per layer, over every
+tenth signal net (6,150 nets; ``scripts/wire_lengths.tcl`` and
+``scripts/fit_layer_rc.py``), gives the cause: the estimates used the tech
+LEF's layer values, which are about half of the extracted ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tech LEF (fF/um, ohm/um)
+     - extracted at ss
+     - extracted at tt
+     - extracted at ff
+   * - met1
+     - 0.085, 0.89
+     - 0.188, 1.65
+     - 0.179, 1.23
+     - 0.158, 0.92
+   * - met2
+     - 0.078, 0.89
+     - 0.179, 1.63
+     - 0.156, 1.20
+     - 0.141, 0.90
+   * - met3
+     - 0.086, 0.16
+     - 0.225, 0.18
+     - 0.215, 0.12
+     - 0.187, 0.07
+   * - met4
+     - 0.076, 0.16
+     - 0.200, 0.18
+     - 0.184, 0.12
+     - 0.168, 0.08
+
+The fits hold within 8% in capacitance and 4% in resistance per net; vias come
+to about 6.7 ohm each. Every stage from placement to global routing had
+therefore repaired against wires of about half their load, and every figure
+of placement 5 to global routing repair 1 above is optimistic by that much.
+Fix: the fitted values are set for each corner before every estimate
+(``flow/settings.tcl``, "LAYER RC"); on clock tree 5's database they turn the
+placement estimate from +0.019 to -5.479 ns.
