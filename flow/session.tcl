@@ -8,6 +8,7 @@ proc read_views {{corners ""}} {
   foreach lef $::cell_lefs { read_lef $lef }
   read_lef $::sram_lef
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner [cell_lib $corner]
     read_liberty -corner $corner $::sram_lib
@@ -23,8 +24,15 @@ proc read_constraints {{mode func}} {
   if {$failed} { error $result }
   set unmatched [regexp -all -line {(not found|no valid objects)} $messages]
   if {$unmatched} { error "$unmatched constraint objects of the $mode mode match nothing" }
-  set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met3 met4}
+  foreach name $::loaded_corners {
+    dict for {layer values} [dict get $::layer_rc $name] {
+      lassign $values resistance capacitance
+      set_layer_rc -corner $name -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach via {mcon via via2 via3} { set_layer_rc -corner $name -via $via -resistance $::via_resistance }
+    set_wire_rc -corner $name -signal -layers {met2 met3}
+    set_wire_rc -corner $name -clock -layers {met3 met4}
+  }
   foreach pattern $::dont_use { set_dont_use [get_lib_cells */$pattern] }
 }
 

@@ -11,6 +11,18 @@ set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lefs [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+
+# LAYER RC
+# Resistance (kohm/um) and capacitance (pF/um) of each signal layer by corner, fitted by
+# scripts/fit_layer_rc.py to the extraction of closure 1's routed database (6,150 nets, within
+# 8% in capacitance and 4% in resistance). The tech LEF's values, which every estimate used
+# before, are about half of these.
+set layer_rc {
+  ss_100C_1v60 {met1 {1.6545e-03 1.8849e-04} met2 {1.6307e-03 1.7875e-04} met3 {1.7869e-04 2.2492e-04} met4 {1.7968e-04 2.0010e-04}}
+  tt_025C_1v80 {met1 {1.2264e-03 1.7925e-04} met2 {1.2034e-03 1.5612e-04} met3 {1.1793e-04 2.1500e-04} met4 {1.1901e-04 1.8371e-04}}
+  ff_n40C_1v95 {met1 {9.2478e-04 1.5840e-04} met2 {9.0233e-04 1.4104e-04} met3 {7.4408e-05 1.8725e-04} met4 {7.5558e-05 1.6829e-04}}
+}
+set via_resistance 6.7e-03                 ;# kohm, mean of the cuts in the same fit
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 proc cell_lib {corner} { return $::cell_dir/lib/sky130_fd_sc_hd__$corner.lib }

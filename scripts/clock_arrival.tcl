@@ -240,7 +240,8 @@ proc capture_registers {net {depth 0}} {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal]} continue
     if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} { lappend found $inst; continue }
-    if {$depth < 3 && [regexp {__(buf|dlygate)} [[$inst getMaster] getName]]} {
+    # Repair buffers long read nets with clkbuf cells as well as buf cells.
+    if {$depth < 6 && [regexp {__(clk)?(buf|dlygate)} [[$inst getMaster] getName]]} {
       set found [concat $found [capture_registers [[$inst findITerm X] getNet] [expr {$depth + 1}]]]
     }
   }

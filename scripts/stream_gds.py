@@ -107,12 +107,12 @@ config.create_other_layers = False
 
 layout = db.Layout()
 messages = read_logged(layout, os.path.abspath(arguments.def_path), options)
-# Blockages steer the placer and router and have no layer in the map. The reader warns about
+# Placement and routing blockages steer the placer and router and have no layer in the map. The reader warns about
 # each of them whatever its options say, so those warnings alone are passed, by line number.
 warnings = []
 passed = 0
 for line in messages.splitlines():
-    blockage = re.search(r"No mapping for purpose 'BLOCKAGE' - layer is ignored \(line=(\d+),", line)
+    blockage = re.search(r"No mapping for (?:purpose 'BLOCKAGE'|layer '\w+', purpose 'BLK') - layer is ignored \(line=(\d+),", line)
     if blockage and int(blockage[1]) in blockage_lines:
         passed += 1
     elif re.search(r"warning|error", line, re.I):
