@@ -169,3 +169,27 @@ of placement 5 to global routing repair 1 above is optimistic by that much.
 Fix: the fitted values are set for each corner before every estimate
 (``flow/settings.tcl``, "LAYER RC"); on clock tree 5's database they turn the
 placement estimate from +0.019 to -5.479 ns.
+
+Sign-off of closure 1
+=====================
+
+The ECO stage's repair on extracted wires reached -1.535 ns, but its
+incremental reroute of 8,787 nets was still in maze routing after 40 minutes
+and was stopped. The routed database was then judged as routed
+(``make ECO_REPAIR=0 eco``) by the whole ``signoff`` run in 58 minutes:
+
+.. code-block:: text
+
+   PASS  routing / lvs / drc / rtl   (each failed only on its pending row, now removed)
+   OPEN  slack        setup -7.9834 ns at ss, 1676 of 23434 endpoints; hold -0.965 (ss), -0.408 (ff)
+   OPEN  electrical   16275 pins over 1 ns slew at ss
+   OPEN  clocks       port skew 1.2365 ns at ss; clock-pin slew 562.51 ps at tt
+   OPEN  antenna      1 net (clknet_2_0_0__30811_, ratio 636 against 400)
+   SIGNOFF FAIL colcal (not signed off): 21 passed; failed: rtl, routing, drc, lvs; open: antenna, slack, clocks, electrical, record
+
+Own checks on the same run: scan shift 16 of 16 chains, four-state check
+pass, utilization 43.81% beside 43.0% at freeze (outline equal to the frozen
+one), clock arrival pass at ss, tt and ff on clock tree 5's estimated wires
+(read-capture margin at least 0.048 ns at ff, an estimate from the SRAM's
+typical-only model), floorplan check fails read_address only (hold4176,
+31.3 um from addr1 against 30).

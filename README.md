@@ -13,10 +13,16 @@ flow.
 
 ## Targets and measured results
 
-Revision A is **not signed off**. The first full pass runs every stage from
-RTL to GDS and the whole `signoff` run; its misses are listed below and in
-`signoff/pending`. The RTL is frozen (specification, "RTL freeze"). Figures
-name the run and commit that made them; records are in runs/.
+Revision A is **not signed off**. Closure 1 (runs/closure_1.rst, commits
+99f4d86 to e00d14f, whole `signoff` run on the routed database without the ECO
+repair) routes to 0 markers, and the command's routing, DRC, LVS and rtl
+checks pass; setup (-7.98 ns at ss), hold, electrical and clock checks and one
+antenna net stay open because every estimate before extraction used half the
+real wire load. The layer RC fitted to extraction is now in the flow (2f0be0e)
+and its rebuild has not finished. Rows below not yet restated for closure 1
+keep the first pass's figures. Revision B's bench passes 16 of 16 runs; its
+layout stopped in global routing (GRT-0228). Figures on SRAM paths are
+estimates from the typical-only model.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
