@@ -107,8 +107,9 @@ config.create_other_layers = False
 
 layout = db.Layout()
 messages = read_logged(layout, os.path.abspath(arguments.def_path), options)
-# Placement and routing blockages steer the placer and router and have no layer in the map. The reader warns about
-# each of them whatever its options say, so those warnings alone are passed, by line number.
+# Placement and routing blockages steer the placer and router and have no layer in the map. The
+# reader warns about each of them whatever its options say, so those warnings alone are passed,
+# by line number.
 warnings = []
 passed = 0
 for line in messages.splitlines():
