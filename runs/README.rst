@@ -208,3 +208,33 @@ uncertainty; before the clock tree the clocks are ideal.
      - not run
      - 45%
      - closure_2.rst
+   * - closure 3 first sign-off: global routing 9 repaired, routed, ECO_REPAIR=0
+     - bb5e9af to 0ad5b79, stages run one by one
+     - sign-off (SIGNOFF OPEN, 24 passed)
+     - -6.205
+     - -3231
+     - -0.239 (ss), -0.109 (ff)
+     - 0
+     - pass (0 markers)
+     - 46%
+     - closure_3.rst
+   * - register file in a band A box
+     - 0ad5b79 with the box (not kept)
+     - global routing, before repair
+     - -51.404 before repair
+     - 
+     - 
+     - 44,487
+     - not run
+     - 
+     - closure_3.rst
+   * - register file in a band B box
+     - 0ad5b79 with the box (not kept)
+     - global routing, before repair
+     - -17.433 before repair
+     - -6121.2 before repair
+     - -5.494 before repair
+     - 6,345
+     - not run
+     - 45%
+     - closure_3.rst

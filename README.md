@@ -22,7 +22,12 @@ load. Closure 2 (runs/closure_2.rst) rebuilt revision A on the layer RC fitted
 to that extraction. It came within 0.18 ns of setup after the clock tree on
 estimated wires (0.49 ns at the present placement density of 0.30), but global routing of band B, the logic between the two macro
 rows, detours critical nets round the rows, so closure 2 has not been routed
-in detail. Revision B's bench passes 16 of 16 runs, and its layout has reached
+in detail. Closure 3 (runs/closure_3.rst) routed closure 2's global routing
+probe through the present repair and routing stages and ran the whole
+`signoff` command on it: routing, DRC, LVS and rtl pass again with 24 checks
+passing, port skew now passes, and setup (-6.2 ns, the register file's write
+path across the lower macro row), hold on shift paths, electrical (the
+test_mode net), 47 clock pins and 2 antenna nets stay open. Revision B's bench passes 16 of 16 runs, and its layout has reached
 global routing. Figures on SRAM paths are estimates from the typical-only model.
 
 | target | limit | measured | run, commit |
@@ -34,20 +39,20 @@ global routing. Figures on SRAM paths are estimates from the typical-only model.
 | updates per cycle | at least 1.0 | 1.0 | CI run, 29a47d9 |
 | latency, pin to pin | 8 cycles, spread 0 | 8 to 8 | CI run, 29a47d9 |
 | four-state check of control outputs after reset | no unknown | none in 1,278 cycles (revision B: none, with its own ID) | whole `signoff` run, closure 1, e00d14f; `make revb-four-state`, f85dbbb |
-| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | closure 1 on extraction: -7.983 ns (1,676 endpoints), unrepaired; closure 2: -0.175 ns after clock tree 8 (estimated wires), -1.274 ns on resistance-aware global routes of the same tree before repair | whole `signoff` run, closure 1, e00d14f; clock tree 8, d0e4dba; global routing probe, cef7243 |
-| hold at ss, tt and ff | >= 0 | closure 1 on extraction: -0.965 ns at ss, -0.715 at tt, -0.408 at ff; closure 2: +0.047 ns after clock tree 8 (estimated wires) | whole `signoff` run, closure 1, e00d14f; clock tree 8, d0e4dba |
+| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | closure 3 sign-off: -6.205 ns (1,326 endpoints, u_regs.acc_addr to u_regs.gmax); closure 1 on extraction: -7.983 ns (1,676 endpoints), unrepaired; closure 2: -0.175 ns after clock tree 8 (estimated wires), -1.274 ns on resistance-aware global routes of the same tree before repair | whole `signoff` run, closure 3, stages of 0ad5b79; whole `signoff` run, closure 1, e00d14f; clock tree 8, d0e4dba; global routing probe, cef7243 |
+| hold at ss, tt and ff | >= 0 | closure 3 sign-off: -0.239 ns at ss, -0.209 at tt, -0.109 at ff (shift paths); closure 1 on extraction: -0.965 ns at ss, -0.715 at tt, -0.408 at ff; closure 2: +0.047 ns after clock tree 8 (estimated wires) | whole `signoff` run, closure 3, stages of 0ad5b79; whole `signoff` run, closure 1, e00d14f; clock tree 8, d0e4dba |
 | clock arrival at port registers (own script) | within 0.5 ns of the mean | 0.351 ns at ss after clock tree 8, estimated wires (0.632 before the clock pin buffers) | `make clock-arrival`, clock tree 8, d0e4dba |
 | SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | 15 of 16 pins; u_coef2 clk1 0.552 ns after its capture registers' mean at ss; read-capture margin at least 0.018 ns (ff), estimated wires | `make clock-arrival`, clock tree 8, d0e4dba |
-| clock-pin slew at tt | 150 ps | none over 150 ps after clock tree 7 and 8, estimated wires (192 pins up to 451 ps on clock tree 6); closure 1 on extraction 563 ps on 154 pins | own query on clock tree 8, d0e4dba; whole `signoff` run, closure 1, e00d14f |
-| port-register skew (`signoff` clocks) | 0.5 ns | closure 1 on extraction: 1.237 ns at ss, 0.698 at tt | whole `signoff` run, closure 1, e00d14f |
+| clock-pin slew at tt | 150 ps | none over 150 ps after clock tree 7 and 8, estimated wires (192 pins up to 451 ps on clock tree 6); closure 3 sign-off 414 ps on 47 pins; closure 1 on extraction 563 ps on 154 pins | own query on clock tree 8, d0e4dba; whole `signoff` run, closure 3, stages of 0ad5b79 |
+| port-register skew (`signoff` clocks) | 0.5 ns | closure 3 sign-off: pass; closure 1 on extraction: 1.237 ns at ss, 0.698 at tt | whole `signoff` run, closure 3, stages of 0ad5b79 |
 | scan shift through 16 chains of the routed netlist | every chain returns the pattern | 16 of 16 | whole `signoff` run, closure 1, e00d14f |
 | utilization (own script, routed) | frozen outline, reported beside 43% at freeze | 43.81% on closure 1 (outline equal to the frozen one); 45% design area by OpenROAD after clock tree 8 | whole `signoff` run, closure 1, e00d14f; clock tree 8, d0e4dba |
 | global routing | no overflow | closure 2: 0 on clock tree 8 resistance-aware; 16 after the tie cells and pre-route repair, with detours (-18.07 ns); 0 at placement density 0.30 (-5.82 ns before repair) | global routing probe, cef7243; global routing 8, cefc204; global routing 9, cefc204 with density 0.30 |
-| detailed routing | no marker | 0 markers in ten rounds (closure 1) | routing 2, e00d14f |
-| routing, DRC, LVS, rtl (`signoff`) | clean | pass | whole `signoff` run, closure 1, e00d14f |
-| antennas | no net over a rule | 1 net (ratio 636 against 400, a clock net on met1) | whole `signoff` run, closure 1, e00d14f |
-| electrical | Liberty and SDC limits | 16,275 pins over 1 ns slew at ss (unrepaired); one tie cell drove 289 pins across the die, now split | whole `signoff` run, closure 1, e00d14f; global routing 8, cefc204 |
-| `signoff` checks passed | all | 21 passed; open: slack, electrical, clocks, antenna, record | whole `signoff` run, closure 1, e00d14f |
+| detailed routing | no marker | 0 markers (closure 3, 28-minute routing stage; closure 1: ten rounds) | closure 3 routing, stages of 0ad5b79; routing 2, e00d14f |
+| routing, DRC, LVS, rtl (`signoff`) | clean | pass | whole `signoff` run, closure 3, stages of 0ad5b79 |
+| antennas | no net over a rule | closure 3: 2 nets (net138 ratio 1,783 against 400 on met1); closure 1: 1 net | whole `signoff` run, closure 3, stages of 0ad5b79 |
+| electrical | Liberty and SDC limits | closure 3: 1,322 pins over 1 ns slew at ss, on the test_mode net (8.75 ns), 32 over capacitance; closure 1: 16,275 | whole `signoff` run, closure 3, stages of 0ad5b79 |
+| `signoff` checks passed | all | closure 3: 24 passed; open: slack, electrical, clocks, antenna, record (closure 1: 21 passed) | whole `signoff` run, closure 3, stages of 0ad5b79 |
 | SRAM power at 80 MHz (review finding B3) | about 6 mW each | 4.44 mW from Liberty plus 1.6 mW added, 6.04 mW each (estimate) | whole `signoff` run, routing 1, 68154ee |
 | static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 90.8 mW, fed over the 120 met5 pin shapes of each rail | whole `signoff` run, routing 1, 68154ee |
 | hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | all built from the routed database of the first pass by `make views` (6 minutes) | routing 1, 8c6cf0c |
@@ -73,28 +78,30 @@ markers and passes routing, DRC, LVS and rtl in the sign-off command.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Routability of band B. With the fitted layer RC, repair grows the netlist,
-  and band B, which holds nearly all logic between the macro rows at 0.29 to
-  0.36 cell density, fills on every routing layer. The global router then
-  sends critical nets round the macro rows (-16 to -18 ns before repair). A
-  resistance-aware route of clock tree 8 had no overflow and -1.27 ns, but the
-  result does not hold against small changes of the netlist. At a placement
-  density of 0.30 the logic spreads into bands A and C, and global routing
-  ends without overflow at -5.8 ns before repair (from -18.1); that density
-  is now the flow's. Timing repair on those routes reached -5.03 ns; the
-  worst path runs from the register file's write address through its decode
-  to a setting register at the far end of the die (runs/closure_2.rst).
-- Repair inside the router's incremental mode reroutes each resized driver
-  with a pass over the whole grid, and its `repair_timing` stopped twice with
-  GRT-0228 (edge usage underflow). Slews and loads are now repaired on the
-  fitted placement estimates before routing; the ECO stage still repairs
-  inside incremental mode, and `ECO_REPAIR=0` judges a routed database as
-  routed. On the spread placement, the incremental `repair_timing` stopped
-  again (GRT-0229); both global routing stages now repair outside that mode,
-  and the first of them ran so (-5.82 to -5.03 ns). The reshaped second stage
-  has not run.
-- Slack, electrical, clocks and one antenna net, as closure 1 left them;
-  `runs/signoff.csv` is not recorded while timing is missed.
+- Timing of the register file's write path. The write reads the addressed
+  word through a mux over every register, merges the strobed bytes and writes
+  it back one cycle after the address is taken; its address register sits by
+  the bridge in band A and most settings in band B, so each write crosses the
+  lower macro row twice, and band B's global routes detour (closure 3
+  sign-off: -6.205 ns, 1,326 endpoints). Two placements that gathered its
+  registers in one box, in band A and in band B, routed worse (44,487 and
+  6,345 overflow), and the placer's regions stopped (GPL-0305); none is kept
+  (runs/closure_3.rst). A registered decode stage would halve the path, but
+  it changes the RTL, which is frozen.
+- Hold on 35 to 61 shift paths (-0.239 ns at ss), 1,322 slew pins on the
+  test_mode net (the global routing stage now repairs it with the case
+  analysis lifted; not yet run), 47 clock pins over 150 ps at tt and 2
+  antenna nets, on closure 3's routed layout without the ECO repair. The ECO
+  stage still repairs inside the router's incremental mode, which ran over
+  40 minutes in closure 1; `ECO_REPAIR=0` judges a routed database as routed.
+- The clock tree is 7.5 to 8.4 ns deep at ss: the engine's gated branch spans
+  the die in nine levels, and the builder pads the other branches to match;
+  a rebalancing on STA's arrivals was tried and was worse (runs/closure_3.rst).
+- Closure 3's routed layout was built stage by stage from closure 2's global
+  routing probe, not by one `make signoff` from an empty build folder; its
+  own checks (scan shift, four-state, utilization, clock arrival, floorplan)
+  were not run on it. `runs/signoff.csv` is not recorded while timing is
+  missed.
 - The floorplan check on closure 1 fails read_address (a hold buffer 31.3 um
   from addr1 against 30).
 - Revision B: bench, model and specification are complete; its layout reached
