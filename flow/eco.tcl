@@ -52,12 +52,8 @@ set connections [dict create]
 foreach net [$block getNets] { dict set connections [$net getName] [net_pins $net] }
 
 # REPAIR
-# test_mode is constant in each mode, so repair passed over its net, which reached 3.7 ns of slew
-# at global routing. It is let free while the slews and loads are repaired.
 global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 5 -cap_margin 5
-set_case_analysis 0 [get_ports test_mode]
+repair_design_all_nets -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02
 

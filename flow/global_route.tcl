@@ -19,13 +19,8 @@ foreach net [$block getNets] {
 # router's incremental mode every driver that repair resizes is routed again with a pass over
 # the whole grid, and a full repair_design there ran for over 45 minutes without ending its
 # first pass.
-# test_mode is constant in each mode, so repair passes over its net under case analysis; on the
-# routed layout of closure 3's first sign-off its loads reached 8.7 ns of slew at ss. It is let
-# free while slews and loads are repaired, as in the ECO stage.
 estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+repair_design_all_nets -max_wire_length 800 -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement
 

@@ -37,8 +37,9 @@ foreach iterm [$scan_enable getITerms] {
 
 # REPAIR
 # Nets longer than 800 um get buffers now: in sign-off 1 such wires gave most of the antenna
-# misses and the slews over 1 ns. The margins leave room for the routed detours.
-repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
+# misses and the slews over 1 ns. The margins leave room for the routed detours. test_mode's net,
+# first buffered here, is repaired with the rest.
+repair_design_all_nets -max_wire_length 800 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 foreach {inst_name pin_name} $parked {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]

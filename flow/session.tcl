@@ -105,3 +105,12 @@ proc registers_at_port {bterm depth} {
   }
   return [lsort -unique $found]
 }
+
+# Slew, load and wire-length repair with test_mode let free. The SDC holds test_mode constant in
+# each mode, so repair under that case analysis passes over its net, whose loads reached 8.7 ns of
+# slew at ss on closure 3's routed layout (3.7 ns at global routing in closure 1).
+proc repair_design_all_nets {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}

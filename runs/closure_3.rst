@@ -59,8 +59,10 @@ and LVS still pass.
 
 The slews over 1 ns sit on the test_mode net (``_40104_``, ``_40128_``,
 ``_40109_/S`` and their diodes): the SDC holds test_mode by case analysis, so
-repair passes over it. The global routing stage now repairs with test_mode
-let free, as the ECO stage does (this commit; not yet run).
+repair passes over it. The placement stage, where the net is first
+buffered, the global routing stage and the ECO stage now repair slews and
+loads with test_mode let free, through one procedure of the flow's session
+(not yet run).
 
 A reading of this routed database by a script of our own, which ran
 ``extract_parasitics`` but read no SPEF back, gave +0.456 ns: STA had no wire

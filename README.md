@@ -89,8 +89,8 @@ Open, each listed in `signoff/pending` with its figure:
   (runs/closure_3.rst). A registered decode stage would halve the path, but
   it changes the RTL, which is frozen.
 - Hold on 35 to 61 shift paths (-0.239 ns at ss), 1,322 slew pins on the
-  test_mode net (the global routing stage now repairs it with the case
-  analysis lifted; not yet run), 47 clock pins over 150 ps at tt and 2
+  test_mode net (the placement, global routing and ECO stages now repair it
+  with the case analysis lifted, through one procedure; not yet run), 47 clock pins over 150 ps at tt and 2
   antenna nets, on closure 3's routed layout without the ECO repair. The ECO
   stage still repairs inside the router's incremental mode, which ran over
   40 minutes in closure 1; `ECO_REPAIR=0` judges a routed database as routed.
