@@ -450,7 +450,7 @@ index f415cd9..70acebc 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff --git a/rtl/colcal_regs.sv b/rtl/colcal_regs.sv
-index 123c1d0..64af443 100644
+index a92fbef..71a2a88 100644
 --- a/rtl/colcal_regs.sv
 +++ b/rtl/colcal_regs.sv
 @@ -29,6 +29,8 @@ module colcal_regs #(
@@ -489,7 +489,7 @@ index 123c1d0..64af443 100644
  
    // Window block register numbers (address bits 3:2)
    localparam int WIN_COL  = 0;
-@@ -309,6 +317,28 @@ module colcal_regs #(
+@@ -328,6 +336,28 @@ module colcal_regs #(
      end
    end
  
@@ -497,14 +497,14 @@ index 123c1d0..64af443 100644
 +  // The multiple is limited when written, so the register always reads the value in use.
 +  logic [5:0] multiple_written;
 +
-+  assign multiple_written = write_word[5:0];
++  assign multiple_written = top_written[32*SKIP_MULT +: 6];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      skip_enable   <= 1'b0;
 +      skip_multiple <= 6'd32;
 +    end else if (top_write[SKIP_MULT]) begin
-+      skip_enable <= write_word[8];
++      skip_enable <= top_written[32*SKIP_MULT + 8];
 +      if (multiple_written < 6'd4) begin
 +        skip_multiple <= 6'd4;
 +      end else if (multiple_written > 6'd32) begin
@@ -518,7 +518,7 @@ index 123c1d0..64af443 100644
    // LANE SETTINGS
    always_ff @(posedge clk) begin
      for (int k = 0; k < 4; k++) begin
-@@ -374,6 +404,8 @@ module colcal_regs #(
+@@ -393,6 +423,8 @@ module colcal_regs #(
    logic [31:0] short_count;
    logic [31:0] long_count;
    logic [31:0] die_count;
@@ -527,7 +527,7 @@ index 123c1d0..64af443 100644
  
    for (genvar k = 0; k < 4; k++) begin : g_lane_counters
      colcal_counter #(.WIDTH(16)) u_updates (.clk, .rst_n, .clear(lane_write[16*k + UPDATES]), .increment(inc_update[k]), .count(updates_count[16*k +: 16]));
-@@ -386,6 +418,8 @@ module colcal_regs #(
+@@ -405,6 +437,8 @@ module colcal_regs #(
      colcal_counter #(.WIDTH(8)) u_short (.clk, .rst_n, .clear(lane_write[16*k + LINE_ERR]), .increment(inc_short[k]), .count(short_count[8*k +: 8]));
      colcal_counter #(.WIDTH(8)) u_long (.clk, .rst_n, .clear(lane_write[16*k + LINE_ERR]), .increment(inc_long[k]), .count(long_count[8*k +: 8]));
      colcal_counter #(.WIDTH(8)) u_die (.clk, .rst_n, .clear(lane_write[16*k + LINE_ERR]), .increment(inc_die[k]), .count(die_count[8*k +: 8]));
@@ -536,7 +536,7 @@ index 123c1d0..64af443 100644
    end
  
    // PERFORMANCE COUNTERS
-@@ -445,13 +479,13 @@ module colcal_regs #(
+@@ -464,13 +498,13 @@ module colcal_regs #(
    assign fill_valid = fill_busy;
  
    // INTERRUPTS
@@ -555,16 +555,16 @@ index 123c1d0..64af443 100644
  
    // A new event in the cycle of its W1C write wins.
    always_ff @(posedge clk) begin
-@@ -461,7 +495,7 @@ module colcal_regs #(
+@@ -480,7 +514,7 @@ module colcal_regs #(
        irq_pending <= 1'b0;
      end else begin
        irq_status  <= (irq_status & ~irq_clear) | irq_set;
 -      irq_pending <= |(irq_status & irq_enable[1:0]);
 +      irq_pending <= |(irq_status & irq_enable);
        if (top_write[IRQ_ENABLE]) begin
-         irq_enable <= write_word[2:0];
+         irq_enable <= top_written[32*IRQ_ENABLE +: 3];
        end
-@@ -477,7 +511,7 @@ module colcal_regs #(
+@@ -492,7 +526,7 @@ module colcal_regs #(
      top_word                        = '0;
      top_word[32*CTRL +: 32]         = {20'd0, ofs_only, 3'd0, upd_en, run};
      top_word[32*STATUS +: 32]       = {18'd0, served_lane, lane_armed, lane_running, 2'd0, fill_busy, engine_busy};
@@ -573,7 +573,7 @@ index 123c1d0..64af443 100644
      top_word[32*IRQ_ENABLE +: 32]   = {29'd0, irq_enable};
      top_word[32*FILL +: 32]         = {30'd0, fill_coef, fill_busy};
      top_word[32*FILL_COV +: 32]     = fill_cov_word;
-@@ -485,6 +519,7 @@ module colcal_regs #(
+@@ -500,6 +534,7 @@ module colcal_regs #(
      top_word[32*LAMBDA +: 32]       = {15'd0, lambda};
      top_word[32*MU +: 32]           = {15'd0, mu};
      top_word[32*CEIL +: 32]         = {5'd0, ceil_p22, 5'd0, ceil_p11};
@@ -581,7 +581,7 @@ index 123c1d0..64af443 100644
      top_word[32*CYCLES +: 32]       = cycles;
      top_word[32*WB_COUNT +: 32]     = wb_count;
      top_word[32*WB_FIRST +: 32]     = wb_first;
-@@ -503,6 +538,8 @@ module colcal_regs #(
+@@ -518,6 +553,8 @@ module colcal_regs #(
        lane_word[32*(16*k + GUARD1) +: 32]   = {hold_count[16*k +: 16], ceil_count[16*k +: 16]};
        lane_word[32*(16*k + GUARD2) +: 32]   = {osat_count[16*k +: 16], gsat_count[16*k +: 16]};
        lane_word[32*(16*k + LINE_ERR) +: 32] = {8'd0, die_count[8*k +: 8], long_count[8*k +: 8], short_count[8*k +: 8]};

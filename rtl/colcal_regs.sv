@@ -125,30 +125,35 @@ module colcal_regs #(
 
   // ADDRESS DECODE
   // The slave answers unmapped addresses with DECERR, so only the bits that
-  // tell the mapped blocks apart are decoded here.
-  logic       is_memory;
-  logic       is_top;
-  logic       is_lane;
-  logic       is_window;
-  logic [4:0] top_index;
-  logic [1:0] lane_index;
-  logic [3:0] lane_offset;
-  logic [3:0] window_index;
-  logic [1:0] window_offset;
-  logic [1:0] memory_lane;
-  logic       memory_cov;
+  // tell the mapped blocks apart are decoded here. The register selects are
+  // decoded from the bridge's address and taken with the request, one flop
+  // for each register word, so that neither a write enable nor the read mux
+  // waits for a decode of the request address: the register file spans the
+  // core, and the decode in front of both had set its slowest paths.
+  logic        is_memory;
+  logic [1:0]  memory_lane;
+  logic        memory_cov;
+  logic        br_memory;
+  logic [31:0] top_decoded;        // by register number
+  logic [63:0] lane_decoded;       // by lane and register number
+  logic [63:0] window_decoded;     // by window and register number
+  logic [31:0] top_select;
+  logic [63:0] lane_select;
+  logic [63:0] window_select;
 
-  assign is_memory     = |req_addr[15:12];
-  assign is_top        = !is_memory && !req_addr[9] && !req_addr[8] && !req_addr[7];
-  assign is_lane       = !is_memory && req_addr[8];
-  assign is_window     = !is_memory && req_addr[9];
-  assign top_index     = req_addr[6:2];
-  assign lane_index    = req_addr[7:6];
-  assign lane_offset   = req_addr[5:2];
-  assign window_index  = req_addr[7:4];
-  assign window_offset = req_addr[3:2];
-  assign memory_lane   = req_addr[12:11] ^ 2'b10;
-  assign memory_cov    = req_addr[14] || (req_addr[13] && req_addr[12]);
+  assign is_memory   = |req_addr[15:12];
+  assign memory_lane = req_addr[12:11] ^ 2'b10;
+  assign memory_cov  = req_addr[14] || (req_addr[13] && req_addr[12]);
+  assign br_memory   = |br_addr[15:12];
+
+  always_comb begin
+    top_decoded    = '0;
+    lane_decoded   = '0;
+    window_decoded = '0;
+    top_decoded[br_addr[6:2]]    = !br_memory && !br_addr[9] && !br_addr[8] && !br_addr[7];
+    lane_decoded[br_addr[7:2]]   = !br_memory && br_addr[8];
+    window_decoded[br_addr[7:2]] = !br_memory && br_addr[9];
+  end
 
   // WRITE SELECTS
   logic        execute_write;
@@ -157,23 +162,34 @@ module colcal_regs #(
   logic [63:0] window_write;       // by window and register number
 
   assign execute_write = (state == EXECUTE) && req_write;
-
-  always_comb begin
-    top_write    = '0;
-    lane_write   = '0;
-    window_write = '0;
-    top_write[top_index] = execute_write && is_top;
-    lane_write[{lane_index, lane_offset}] = execute_write && is_lane;
-    window_write[{window_index, window_offset}] = execute_write && is_window;
-  end
+  assign top_write     = top_select & {32{execute_write}};
+  assign lane_write    = lane_select & {64{execute_write}};
+  assign window_write  = window_select & {64{execute_write}};
 
   // Every RW register takes the bytes of its own read value that the strobes leave out.
-  logic [31:0] byte_mask;
-  logic [31:0] read_word;
-  logic [31:0] write_word;
+  // Each register merges the strobed bytes into its own read value, the word that the read
+  // mux gives when the register is addressed, so a write does not pass through the mux over
+  // the whole register file; only the read answer does.
+  logic [31:0]      byte_mask;
+  logic [31:0]      read_word;
+  logic [32*32-1:0] top_word;      // read values by register number
+  logic [64*32-1:0] lane_word;     // read values by lane and register number
+  logic [64*32-1:0] window_word;   // read values by window and register number
+  logic [32*32-1:0] top_written;   // merged write values by register number
+  logic [64*32-1:0] lane_written;  // merged write values by lane and register number
+  logic [64*32-1:0] window_written;// merged write values by window and register number
 
-  assign byte_mask  = {{8{req_wstrb[3]}}, {8{req_wstrb[2]}}, {8{req_wstrb[1]}}, {8{req_wstrb[0]}}};
-  assign write_word = (read_word & ~byte_mask) | (req_wdata & byte_mask);
+  assign byte_mask = {{8{req_wstrb[3]}}, {8{req_wstrb[2]}}, {8{req_wstrb[1]}}, {8{req_wstrb[0]}}};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      top_written[32*i +: 32] = (top_word[32*i +: 32] & ~byte_mask) | (req_wdata & byte_mask);
+    end
+    for (int i = 0; i < 64; i++) begin
+      lane_written[32*i +: 32]   = (lane_word[32*i +: 32] & ~byte_mask) | (req_wdata & byte_mask);
+      window_written[32*i +: 32] = (window_word[32*i +: 32] & ~byte_mask) | (req_wdata & byte_mask);
+    end
+  end
 
   // REFUSALS
   logic fill_request;
@@ -186,7 +202,7 @@ module colcal_regs #(
   logic fill_start;
 
   assign fill_request     = req_wstrb[0] && req_wdata[0];
-  assign ctrl_refused     = fill_busy && write_word[4];
+  assign ctrl_refused     = fill_busy && top_written[32*CTRL + 4];
   assign fill_refused     = fill_request && (upd_en || engine_busy);
   assign register_refused = (top_write[CTRL] && ctrl_refused) || (top_write[FILL] && fill_refused);
   assign memory_refused   = fill_busy || (req_write && (upd_en || engine_busy));
@@ -251,6 +267,9 @@ module colcal_regs #(
       req_addr  <= br_addr;
       req_wdata <= br_wdata;
       req_wstrb <= br_wstrb;
+      top_select    <= top_decoded;
+      lane_select   <= lane_decoded;
+      window_select <= window_decoded;
     end
 
     if (state == EXECUTE) begin
@@ -274,9 +293,9 @@ module colcal_regs #(
       upd_en   <= 1'b0;
       ofs_only <= '0;
     end else if (write_ctrl) begin
-      run      <= write_word[3:0];
-      upd_en   <= write_word[4];
-      ofs_only <= write_word[11:8];
+      run      <= top_written[32*CTRL +: 4];
+      upd_en   <= top_written[32*CTRL + 4];
+      ofs_only <= top_written[32*CTRL + 8 +: 4];
     end
   end
 
@@ -291,20 +310,20 @@ module colcal_regs #(
       ceil_p22       <= 11'h5FF;
     end else begin
       if (top_write[FILL_COV]) begin
-        fill_cov_word <= write_word;
+        fill_cov_word <= top_written[32*FILL_COV +: 32];
       end
       if (top_write[FILL_COEF]) begin
-        fill_coef_word <= write_word;
+        fill_coef_word <= top_written[32*FILL_COEF +: 32];
       end
       if (top_write[LAMBDA]) begin
-        lambda <= write_word[16:0];
+        lambda <= top_written[32*LAMBDA +: 17];
       end
       if (top_write[MU]) begin
-        mu <= write_word[16:0];
+        mu <= top_written[32*MU +: 17];
       end
       if (top_write[CEIL]) begin
-        ceil_p11 <= write_word[10:0];
-        ceil_p22 <= write_word[26:16];
+        ceil_p11 <= top_written[32*CEIL +: 11];
+        ceil_p22 <= top_written[32*CEIL + 16 +: 11];
       end
     end
   end
@@ -321,18 +340,18 @@ module colcal_regs #(
         omax[13*k +: 13] <= 13'h0FFF;
       end else begin
         if (lane_write[16*k + XC]) begin
-          xc[12*k +: 12] <= write_word[11:0];
+          xc[12*k +: 12] <= lane_written[32*(16*k + XC) +: 12];
         end
         if (lane_write[16*k + QC]) begin
-          qc[12*k +: 12] <= write_word[11:0];
+          qc[12*k +: 12] <= lane_written[32*(16*k + QC) +: 12];
         end
         if (lane_write[16*k + GLIM]) begin
-          gmin[14*k +: 14] <= write_word[13:0];
-          gmax[14*k +: 14] <= write_word[29:16];
+          gmin[14*k +: 14] <= lane_written[32*(16*k + GLIM) +: 14];
+          gmax[14*k +: 14] <= lane_written[32*(16*k + GLIM) + 16 +: 14];
         end
         if (lane_write[16*k + OLIM]) begin
-          omin[13*k +: 13] <= write_word[12:0];
-          omax[13*k +: 13] <= write_word[28:16];
+          omin[13*k +: 13] <= lane_written[32*(16*k + OLIM) +: 13];
+          omax[13*k +: 13] <= lane_written[32*(16*k + OLIM) + 16 +: 13];
         end
       end
     end
@@ -349,15 +368,15 @@ module colcal_regs #(
         win_en[w]               <= 1'b0;
       end else begin
         if (window_write[4*w + WIN_COL]) begin
-          win_col_lo[11*w +: 11] <= write_word[10:0];
-          win_col_hi[11*w +: 11] <= write_word[26:16];
+          win_col_lo[11*w +: 11] <= window_written[32*(4*w + WIN_COL) +: 11];
+          win_col_hi[11*w +: 11] <= window_written[32*(4*w + WIN_COL) + 16 +: 11];
         end
         if (window_write[4*w + WIN_LINE]) begin
-          win_line_lo[16*w +: 16] <= write_word[15:0];
-          win_line_hi[16*w +: 16] <= write_word[31:16];
+          win_line_lo[16*w +: 16] <= window_written[32*(4*w + WIN_LINE) +: 16];
+          win_line_hi[16*w +: 16] <= window_written[32*(4*w + WIN_LINE) + 16 +: 16];
         end
         if (window_write[4*w + WIN_EN]) begin
-          win_en[w] <= write_word[0];
+          win_en[w] <= window_written[32*(4*w + WIN_EN)];
         end
       end
     end
@@ -430,7 +449,7 @@ module colcal_regs #(
       fill_coef <= 1'b0;
     end else begin
       if (write_fill) begin
-        fill_coef <= write_word[1];
+        fill_coef <= top_written[32*FILL + 1];
       end
       if (fill_start) begin
         fill_busy <= 1'b1;
@@ -463,16 +482,12 @@ module colcal_regs #(
       irq_status  <= (irq_status & ~irq_clear) | irq_set;
       irq_pending <= |(irq_status & irq_enable[1:0]);
       if (top_write[IRQ_ENABLE]) begin
-        irq_enable <= write_word[2:0];
+        irq_enable <= top_written[32*IRQ_ENABLE +: 3];
       end
     end
   end
 
   // READ VALUES
-  logic [32*32-1:0] top_word;      // by register number
-  logic [64*32-1:0] lane_word;     // by lane and register number
-  logic [64*32-1:0] window_word;   // by window and register number
-
   always_comb begin
     top_word                        = '0;
     top_word[32*CTRL +: 32]         = {20'd0, ofs_only, 3'd0, upd_en, run};
@@ -515,6 +530,15 @@ module colcal_regs #(
     end
   end
 
-  assign read_word = is_lane ? lane_word[32*{lane_index, lane_offset} +: 32] : is_window ? window_word[32*{window_index, window_offset} +: 32] : is_top ? top_word[32*top_index +: 32] : 32'd0;
+  // The selects are one-hot, or all low for an address outside the register blocks.
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < 32; i++) begin
+      read_word = read_word | (top_word[32*i +: 32] & {32{top_select[i]}});
+    end
+    for (int i = 0; i < 64; i++) begin
+      read_word = read_word | (lane_word[32*i +: 32] & {32{lane_select[i]}}) | (window_word[32*i +: 32] & {32{window_select[i]}});
+    end
+  end
 
 endmodule
