@@ -184,7 +184,9 @@ puts "clock pins over 0.18 ns of slew at ss: $slew_buffers, each given a buffer"
 # A macro pin must come at least 0.25 ns after its latest capture register and at most 0.5 ns
 # after their mean, so the capture registers of a port may spread by little more than 0.25 ns.
 # Those over 0.2 ns ahead of their port's latest get a delay buffer ahead of their clock pins,
-# one leaf net at a time, against floors set once.
+# one leaf net at a time, against floors set once. The buffer is a clkbuf_4: on closure 3's
+# routed layout the clkbuf_2 of this step drove 6 to 11 registers each at 0.25 to 0.41 ns of
+# slew at tt, all 47 of the clock pins over 150 ps.
 set floors [dict create]
 foreach item $sram_pins {
   set registers [lindex $item 3]
@@ -205,7 +207,7 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {net registers} $early {
     set pins [lmap register $registers { get_full_name [get_pins "[$register getName]/CLK"] }]
     lassign [[lindex $registers 0] getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
       -location [list [microns $x] [microns $y]] -buffer_name capture_delay_$capture_buffers \
       -net_name capture_delay_$capture_buffers
     incr capture_buffers
