@@ -188,8 +188,8 @@ SIGNOFF_OUT ?= build/signoff/colcal
 SIGNOFF_REVB_OUT ?= build/signoff/colcal_revb
 BUILD_REVB ?= build/revb
 
-REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival check-floorplan-final views
-REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utilization revb-clock-arrival \
+REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival-final check-floorplan-final views
+REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utilization revb-clock-arrival-final \
   revb-check-floorplan-final revb-views revb-compare lef-compare
 
 signoff: $(REVA_SIGNOFF) $(REVB_SIGNOFF)
@@ -225,12 +225,19 @@ revb-utilization: $(BUILD_REVB)/final.odb
 revb-clock-arrival: $(BUILD_REVB)/cts.odb
 	$(MAKE) clock-arrival DB=$(BUILD_REVB)/cts.odb PHYS_REPORTS=$(BUILD_REVB)/reports
 
+# Clock arrival on the routed database with the sign-off command's extracted parasitics, so it
+# runs after that command, which the sign-off targets list ahead of it; without them it fails.
+clock-arrival-final:
+	$(MAKE) clock-arrival DB=$(BUILD)/final.odb ARRIVAL_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+revb-clock-arrival-final:
+	$(MAKE) clock-arrival DB=$(BUILD_REVB)/final.odb ARRIVAL_SPEF_DIR=$(abspath $(SIGNOFF_REVB_OUT))/parasitics PHYS_REPORTS=$(BUILD_REVB)/reports
+
 revb-check-floorplan-final: $(BUILD_REVB)/final.odb
 	$(call check_floorplan_final,$(BUILD_REVB))
 
 revb-compare: $(BUILD)/final.odb $(BUILD_REVB)/final.odb
 	$(MAKE) compare-revisions REVB_DB=$(BUILD_REVB)/final.odb
 
-.PHONY: signoff signoff-command check-floorplan-final check-chains-bad $(REVB_SIGNOFF)
+.PHONY: signoff signoff-command clock-arrival-final check-floorplan-final check-chains-bad $(REVB_SIGNOFF)
 
 include mk/views.mk mk/physical.mk mk/verify.mk mk/eco.mk mk/revb.mk

@@ -18,13 +18,15 @@ clock-arrival-bad: DB = $(BUILD)/placed.odb
 utilization utilization-bad: DB = $(BUILD)/final.odb
 
 # CLOCK ARRIVAL
-# One session for each corner, because latencies of several loaded corners mix.
+# One session for each corner, because latencies of several loaded corners mix. ARRIVAL_SPEF_DIR
+# names a folder of extracted SPEF by corner; without it the wires are estimated from placement.
+ARRIVAL_SPEF_DIR ?=
 clock-arrival:
 	@test -f $(DB) || { echo "clock-arrival: no database $(DB)"; exit 1; }
 	@mkdir -p $(PHYS_REPORTS)
 	@failed=0; for corner in $(ARRIVAL_CORNERS); do \
 	  log=$(PHYS_REPORTS)/clock_arrival_$$corner.log; \
-	  DB=$(DB) CORNER=$$corner REPORTS=$(PHYS_REPORTS) $(PHYS_RUN) scripts/clock_arrival.tcl > $$log 2>&1 || failed=1; \
+	  DB=$(DB) CORNER=$$corner SPEF_DIR=$(ARRIVAL_SPEF_DIR) REPORTS=$(PHYS_REPORTS) $(PHYS_RUN) scripts/clock_arrival.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(FAIL|CLOCK ARRIVAL)' $$log || { tail -5 $$log; failed=1; }; \
 	done; exit $$failed
 

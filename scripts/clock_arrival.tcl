@@ -14,7 +14,20 @@ read_views $corner
 read_db $db
 set clock_tree_built 1                     ;# the constraints then propagate the clocks
 read_constraints
-estimate_parasitics -placement
+# Parasitics: the extracted SPEF of the corner when SPEF_DIR names a folder of them (the sign-off
+# command's parasitics of a routed database), estimates from placement otherwise.
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+  set spef [file join $::env(SPEF_DIR) $corner.spef]
+  if {![file exists $spef]} { error "clock_arrival: no SPEF $spef" }
+  set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+  puts "parasitics: $spef"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimates"
+}
 set block [ord::get_db_block]
 set clock_names {core_clk axi_clk}
 
