@@ -57,6 +57,36 @@ repair_design_all_nets -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02
 
+# HOLD MEND
+# repair_timing -hold can leave a few endpoints (RSZ-0064). In closure 4's global routing stage it
+# left u_regs.acc_wdata[28] at -0.562 ns at ss: a direct wire from an axi_clk register, whose tree
+# is aligned to the mean arrival of core_clk, to a core_clk register on a gated branch 1.3 ns later
+# than that leaf. Each endpoint still short of hold gets a delay cell at its pin, while its setup
+# slack has room for one, a round at a time.
+proc hold_endpoints {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $names]
+}
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set names [hold_endpoints]
+  if {![llength $names]} break
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { puts "hold mend: $name is a port, left"; continue }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 1.0} { puts "hold mend: $name left, setup slack $setup"; continue }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name hold_mend_$mended -net_name hold_mend_$mended
+    incr mended
+  }
+}
+puts "hold mend: $mended delay cells, [llength [hold_endpoints]] endpoints still short of hold"
+
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repairs left alone are locked, so that legalizing moves only new and resized ones.
 set locked {}
