@@ -238,3 +238,63 @@ uncertainty; before the clock tree the clocks are ideal.
      - not run
      - 45%
      - closure_3.rst
+   * - closure 4 placement, register file decode taken with the request
+     - fb583fb
+     - detailed placement
+     - -0.031
+     - -0.073
+     - not run
+     - not run
+     - not run
+     - 44%
+     - closure_4.rst
+   * - closure 4 clock tree
+     - b1c8824
+     - clock tree, timing repair
+     - +0.007
+     - 0
+     - +0.043 (estimate)
+     - not run
+     - not run
+     - 45%
+     - closure_4.rst
+   * - closure 4 global routing
+     - b1c8824
+     - global routing, after repair
+     - -0.354 (-1.958 before repair)
+     - -0.778
+     - -0.562 (ss)
+     - 50
+     - not run
+     - 45%
+     - closure_4.rst
+   * - closure 4 global routing repair
+     - b1c8824
+     - fresh route, repair, final route
+     - -4.795 after the final route (-2.263 on the fresh route)
+     - -24.0
+     - -0.319
+     - 57 (fresh route)
+     - not run
+     - 46%
+     - closure_4.rst
+   * - closure 4 routing and ECO
+     - b1c8824, ECO 31973f7
+     - ECO on extraction, detailed routing
+     - -4.058 before the ECO (extraction)
+     - -16.1 before the ECO
+     - -0.233 before the ECO
+     - 
+     - 0 markers
+     - 
+     - closure_4.rst
+   * - closure 4 sign-off: make from synthesis, ECO stage with repair
+     - fb583fb to 31973f7
+     - sign-off (SIGNOFF FAIL on a stale antenna row, 24 passed; open: slack, clocks, electrical, record)
+     - -3.668
+     - -12.3
+     - -0.045 (tt), -0.060 (ff)
+     - 57 (repair stage's fresh route)
+     - pass (0 markers)
+     - 45.63%
+     - closure_4.rst
