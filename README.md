@@ -57,7 +57,7 @@ typical-only model.
 | instances | about 35,000 (ceiling 70,000) | 53,423 synthesised (closure 4) | synthesis, fb583fb |
 | outline | 3:2, 43% utilization, end channels of 50 um or more | 3,312.57 x 2,208.38 um (7.315 mm2), gaps about 149 um, end channels 51.52 um; placement 4 and the floorplan check pass | placement 4, 3c5d3f5 |
 | signal layers | met1 to met4 | met1 to met4 (floorplan check) | placement 3, aca78bc |
-| revision B, engine's defect loop (write-enable path) | WNS >= 0 | -0.955 ns after placement, -2.140 ns after its clock tree (launch 1.9 ns late behind its own clock gate), estimated wires | revision B placement, e308f04; clock tree, d0e4dba |
+| revision B, engine's defect loop | WNS >= 0 | closure 4's floorplan: -2.170 ns after placement, -2.907 ns after its clock tree, -4.941 ns after repair at global routing (65 overflow), u_engine.lane_select1_q to u_engine.new_defect_q, about 15 ns of logic at ss in one cycle | revision B stages, closure 4, fb583fb to b1c8824 |
 
 Figures on SRAM paths are estimates from the macro's typical-only model.
 
