@@ -195,14 +195,37 @@ its length):
      0.7 mm apart on 4.3 to 6.6 mm of guides (net3187, which drives the
      4.2 ns slew pins _79175_/A and its five neighbours: 688 um, 6,169 um)
 
-Pins 0.45 to 0.7 mm apart are the distance from band A to band B across the
-lower macro row. So the detours are not two unlucky nets: a hundred or more
+``scripts/row_crossings.tcl`` on the global routing repair stage's database
+(its final routes) counts the nets that cross each row in each channel
+against the vertical tracks that the straps leave free:
+
+.. code-block:: text
+
+   row    channel         x0        x1   met2   met4   free    nets
+   upper  end0         15.18     62.70     95     47    142      16
+   upper  gap1        753.80    894.84    285    141    426     165
+   upper  gap2       1585.94   1726.52    284    139    423     209
+   upper  gap3       2417.62   2558.66    285    140    425     139
+   upper  end4       3249.76   3297.28     93     46    139       8
+   lower  end0         15.18     62.70     95     47    142      99
+   lower  gap1        753.80    894.84    285    141    426     282
+   lower  gap2       1585.94   1726.52    284    139    423     273
+   lower  gap3       2417.62   2558.66    285    140    425     279
+   lower  end4       3249.76   3297.28     93     46    139      12
+
+The lower row's gaps carry 64 to 66% of their free tracks, about 85% of
+what the global router's layer adjustments (met2 0.3, met4 0.1) leave, and
+its west end channel 99 nets on 142 tracks, where the upper row's carries
+16: the detours go round the row's west end. Pins 0.45 to 0.7 mm apart are
+the distance from band A to band B across the lower macro row. So the detours are not two unlucky nets: a hundred or more
 nets that cross the lower row are routed round it instead of through its
 gaps, whose mouths are full (57 overflow). Rerouting them in the ECO stage
 would meet the same full mouths, so no ECO probe was run. This is item 1 of
 the routability work in front of timing: the crossings against the free
-tracks of the gaps, and whether the routing over the macros on met4 (blocked
-inside a 1.2 um rim since closure 1) or wider gaps should carry them.
+tracks of the gaps, counted above. Routing over the macros cannot take them:
+the SRAM abstract itself obstructs met3 and met4 over 98% of each macro
+(runs/route_1.rst). Fewer crossings (placement that keeps the settings by
+the lanes and engine that read them) or wider gaps must.
 
 Revision B on closure 4
 =======================
@@ -280,7 +303,7 @@ closure 3's were the test_mode net); port skew pass -> 0.503 ns.
 The routed layout is runs/routed_closure_4.png.
 
 Next, from these figures: the crossings of the lower macro row against the
-gaps' free tracks (and met4 over the macros), before any further placement;
+gaps' free tracks, before any further placement;
 the axi_clk tree aligned to the registers on the crossing rather than to the
 mean of core_clk; the SRAM pins' last delay step sized to land inside the
 0.25 to 0.5 ns window.

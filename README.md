@@ -91,8 +91,10 @@ Open, each listed in `signoff/pending` with its figure:
   stage's repair on extraction did not mend them (-3.379 ns on its own
   figures). Counted on the routed database, about 130 nets whose pins lie
   0.45 to 0.7 mm apart across the lower macro row run on 4 to 7 mm of
-  guides: the gaps' mouths cannot carry the crossings, and the routing over
-  the macros (met4, blocked since closure 1) or the gaps must take them.
+  guides: the lower row's gaps carry 64 to 66% of their free tracks and
+  turn at their mouths, and the detours go round the row's west end (99 nets
+  on its 142 tracks). The SRAM abstract itself obstructs 98% of met3 and
+  met4 over each macro, so fewer crossings or wider gaps must take them.
   Detailed routing was started on the 57 overflow for lack of time for
   another placement.
 - Hold on 1 and 2 endpoints at tt and ff (-0.060 ns), port skew 3 ps over on
