@@ -265,7 +265,9 @@ database:
    fail setup/func/ss_100C_1v60: -3.6678 ns, u_regs.fill_busy/Q to
      _73564_/GATE; 9 of 23560 endpoints miss
    fail hold/func/tt_025C_1v80: -0.045402 ns, u_lane3.armed/Q to
-     u_lane3.l2_armed/SCD; 1 endpoint (ff: -0.060234 ns, 2 endpoints)
+     u_lane3.l2_armed/SCD; 1 endpoint (ff: -0.060234 ns, 2 endpoints):
+     a scan hop on a bare wire (0.21 ns), launched on the free tree at
+     3.097 ns at ff and captured behind lane 3's clock gate at 3.403 ns
    fail slew/func/ss_100C_1v60: 1601 pins over; worst wire8528/A 5.248 ns
    fail capacitance/func/ss_100C_1v60: 9 pins over; worst _78001_/X 555.7 fF
    fail port_skew/func/ss_100C_1v60/core_clk: 0.50251 ns (at most 0.5),

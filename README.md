@@ -97,8 +97,11 @@ Open, each listed in `signoff/pending` with its figure:
   met4 over each macro, so fewer crossings or wider gaps must take them.
   Detailed routing was started on the 57 overflow for lack of time for
   another placement.
-- Hold on 1 and 2 endpoints at tt and ff (-0.060 ns), port skew 3 ps over on
-  one port register, 27 clock pins at 170 ps against 150 ps at tt.
+- Hold on 1 and 2 endpoints at tt and ff (-0.060 ns): a scan hop on a bare
+  wire from a register on the free tree to one behind lane 3's clock gate,
+  0.30 ns later at ff, which the ECO stage's repair on its extraction before
+  the reroute left. Port skew 3 ps over on one port register, 27 clock pins
+  at 170 ps against 150 ps at tt.
 - SRAM clock pins (own clock-arrival check on the routed database): at ss
   four pins come more than 0.5 ns after the mean of their capture registers
   (up to 0.871 ns), and at ff two read ports lose their capture margin (up
