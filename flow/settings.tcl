@@ -86,7 +86,11 @@ set met5_strap {width 3.2 pitch 54.4 offset 27.2}
 # PLACEMENT
 # Placement is timed at the slow corner alone; hold at the fast corner is repaired after the tree.
 set place_corners [list $slow_corner]
-set place_density 0.30                     ;# band B filled its routing at 0.45; at 0.30 the logic spreads into bands A and C
+# Band B between the rows has 2.03 mm2 for about 0.9 of the 0.95 mm2 of cells. At 0.30 a third of
+# it spread into bands A and C, where 675 nets crossed the lower row at global placement of closure
+# 4; at 0.40, with the register file held by its readers, 452 did (runs/closure_5.rst). In routing
+# 1 band B filled its routing at 0.45.
+set place_density 0.40
 set global_padding 2                       ;# sites each side, for pin access on met1
 set detail_padding 1
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
