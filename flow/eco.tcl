@@ -55,7 +55,9 @@ foreach net [$block getNets] { dict set connections [$net getName] [net_pins $ne
 global_route -start_incremental
 repair_design_all_nets -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+# The hold margin covers the change from this session's view after repair to the extraction of the
+# rerouted nets: closure 4's sign-off found two endpoints 0.08 ns short of what this stage reported.
+repair_timing -hold -hold_margin 0.10
 
 # HOLD MEND
 # repair_timing -hold can leave a few endpoints (RSZ-0064). In closure 4's global routing stage it

@@ -59,7 +59,9 @@ set_global_routing_layer_adjustment met4 0.1
 # rounds of the plain router sent critical nets of band B round the macro rows (a 450 um net of
 # u_regs on 9 mm of guides, -15.7 ns); routed resistance-aware, the same clock tree ended without
 # overflow, with 5% less wire and -1.27 ns (runs/closure_2.rst).
-global_route -resistance_aware -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+# Nets of failing paths, up to 5% of all nets, take precedence in the congestion rounds, so that
+# detours fall to nets with slack.
+global_route -resistance_aware -critical_nets_percentage 5 -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "before repair at global routing:"
 report_worst_slack -max -digits 3

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment met1 0.4
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -resistance_aware -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_rerouted.rpt -verbose
+global_route -resistance_aware -critical_nets_percentage 5 -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_rerouted.rpt -verbose
 estimate_parasitics -global_routing
 puts "before repair on the new routes:"
 report_worst_slack -max -digits 3
@@ -33,7 +33,9 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
-global_route -resistance_aware -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_final.rpt
+# In closure 4 this route, without precedence for failing nets, sent the wire of u_regs.fill_busy
+# round the lower macro row (7.4 mm of guides for pins 0.52 mm apart, -4.06 ns on extraction).
+global_route -resistance_aware -critical_nets_percentage 5 -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_final.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement
 global_connect
