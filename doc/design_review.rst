@@ -293,13 +293,17 @@ marked open.
      - The skip decision, a lane select, MULT x M and a 23-bit compare in one
        stage, adds up to about 13.5 ns at ss.
      - medium
-     - Not registered as proposed. The RTL patch keeps the decision at E2
-       but leaves MULT x M in carry-save form and folds -4r into it with one
-       row of full adders, so the stage has one 24-bit carry chain, and the
-       lane is decoded at E1. Open until revision B's placement and routing,
-       not yet run, give the path's slack; the stage split stays the
-       fallback.
-     - Revision B placement and routing timing reports (open).
+     - Registered. The carry-save form alone, with -4r folded in by one row
+       of full adders and the lane decoded at E1, still took about 15 ns at
+       ss at global routing. E2 now registers MULT x M - 4r in carry-save
+       form, with the rule's enable and the lane's settling state, and E3
+       resolves the sign and forms the skip field. Every input is still
+       taken at E2, so the decisions are unchanged. On the synthesized
+       netlist without placement, E2 takes 6.4 ns and E3 3.9 ns at ss,
+       against 10.7 ns for the single stage, and the mean's own loop at E2
+       7.3 ns. Open until revision B's placement and routing give the slack.
+     - Bench runs of revision B on unchanged vectors; revision B placement
+       and routing timing reports (open).
    * - B-R5
      - With noise-free residuals the mean falls to 0 and any residual is
        skipped at every multiple.

@@ -607,7 +607,7 @@ final database and GDS, and needs revision A's grid database
      - a second enable for the covariance macro, low for a skipped update
    * - logic
      - 
-     - more, in the engine, mainly at stage E2 and the write-back
+     - more, in the engine, mainly at stages E2 and E3 and the write-back
    * - ``core_rst_n`` alone
      - as above
      - also returns ``SKIP_MULT`` to 0x20 (rule off), every running mean to
@@ -623,10 +623,10 @@ final database and GDS, and needs revision A's grid database
        against revision A
 
 The minimum reset lengths are the same for both. Revision B adds no latency
-and no pipeline stage. Its skip decision sits in stage E2, which revision A
-keeps free for it, and it changes the write enable on the engine's tightest
-loop. Revision B's slack is given in the README's table of results with its
-run.
+and no pipeline stage. Its skip decision takes its inputs at stage E2, which
+revision A keeps free for it, and ends at E3, and it changes the write enable
+on the engine's tightest loop. Revision B's slack is given in the README's
+table of results with its run.
 
 Revision B's review left findings open, among them that the windows of one
 lane must share one noise level, that the rule should be off during a fill

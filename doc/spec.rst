@@ -1232,11 +1232,14 @@ The rule uses revision A's stages and adds none.
        of the lane in the offset-mode bit, so a defective column is updated
        with u1 = 0
    * - E2 (t+11)
-     - skip decision from the E1 residual, M and the settling count of the
-       update's lane; A of that lane steps at the same edge unless the word
-       read has D set, and the settling count counts; the new skip field is
-       formed from bits 31:27 of the word read and the skip bit
-   * - E3 to E29
+     - MULT * M - 4 r in carry-save form, from the E1 residual and M of the
+       update's lane, registered with ``SKIP_MULT.EN`` and the settling state
+       of that lane; A of the lane steps at the same edge unless the word
+       read has D set, and the settling count counts
+   * - E3 (t+12)
+     - skip bit from the sign of the registered difference; the new skip
+       field is formed from bits 31:27 of the word read and the skip bit
+   * - E4 to E29
      - the skip bit and the new skip field travel with the update
    * - E24 to E28
      - at the limits, a skipped update takes the gain and offset read, with
@@ -1246,15 +1249,24 @@ The rule uses revision A's stages and adds none.
        counter pulses, with ``UPDATES`` and the guards masked by the skip
        bit
 
-The E2 logic is a 6 x 16 bit product and a 24-bit comparison, in the stage
-that revision A kept free for it. The product stays in carry-save form and a
-row of full adders folds -4r into it, so the comparison costs one carry chain
-after the multiplier's rows rather than a product adder followed by a
-comparator. The
-mean of the update's lane is selected by a lane decoded at E1, one AND-OR
-level. Beside the comparison run a 22-bit add-subtract for the mean and the
-11-bit settling counter. Each accumulator closes a loop of one cycle, because
-the updates of a lane can arrive on consecutive cycles.
+The decision is a 6 x 16 bit product and a 24-bit comparison, split over E2,
+the stage that revision A kept free for it, and E3. At E2 the mean of the
+update's lane is selected by a lane decoded at E1, one AND-OR level, and
+multiplied by MULT. The product stays in carry-save form, a row of full adders
+folds -4r into it, and the two rows are registered. At E3 one carry chain
+gives the sign of MULT * M - 4r, and the skip bit, the defect and the new
+skip field follow from it. Beside the product at E2 run a 22-bit
+add-subtract for the mean and the 11-bit settling counter. Each accumulator
+closes a loop of one cycle, because the updates of a lane can arrive on
+consecutive cycles.
+
+Every input of the decision is taken at E2. The mean of the lane steps at the
+edge that registers the update's difference, so the update of the next cycle
+already meets the stepped mean at E2 while the earlier one finishes at E3 on
+the mean from before its step. The skip bit is therefore the one that a
+decision taken whole at E2 would give, and ``SKIP_MULT`` acts on the same
+updates. The step of the mean never depends on the skip bit, so no bypass is
+needed.
 
 The write enable of the read-modify-write changes as follows. In revision A
 every write-back writes both macros of its lane. In revision B the engine
@@ -1262,17 +1274,18 @@ sends a second enable with each write-back, the covariance write enable,
 which is low for a skipped update. The port-0 arbiter then selects only the
 coefficient macro, and the covariance word stays as it is. The coefficient
 macro is written at every write-back, as before. Both enables leave the engine
-from registers loaded at t+39 from a bit decided at E2, so the only logic
+from registers loaded at t+39 from a bit decided at E3, so the only logic
 added between the engine and the eight macros is one AND gate in each arbiter,
 ahead of the covariance chip-select staging register. A held write-back keeps
 its covariance enable. A write-back still waits one cycle for a same-address
 port-1 read of either macro, whether or not it writes the covariance macro.
 
-The rule adds no latency. The decision is made at t+11, the words are written
-from the write-back register loaded at t+39 as in revision A, and ``SKIPS``,
-``UPDATES`` and ``IRQ_STATUS.DEFECT`` change at the edge after it. The lane
-uses the new word from the next line on, and the skip field does not reach
-the lane's arithmetic.
+The rule adds no latency. The decision's inputs are taken at t+11 and the
+skip bit is registered at t+12. The words are written from the write-back
+register loaded at t+39 as in revision A, and ``SKIPS``, ``UPDATES`` and
+``IRQ_STATUS.DEFECT`` change at the edge after it. The lane uses the new word
+from the next line on, and the skip field does not reach the lane's
+arithmetic.
 
 Resets and fills in a skip run
 ------------------------------

@@ -120,7 +120,7 @@ index 7bb9246..69ec16b 100644
    localparam logic [1:0]  RESP_SLVERR = 2'b10;
    localparam logic [1:0]  RESP_DECERR = 2'b11;
 diff --git a/rtl/colcal_engine.sv b/rtl/colcal_engine.sv
-index dd56026..b3c9a65 100644
+index dd56026..9a840d7 100644
 --- a/rtl/colcal_engine.sv
 +++ b/rtl/colcal_engine.sv
 @@ -43,12 +43,15 @@ module colcal_engine (
@@ -139,7 +139,7 @@ index dd56026..b3c9a65 100644
      output logic         wb_any,
  
      // status and counter increments
-@@ -60,12 +63,15 @@ module colcal_engine (
+@@ -60,13 +63,17 @@ module colcal_engine (
      output logic [3:0]   inc_ceil,
      output logic [3:0]   inc_hold,
      output logic [3:0]   inc_gsat,
@@ -153,11 +153,13 @@ index dd56026..b3c9a65 100644
      // Stage numbers count the edges after E0. Every arithmetic unit ends in a register of the
      // stage named here, and everything an update needs later is carried beside it.
 -    localparam int DECIDE = 2;      // write decision, e and the first products start
-+    localparam int DECIDE = 2;      // write and skip decisions, e and the first products start
++    localparam int DECIDE = 2;      // write decision, skip threshold, e and the first products start
      localparam int PRODUCT_U = 3;   // p11 u1, p12 u1
++    localparam int SKIP = 3;        // skip bit and new skip field
      localparam int GAIN_A = 6;      // a1, a2
      localparam int PRODUCT_S = 8;   // u1 a1
-@@ -157,6 +163,10 @@ module colcal_engine (
+     localparam int SUM_D = 14;      // d
+@@ -157,6 +164,10 @@ module colcal_engine (
      logic [20:0] sum0_q;
      logic [31:0] coef0_q;
      logic [31:0] cov0_q;
@@ -168,7 +170,7 @@ index dd56026..b3c9a65 100644
  
      always_ff @(posedge clk) begin
          ref_data_q <= ref_data;
-@@ -177,8 +187,8 @@ module colcal_engine (
+@@ -177,8 +188,8 @@ module colcal_engine (
          column0_q <= take_column_q;
          x0_q <= take_x_q;
          // Offset-only mode is applied here so that the lane select does not lead the normaliser.
@@ -179,7 +181,7 @@ index dd56026..b3c9a65 100644
          sum0_q <= take_sum_q;
          coef0_q <= take_coef_q;
          cov0_q <= cov_data[32*take_lane_q +: 32];
-@@ -220,6 +230,7 @@ module colcal_engine (
+@@ -220,6 +231,7 @@ module colcal_engine (
      logic ceiling1_q;
      logic offset_mode1_q;
      logic [1:0] lane1_q;
@@ -187,7 +189,7 @@ index dd56026..b3c9a65 100644
      logic [8:0] column1_q;
      logic [31:0] coef1_q;
      logic [31:0] cov1_q;
-@@ -248,6 +259,7 @@ module colcal_engine (
+@@ -248,6 +260,7 @@ module colcal_engine (
          ceiling1_q <= cov0_q[10:0] > ceil_p11 || cov0_q[21:11] > ceil_p22;
          offset_mode1_q <= offset_mode;
          lane1_q <= lane0_q;
@@ -195,11 +197,11 @@ index dd56026..b3c9a65 100644
          column1_q <= column0_q;
          coef1_q <= coef0_q;
          cov1_q <= cov0_q;
-@@ -277,6 +289,103 @@ module colcal_engine (
+@@ -277,6 +290,77 @@ module colcal_engine (
  
      assign engine_busy = |valid_q;
  
-+    // E2: SKIP DECISION AND RUNNING MEAN
++    // E2: SKIP THRESHOLD AND RUNNING MEAN
 +    logic [21:0] mean_sum [4];              // 64 times the lane's mean absolute residual
 +    logic [21:0] mean_selected;
 +    logic [23:0] threshold_sum;
@@ -207,18 +209,10 @@ index dd56026..b3c9a65 100644
 +    logic [23:0] residual_scaled;
 +    logic [23:0] compare_sum;
 +    logic [23:0] compare_majority;
-+    logic [23:0] compare_carry;
-+    logic [23:0] difference;
 +    logic [15:0] residual_limited;
 +    logic [21:0] mean_stepped;
 +    logic [10:0] settle_count [4];          // decided updates since the last fill, up to 1,024
 +    logic settled;
-+    logic skip_next;
-+    logic [3:0] skip_count;
-+    logic defect_read;
-+    logic run_complete;
-+    logic new_defect;
-+    logic [4:0] spare_next;
 +
 +    // The lane is decoded one stage early, so the mean is selected by one AND-OR level.
 +    always_comb begin
@@ -237,14 +231,12 @@ index dd56026..b3c9a65 100644
 +        .carry(threshold_carry)
 +    );
 +
-+    // 4 r is subtracted inside the product's carry-save rows, so the stage has one carry chain.
-+    // Two bits above the largest product keep the sign of MULT * M - 4 r exact.
++    // 4 r is subtracted inside the product's carry-save rows, and the two rows are registered,
++    // so E2 holds no carry chain. Two bits above the largest product keep the sign of
++    // MULT * M - 4 r exact.
 +    assign residual_scaled = {1'b0, residual1_q, 2'b00};
 +    assign compare_sum = threshold_sum ^ threshold_carry ^ ~residual_scaled;
 +    assign compare_majority = (threshold_sum & threshold_carry) | (threshold_sum & ~residual_scaled) | (threshold_carry & ~residual_scaled);
-+    assign compare_carry = {compare_majority[22:0], 1'b1};
-+    assign difference = compare_sum + compare_carry;
-+    assign skip_next = skip_enable && settled && difference[23];
 +
 +    assign residual_limited = |residual1_q[20:16] ? 16'hFFFF : residual1_q[15:0];
 +    assign mean_stepped = mean_selected - 22'(mean_selected[21:6]) + 22'(residual_limited);
@@ -280,9 +272,53 @@ index dd56026..b3c9a65 100644
 +        assign mean_abs[16*k +: 16] = mean_sum[k][21:6];
 +    end
 +
+     // CLOCK GATE FOR THE ARITHMETIC PIPELINE
+     logic pipe_clk;
+ 
+@@ -332,6 +416,9 @@ module colcal_engine (
+     logic [23:0] u1_carry_q [DECIDE:GAIN_A];
+     logic [23:0] p12_carry_q [DECIDE:PRODUCT_U];
+     logic [23:0] p22_carry_q [DECIDE:PRODUCT_U];
++    logic [23:0] compare_sum_q;
++    logic [22:0] compare_carry_q;
++    logic skip_allowed_q;
+     logic [23:0] e_q [DECIDE:KALMAN];
+     logic [23:0] a1_carry_q [GAIN_A+1:KALMAN];
+     logic [23:0] a2_carry_q [GAIN_A+1:KALMAN];
+@@ -358,6 +445,9 @@ module colcal_engine (
+         u1_carry_q[DECIDE] <= u1_q;
+         p12_carry_q[DECIDE] <= p12_q;
+         p22_carry_q[DECIDE] <= p22_q;
++        compare_sum_q <= compare_sum;
++        compare_carry_q <= compare_majority[22:0];
++        skip_allowed_q <= skip_enable && settled;
+         e_q[DECIDE] <= residual_value;
+ 
+         for (int n = DECIDE + 1; n < WRITE; n++) begin
+@@ -382,6 +472,50 @@ module colcal_engine (
+         end
+     end
+ 
++    // E3: SKIP BIT AND SKIP FIELD
++    // Every input of the decision was registered at E2, where the update met its lane's mean
++    // before its own step, so a decision is the same as one taken whole at E2.
++    logic [23:0] difference;
++    logic skip_next;
++    logic [3:0] skip_count;
++    logic defect_read;
++    logic run_complete;
++    logic new_defect;
++    logic [4:0] spare_next;
++    logic skip_q [SKIP:WRITE-1];
++    logic new_defect_q [SKIP:WRITE-1];
++    logic [4:0] spare_q [SKIP:WRITE-1];
++
++    assign difference = compare_sum_q + {compare_carry_q, 1'b1};
++    assign skip_next = skip_allowed_q && difference[23];
++
 +    // Skip field: defect in bit 31, consecutive skips in bits 30:27
-+    assign skip_count = coef1_q[30:27];
-+    assign defect_read = coef1_q[31];
++    assign skip_count = coef_q[DECIDE][30:27];
++    assign defect_read = coef_q[DECIDE][31];
 +    assign run_complete = skip_count >= 4'd7;
 +    assign new_defect = skip_next & run_complete & ~defect_read;
 +
@@ -296,40 +332,28 @@ index dd56026..b3c9a65 100644
 +        end
 +    end
 +
-     // CLOCK GATE FOR THE ARITHMETIC PIPELINE
-     logic pipe_clk;
- 
-@@ -327,6 +436,8 @@ module colcal_engine (
-     logic [8:0] column_q [DECIDE:WRITE-1];
-     logic [31:0] coef_q [DECIDE:ADDED-1];
-     logic offset_mode_q [DECIDE:ADDED-1];
-+    logic skip_q [DECIDE:WRITE-1];
-+    logic new_defect_q [DECIDE:WRITE-1];
-     logic ceiling_q [DECIDE:WRITE-1];
-     logic [31:0] cov_q [DECIDE:FORGET];
-     logic [23:0] u1_carry_q [DECIDE:GAIN_A];
-@@ -351,8 +462,10 @@ module colcal_engine (
-     always_ff @(posedge pipe_clk) begin
-         lane_q[DECIDE] <= lane1_q;
-         column_q[DECIDE] <= column1_q;
--        coef_q[DECIDE] <= coef1_q;
-+        coef_q[DECIDE] <= {spare_next, coef1_q[26:0]};
-         offset_mode_q[DECIDE] <= offset_mode1_q;
-+        skip_q[DECIDE] <= skip_next;
-+        new_defect_q[DECIDE] <= new_defect;
-         ceiling_q[DECIDE] <= ceiling1_q;
-         cov_q[DECIDE] <= cov1_q;
-         u1_carry_q[DECIDE] <= u1_q;
-@@ -364,6 +477,8 @@ module colcal_engine (
-             lane_q[n] <= lane_q[n-1];
-             column_q[n] <= column_q[n-1];
-             ceiling_q[n] <= ceiling_q[n-1];
++    always_ff @(posedge pipe_clk) begin
++        skip_q[SKIP] <= skip_next;
++        new_defect_q[SKIP] <= new_defect;
++        spare_q[SKIP] <= spare_next;
++        for (int n = SKIP + 1; n < WRITE; n++) begin
 +            skip_q[n] <= skip_q[n-1];
 +            new_defect_q[n] <= new_defect_q[n-1];
-         end
-         for (int n = DECIDE + 1; n < ADDED; n++) begin
-             coef_q[n] <= coef_q[n-1];
-@@ -573,6 +688,8 @@ module colcal_engine (
++            spare_q[n] <= spare_q[n-1];
++        end
++    end
++
+     // A = P U
+     logic [23:0] p11_u1;
+     logic [23:0] p12_u1;
+@@ -566,13 +700,14 @@ module colcal_engine (
+     logic [16:0] offset_step_q;
+     logic signed [18:0] gain_sum_q;
+     logic signed [18:0] offset_sum_q;
+-    logic [4:0] spare_q [ADDED:WRITE-1];
+     logic [13:0] gain_carry_q [LIMITED:WRITE-1];
+     logic [12:0] offset_carry_q [LIMITED:WRITE-1];
+     logic gain_saturated_q [LIMITED:WRITE-1];
      logic offset_saturated_q [LIMITED:WRITE-1];
      logic keep_gain_q;
      logic [13:0] gain_kept_q;
@@ -338,19 +362,23 @@ index dd56026..b3c9a65 100644
  
      colcal_tofix #(.POINT(9)) u_gain_fixed (
          .a(gain_delta),
-@@ -601,8 +718,10 @@ module colcal_engine (
+@@ -601,12 +736,10 @@ module colcal_engine (
          offset_step_q <= offset_dithered[24:8];
          gain_sum_q <= 19'(coef_q[ADDED-1][13:0]) + 19'(signed'(gain_step_q));
          offset_sum_q <= 19'(signed'(coef_q[ADDED-1][26:14])) + 19'(signed'(offset_step_q));
 -        keep_gain_q <= offset_mode_q[ADDED-1];
 +        keep_gain_q <= offset_mode_q[ADDED-1] | skip_q[ADDED-1];
          gain_kept_q <= coef_q[ADDED-1][13:0];
+-        spare_q[ADDED] <= coef_q[ADDED-1][31:27];
+-        for (int n = ADDED + 1; n < WRITE; n++) begin
+-            spare_q[n] <= spare_q[n-1];
+-        end
 +        keep_offset_q <= skip_q[ADDED-1];
 +        offset_kept_q <= coef_q[ADDED-1][26:14];
-         spare_q[ADDED] <= coef_q[ADDED-1][31:27];
-         for (int n = ADDED + 1; n < WRITE; n++) begin
-             spare_q[n] <= spare_q[n-1];
-@@ -645,7 +764,10 @@ module colcal_engine (
+     end
+ 
+     // Limits of the lane that the update belongs to, taken where they are compared
+@@ -645,7 +778,10 @@ module colcal_engine (
              gain_saturated_q[LIMITED] <= 1'b0;
          end
  
@@ -362,7 +390,7 @@ index dd56026..b3c9a65 100644
              offset_carry_q[LIMITED] <= offset_max;
              offset_saturated_q[LIMITED] <= 1'b1;
          end else if (offset_sum_q < offset_min_wide) begin
-@@ -769,6 +891,7 @@ module colcal_engine (
+@@ -769,6 +905,7 @@ module colcal_engine (
      always_ff @(posedge clk) begin
          if (!rst_n) begin
              wb_valid <= 4'd0;
@@ -370,7 +398,7 @@ index dd56026..b3c9a65 100644
              wb_any <= 1'b0;
              inc_update <= 4'd0;
              inc_sclamp <= 4'd0;
-@@ -776,16 +899,22 @@ module colcal_engine (
+@@ -776,16 +913,22 @@ module colcal_engine (
              inc_hold <= 4'd0;
              inc_gsat <= 4'd0;
              inc_osat <= 4'd0;
