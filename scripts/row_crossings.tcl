@@ -90,3 +90,39 @@ foreach {row_name row} [list upper $upper_row lower $lower_row] {
     incr index
   }
 }
+
+# DEMAND FROM THE PINS
+# Before routing, a net crosses a row when it has pins on both sides of it: below the row's lower
+# face and above its upper face. A macro's own pins count on the face they sit on.
+puts [format "%-6s %7s %7s %7s" row nets upward downward]
+foreach {row_name row} [list upper $upper_row lower $lower_row] {
+  lassign [channels $row] row_y0 row_y1
+  set crossing 0
+  set upward 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set below 0
+    set above 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set side [expr {$y < $row_y0 ? "below" : ($y > $row_y1 ? "above" : "")}]
+      if {$side eq ""} continue
+      incr $side
+      if {[$iterm isOutputSignal]} { set driver $side }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set side [expr {$y < $row_y0 ? "below" : ($y > $row_y1 ? "above" : "")}]
+      if {$side eq ""} continue
+      incr $side
+      if {[$bterm getIoType] eq "INPUT"} { set driver $side }
+    }
+    if {!$below || !$above} continue
+    incr crossing
+    if {$driver eq "below"} { incr upward }
+  }
+  puts [format "%-6s %7d %7d %7d" $row_name $crossing $upward [expr {$crossing - $upward}]]
+}
