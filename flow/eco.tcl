@@ -89,14 +89,52 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "hold mend: $mended delay cells, [llength [hold_endpoints]] endpoints still short of hold"
 
+# READ ADDRESS DRIVERS
+# A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
+# of the anchored register, often from further than the 40 ps transition allows (hold12657 at
+# 33.7 um in closure 4). Such a driver is moved to the pin, just outside the macro's halo.
+set moved_drivers 0
+foreach sram [dict values [find_srams]] {
+  set macro [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^(addr1\[\d+\]|csb1)$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      set box [$driver getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $address_reach]} continue
+      set reach [dbu [expr {$macro_halo + 1.0}]]
+      set width [[$driver getMaster] getWidth]
+      set height [[$driver getMaster] getHeight]
+      set faces [list west [expr {abs($pin_x - [$macro xMin])}] east [expr {abs($pin_x - [$macro xMax])}] \
+        south [expr {abs($pin_y - [$macro yMin])}] north [expr {abs($pin_y - [$macro yMax])}]]
+      switch [lindex [lsort -real -stride 2 -index 1 $faces] 0] {
+        west  { set location [list [expr {[$macro xMin] - $reach - $width}] [expr {$pin_y - $height / 2}]] }
+        east  { set location [list [expr {[$macro xMax] + $reach}] [expr {$pin_y - $height / 2}]] }
+        south { set location [list [expr {$pin_x - $width / 2}] [expr {[$macro yMin] - $reach - $height}]] }
+        north { set location [list [expr {$pin_x - $width / 2}] [expr {[$macro yMax] + $reach}]] }
+      }
+      $driver setLocation {*}$location
+      incr moved_drivers
+    }
+  }
+}
+puts "read address drivers moved to their pins: $moved_drivers"
+
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Cells that the repairs left alone are locked, so that legalizing moves only new and resized ones.
+# Cells that the repairs left alone are locked, so that legalizing moves only new, resized and
+# moved ones.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} continue
-  lassign [dict get $cells $name] master
-  if {[[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [dict get $cells $name] master x y
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
