@@ -142,66 +142,9 @@ $scan_enable setDoNotTouch 1
 # Nets are weighted by slack once, at half overflow, because each weighting runs a full
 # repair_design. The CI run places for wirelength only, since it judges constraints and legality.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-proc place_all {} {
-  if {$::place_timing_driven} {
-    global_placement -timing_driven -density $::place_density -pad_left $::global_padding -pad_right $::global_padding -timing_driven_net_reweight_overflow 50
-  } else {
-    global_placement -density $::place_density -routability_driven -pad_left $::global_padding -pad_right $::global_padding
-  }
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density -pad_left $global_padding -pad_right $global_padding -timing_driven_net_reweight_overflow 50
+} else {
+  global_placement -density $place_density -routability_driven -pad_left $global_padding -pad_right $global_padding
 }
-place_all
-
-# SETTINGS BY THEIR READERS
-# The register file is written from the bridge at the south edge and read by the lanes and the
-# engine between the macro rows. Placed freely, nearly all of it went south of the lower row, and
-# each setting crossed the row to its readers. Every register of the file whose readers (the loads
-# of its output outside the file's own write and read logic) lie between the rows is held at their
-# centre, and the placement is run again around it. Placement releases these anchors.
-proc logic_cone {nets} {
-  set cone [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [is_register $inst] || [dict exists $cone $inst]} continue
-      dict set cone $inst 1
-      foreach input [$inst getITerms] { if {[$input isInputSignal]} { lappend nets [$input getNet] } }
-    }
-  }
-  return $cone
-}
-
-set register_file {}
-set inputs {}
-foreach inst [$block getInsts] {
-  if {![string match u_regs.* [$inst getName]] || ![is_register $inst]} continue
-  lappend register_file $inst
-  set data [$inst findITerm D]
-  if {$data ne "NULL"} { lappend inputs [$data getNet] }
-}
-set own_logic [logic_cone $inputs]
-set sram_height [microns [[[dict get $srams [lindex $upper_row 0]] getMaster] getHeight]]
-set between_low [expr {$lower_row_top + $macro_halo + 5.0}]
-set between_high [expr {$upper_row_top - $sram_height - $macro_halo - 5.0}]
-set settings 0
-foreach inst $register_file {
-  set output [$inst findITerm Q]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set readers {}
-  foreach load [[$output getNet] getITerms] {
-    set reader [$load getInst]
-    if {![$load isInputSignal] || [string match u_regs.* [$reader getName]] || [dict exists $own_logic $reader]} continue
-    lappend readers [$reader getBBox]
-  }
-  if {![llength $readers]} continue
-  set x [expr {([::tcl::mathop::+ {*}[lmap box $readers { $box xMin }]]) / double([llength $readers])}]
-  set y [expr {([::tcl::mathop::+ {*}[lmap box $readers { $box yMin }]]) / double([llength $readers])}]
-  if {[microns $y] < $between_low || [microns $y] > $between_high} continue
-  anchor $inst [microns $x] [microns $y]
-  incr settings
-}
-puts "register file: [llength $register_file] registers, $settings held by their readers"
-place_all
 save_stage place_global

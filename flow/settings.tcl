@@ -61,8 +61,13 @@ set macro_halo 4.0
 # The top face of each row sits 0.5 um above a global-routing cell boundary, so the
 # macro's obstruction (0.62 um inside its edge) stays out of the cell row above. At 0.8 um the
 # obstruction took that row's vertical tracks, and the read-data pins of u_cov2 overflowed there.
-set upper_row_top 1829.00                  ;# 0.5 um above 265 x 6.9 um
-set lower_row_top 794.00                   ;# 0.5 um above 115 x 6.9 um
+# The rows stand about 200 um from the north and south core edges, so band B between them is
+# 950 um tall and holds the engine, lanes and settings at the placement density. With 618 um a
+# third of that logic went to the outer bands, and 600 nets crossed the lower row at global
+# placement of closure 4 (316 with these rows); the outer bands keep port-0 staging, the AXI slave
+# and the port registers. Band B's middle, on which the west and east pins centre, is unchanged.
+set upper_row_top 1994.60                  ;# 0.5 um above 289 x 6.9 um
+set lower_row_top 628.40                   ;# 0.5 um above 91 x 6.9 um
 set upper_row {u_coef0 u_cov0 u_cov1 u_coef1}
 set lower_row {u_coef2 u_cov2 u_cov3 u_coef3}
 set port_reach 100.0                       ;# port and capture registers to their pins
@@ -86,11 +91,10 @@ set met5_strap {width 3.2 pitch 54.4 offset 27.2}
 # PLACEMENT
 # Placement is timed at the slow corner alone; hold at the fast corner is repaired after the tree.
 set place_corners [list $slow_corner]
-# Band B between the rows has 2.03 mm2 for about 0.9 of the 0.95 mm2 of cells. At 0.30 a third of
-# it spread into bands A and C, where 675 nets crossed the lower row at global placement of closure
-# 4; at 0.40, with the register file held by its readers, 452 did (runs/closure_5.rst). In routing
-# 1 band B filled its routing at 0.45.
-set place_density 0.40
+# At 0.45 band B filled its routing in routing 1. At 0.40 in closure 5, with 618 um between the
+# rows, its horizontal routes ran out and long nets went to met1 round it (-17.6 ns at global
+# routing, runs/closure_5.rst).
+set place_density 0.30
 set global_padding 2                       ;# sites each side, for pin access on met1
 set detail_padding 1
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]

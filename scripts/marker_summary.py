@@ -3,8 +3,8 @@ import re
 import sys
 
 report_path = sys.argv[1]
-upper_row = (1412.46, 1829.00)   # y span of the macro rows
-lower_row = (377.46, 794.00)
+upper_row = (1578.06, 1994.60)   # y span of the macro rows
+lower_row = (211.86, 628.40)
 column_width = 330.0
 
 pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
