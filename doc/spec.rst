@@ -679,11 +679,11 @@ Main sizes:
      - (3,282.10 - 3,179.06) / 2
      - 51.52 um each
    * - band B
-     - between the rows (row tops at 794.00 and 1,829.00 um)
-     - 618.5 um
+     - between the rows (row tops at 628.40 and 1,994.60 um)
+     - 949.7 um
    * - bands A and C
      - above the upper row, below the lower row
-     - 368.5 and 366.9 um
+     - 203.2 and 201.0 um
    * - macro area
      - 8 x 683.1 x 416.5 um
      - 2.28 mm2
@@ -712,6 +712,17 @@ while the end channels carried 4 to 30 nets on about 480 tracks
 just over 50 um, which still holds the outer macros' left-face and right-face
 pins, their registers and tap rows, and a VDD and a VSS strap each, and the
 gaps take the rest. A 149 um gap has about 460 free vertical tracks.
+
+The rows were then moved out to about 200 um from the north and south edges
+of the core. With band B 618 um tall, the placer put about a third of the
+engine's, lanes' and register file's cells in the outer bands, and each net
+between them and band B crossed a row. At global placement of closure 4, 600
+nets crossed the lower row and 302 the upper. With band B 950 um tall these
+cells stay between the rows, and 316 and 234 nets cross
+(``scripts/row_crossings.tcl``, nets with pins on both sides of a row). The
+outer bands keep the port-0 staging, the AXI slave and the port registers.
+The middle of band B, on which the west and east pins are centred, did not
+move, so neither did any pin.
 
 Utilization is the area of all placed standard cells (taps, scan flops, clock
 tree and repair buffers included, fill and decap excluded) plus the macros,
