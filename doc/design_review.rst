@@ -233,6 +233,76 @@ specification, worked the changed floorplan again.
      - Corrected in the specification.
      - Floorplan check, item ``outline``.
 
+Second floorplan review
+=======================
+
+For closure 5 the macro rows were moved out to about 200 um from the north and
+south edges of the core (row tops at 628.40 and 1,994.60 um), on the same
+outline, pins, gaps and end channels. One reviewer, given only the
+requirements and the specification, worked the changed floorplan again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F6
+     - The band heights did not follow from the row tops: the specification
+       gave the core 10.75 um inside the die on the north and south, which
+       puts band C at 201.11 um and band A at 203.03 um, and it did not say
+       in which coordinates the row tops are given.
+     - low
+     - The core starts 10.88 um inside the die on the south and 10.62 um on
+       the north (10.75 um was their mean). The specification now gives die
+       coordinates and derives the bands as 203.16 and 200.98 um.
+     - Floorplan check, items ``outline`` and ``macro_legal``.
+   * - F7
+     - The floorplan figure put the registers in band C and listed the
+       settings among the nets that cross near the middle. About 430 setting
+       bits would then cross the lower row, more than the 316 nets counted
+       there, so the figure contradicts the count it was moved for.
+     - low
+     - The figure and the crossing paragraph now leave the register file out
+       of band C. Only the AXI slave's requests and memory accesses, the
+       fill words and the write-back cross.
+     - ``scripts/row_crossings.tcl`` on the placed database of closure 5.
+   * - F8
+     - An AXI read of a memory returns port-0 data, captured in the outer
+       band against ``clk0``, but the specification stated the read-capture
+       rule for port 1 only. A late branch to the port-0 capture registers
+       would return a word that is already changing.
+     - medium
+     - Not a fault of the design: the clock tree stage pads ``clk0`` as well
+       as ``clk1`` of every macro against its own capture registers, and the
+       clock arrival script judges both ports of all eight macros (items
+       ``capture/<macro>/dout0`` and ``balance/<macro>/clk0``). The
+       specification now states the rule for both ports.
+     - ``make clock-arrival`` after the clock tree and ``make
+       clock-arrival-final`` on the routed database, 16 macro clock pins.
+   * - F9
+     - The move was judged on a count for each row at global placement,
+       while routing 1 failed at the mouths of single gaps. If the lower
+       row's 316 crossings gathered in its middle gap with the clock trunk,
+       they would fill about 73% of its tracks.
+     - low
+     - The crossings of each gap and the overflow are counted on the global
+       routes of closure 5 (runs/closure_5.rst).
+     - Global routing of closure 5 and ``scripts/row_crossings.tcl`` on its
+       routes.
+   * - F10
+     - Over the outer bands the met4 straps reach met5 only within the band,
+       and the specification gave no met5 pitch. A pitch over about 200 um
+       could leave a band with no VDD or no VSS strap.
+     - low
+     - Not a fault of this grid: the met5 straps repeat every 54.4 um, so each
+       outer band has three or four straps of each net. The specification
+       now gives the pitch.
+     - Static IR drop in the sign-off command.
+
 Revision B review
 =================
 

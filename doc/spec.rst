@@ -478,8 +478,10 @@ read data at the macro face one cycle after the macro takes the address. Read
 data appears after the falling edge and is invalid again shortly after the next
 rising edge, so the capture register's clock must arrive before the macro's
 ``clk1`` by more than the skew between them plus the register's hold time at
-every corner (second review, case 3). This is checked by the project's clock
-arrival script after the clock tree is built.
+every corner (second review, case 3). The same holds on port 0, whose read
+data an AXI read captures in the outer band against ``clk0``. Both ports of
+every macro are checked by the project's clock arrival script after the clock
+tree is built and on the routed database.
 
 Port 0 is shared by three users, each macro through its lane's
 ``colcal_memport``:
@@ -646,7 +648,8 @@ Floorplan
 The outline is a 3:2 rectangle, long axis west to east, solved at RTL freeze
 for 43% utilization and kept for revision B: the die is 3,312.57 x 2,208.38 um
 (7.315 mm2) and the core 3,282.10 x 2,186.88 um, 15.18 um inside the die on the
-west, 15.29 um on the east and 10.75 um on the north and south. The solve (``scripts/solve_outline.tcl``)
+west, 15.29 um on the east, 10.88 um on the south and 10.62 um on the north.
+Positions below are die coordinates. The solve (``scripts/solve_outline.tcl``)
 takes revision A's routed cell area, with the clock tree, hold, repair and
 antenna cells, and scales the tap cells with the free row area.
 
@@ -660,7 +663,7 @@ antenna cells, and scales the tap cells with the free row area.
    W pix_*          qualifier                                  out_* ref_* E
    | lane 2                                                    lane 3    |
    | [coef2 R0]     [cov2 R0]      [cov3 R0]      [coef3 R0]            |
-   | band C: port-0 staging of the lower row, AXI slave and registers   |
+   | band C: port-0 staging of the lower row, AXI slave                 |
    +--------------------------------------------------------------------+
     south: s_axi_*, irq; core_clk, axi_clk and resets at the centre
 
@@ -682,8 +685,9 @@ Main sizes:
      - between the rows (row tops at 628.40 and 1,994.60 um)
      - 949.7 um
    * - bands A and C
-     - above the upper row, below the lower row
-     - 203.2 and 201.0 um
+     - core top 2,197.76 less 1,994.60 um; 628.40 less the 416.54 um macro
+       less the core bottom 10.88 um
+     - 203.16 and 200.98 um
    * - macro area
      - 8 x 683.1 x 416.5 um
      - 2.28 mm2
@@ -702,8 +706,8 @@ macro's right face, and port-0 staging in the outer band.
 
 The macros block met1 to met4 over all but a few microns of their area, so
 every net between band B and an outer band crosses a row in a gap or an end
-channel. The engine's write-back and fill words, the settings and the AXI
-slave's requests cross near the middle of the die, and the end channels see
+channel. The engine's write-back and fill words and the AXI slave's requests
+and memory accesses cross near the middle of the die, and the end channels see
 little traffic. In routing 1, with 70 um gaps and 170 um end channels, each gap
 carried 116 to 144 crossing nets on about 185 free vertical tracks (met2 and
 met4, less the supply straps) and global routing overflowed at the gap mouths,
@@ -729,7 +733,8 @@ tree and repair buffers included, fill and decap excluded) plus the macros,
 over the core area, as ``signoff`` reports ``utilisation_pct``.
 
 Power: met1 rails, met4 straps over the standard cells, and met5 straps across
-the whole die as the block's supply pins. met5 crosses the macros and joins
+the whole die as the block's supply pins, 3.2 um wide at a 54.4 um pitch, so
+each outer band carries three or four straps of each net. met5 crosses the macros and joins
 their met4 rings. Signals stay on met1 to met4.
 
 Budgets
