@@ -722,8 +722,9 @@ of the core. With band B 618 um tall, the placer put about a third of the
 engine's, lanes' and register file's cells in the outer bands, and each net
 between them and band B crossed a row. At global placement of closure 4, 600
 nets crossed the lower row and 302 the upper. With band B 950 um tall these
-cells stay between the rows, and 316 and 234 nets cross
-(``scripts/row_crossings.tcl``, nets with pins on both sides of a row). The
+cells stay between the rows, and at global placement of closure 5 358 and 261
+nets cross (``scripts/row_crossings.tcl``, nets with pins on both sides of a
+row). The
 outer bands keep the port-0 staging, the AXI slave and the port registers.
 The middle of band B, on which the west and east pins are centred, did not
 move, so neither did any pin.
