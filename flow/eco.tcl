@@ -177,7 +177,10 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 for {set round 0} {$round < 3} {incr round} {
   set violations [check_antennas -report_file $build/reports/eco_antenna_$round.rpt]
   if {!$violations} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  # The diodes' nets are routed again globally; without -allow_congestion the router marks the
+  # guides congested wherever the ECO's own global route left overflow, and the detailed router then
+  # refuses them (DRT-0352, revision B of closure 5 after 544 hold buffers).
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   check_placement
   detailed_route -output_drc $build/reports/eco_drc_$round.rpt -verbose 1
 }
