@@ -52,11 +52,6 @@ hold = { test_mode = 0 }
 stage = "synthesis"
 reason = "synthesis turns enable registers into clock gates whose test enable is gate_test_en, so with test_mode high they load every cycle where the RTL's registers hold"
 
-[[retimed]]
-registers = ["u_engine.u_a1.exp2_q[9]", "u_engine.u_a2.exp2_q[9]", "u_engine.u_s.exp2_q[9]", "u_engine.u_d.exp2_q[9]",
-  "u_engine.u_new11.exp2_q[9]", "u_engine.u_new12.exp2_q[9]", "u_engine.u_new22.exp2_q[9]"]
-reason = "in each adder exp2_q takes the 8-bit exponent sign-extended plus one, from -127 to 128, so bits 9 and 8 are always equal and synthesis merges the two registers"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
