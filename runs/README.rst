@@ -298,3 +298,103 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.63%
      - closure_4.rst
+   * - closure 5 placement at density 0.40, register file held by its readers
+     - 220f4bd
+     - detailed placement
+     - -0.283
+     - -0.743
+     - not run
+     - not run
+     - not run
+     - 44%
+     - closure_5.rst
+   * - closure 5 global routing at density 0.40 (stopped in repair)
+     - b9c19cd
+     - global routing, before repair
+     - -17.583 before repair
+     - -1,695
+     - -2.624
+     - 33
+     - not run
+     - 45%
+     - closure_5.rst
+   * - closure 5 placement, macro rows moved out
+     - 4681eec
+     - detailed placement
+     - -0.125
+     - -0.253
+     - not run
+     - not run
+     - not run
+     - 44%
+     - closure_5.rst
+   * - closure 5 clock tree
+     - 4681eec
+     - clock tree, timing repair
+     - -0.937
+     - -1.18
+     - +0.049 (estimate)
+     - not run
+     - not run
+     - 45%
+     - closure_5.rst
+   * - closure 5 global routing
+     - 4681eec
+     - global routing, after repair
+     - -0.515 (-1.280 before repair)
+     - -0.866
+     - +0.050 (ss)
+     - 0
+     - not run
+     - 45%
+     - closure_5.rst
+   * - closure 5 global routing repair
+     - 4681eec
+     - fresh route, repair, final route
+     - -0.207 after the final route (-0.504 on the fresh route)
+     - -0.527
+     - +0.002
+     - 0 (fresh route)
+     - not run
+     - 45%
+     - closure_5.rst
+   * - closure 5 routing and ECO
+     - 4681eec, ECO 95d0b8c
+     - ECO on extraction, detailed routing
+     - +0.037 before the ECO (extraction)
+     - 0 before the ECO
+     - -0.116 before the ECO
+     - 
+     - 0 markers
+     - 
+     - closure_5.rst
+   * - closure 5 sign-off, revision A
+     - stages of 4681eec, ECO 95d0b8c, sign-off 043f979
+     - sign-off (SIGNOFF FAIL, 25 passed; failed: rtl, slack, electrical, record)
+     - -0.442
+     - -1.056
+     - met
+     - 0
+     - pass (0 markers)
+     - 45.43%
+     - closure_5.rst
+   * - closure 5 revision B, global routing
+     - 9f27414
+     - global routing, after repair
+     - -0.357 (-1.367 before repair)
+     - -2.319
+     - +0.050
+     - 0
+     - not run
+     - 46%
+     - closure_5.rst
+   * - closure 5 sign-off, revision B
+     - stages of 9f27414, ECO 95d0b8c, sign-off 043f979
+     - sign-off (SIGNOFF FAIL, 25 passed; failed: rtl, slack, clocks, electrical, record)
+     - -0.058
+     - -0.145
+     - met
+     - 0
+     - pass (0 markers)
+     - 45.93%
+     - closure_5.rst

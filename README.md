@@ -9,55 +9,50 @@ die-to-die differencing block returns. It is one flat level in sky130hd at
 80 MHz with eight 512x32 SRAM macros, built with our own Yosys and OpenROAD Tcl
 flow.
 
-![routed layout](runs/routed_closure_4.png)
+![routed layout](runs/routed_closure_5.png)
 
 ## Targets and measured results
 
-Revision A is **not signed off**, and neither is revision B. The last whole
-`signoff` run is closure 4's (runs/closure_4.rst): revision A rebuilt by make
-from synthesis, with a register file whose write enables and read mux take
-selects decoded with the request and whose registers merge written bytes into
-their own value (proven equivalent to the previous register file), through
-every stage and the ECO stage's repair. Routing, DRC, LVS, rtl and antennas
-pass, and 24 checks pass (antenna failed only on a stale pending row). Setup misses by 3.7 ns on 9 endpoints, all behind
-one net that the last global route sent 7.4 mm round a congested gap of the
-lower macro row; hold misses by 0.06 ns on 2 endpoints; slew on the detoured
-nets, one port register 3 ps over its skew limit and 27 clock pins over
-150 ps stay open. The register file's write path, which failed closure 3 by
-6.2 ns, no longer fails. Revision B's bench passes 16 of 16 runs; its layout
-reached global routing. Figures on SRAM paths are estimates from the
+Neither revision is **signed off**. The last whole `signoff` runs are closure
+5's (runs/closure_5.rst): both revisions rebuilt by make from synthesis on a
+floorplan whose macro rows stand about 200 um from the north and south edges,
+so that band B between them holds the engine, lanes and settings. Global
+routing ended with no overflow, and detailed routing, DRC, LVS, antennas,
+IR drop and power pass for both. Revision A misses setup by 0.44 ns on 4
+endpoints, behind one hold buffer that the ECO stage put on a coefficient
+capture register's output, and slew on 97 pins at ss; hold and the clock
+checks pass. Revision B misses setup by 0.06 ns on 3 endpoints, slew on 93
+pins, one capacitance pin and clock-pin slew on 14 pins at tt; its frozen
+pins, pin order and outline match revision A's, and its LEF abstract is
+byte-identical. The rtl check failed in both runs on registers fed by a bit
+that synthesis merged (below). Figures on SRAM paths are estimates from the
 typical-only model.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| bench runs on RTL | 12 of 12 pass, under 40 s | 12 of 12 pass, 24.8 s | CI run, 29a47d9 |
-| coverage | 90% of lines and branches | 100% and 100% (five unreachable points excluded) | CI run, 29a47d9 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | CI run, 29a47d9 |
-| pixels per cycle | at least 4.0 | 4.0 | CI run, 29a47d9 |
-| updates per cycle | at least 1.0 | 1.0 | CI run, 29a47d9 |
-| latency, pin to pin | 8 cycles, spread 0 | 8 to 8 | CI run, 29a47d9 |
-| four-state check of control outputs after reset | no unknown | none (closure 4; revision B: none, with its own ID) | `make four-state`, closure 4, 31973f7; `make revb-four-state`, f85dbbb |
-| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | closure 4 sign-off: -3.668 ns (9 endpoints, u_regs.fill_busy to the memory ports' clock gate _73564_/GATE, through a net detoured to 7.4 mm); closure 3: -6.205 ns (1,326 endpoints, the register file's write path) | whole `signoff` run, closure 4, fb583fb to 31973f7; whole `signoff` run, closure 3, stages of 0ad5b79 |
-| hold at ss, tt and ff | >= 0 | closure 4 sign-off: met at ss, -0.045 ns at tt (1 endpoint), -0.060 ns at ff (2 endpoints, u_lane3.armed to u_lane3.l2_armed/SCD); closure 3: -0.239 ns at ss | whole `signoff` run, closure 4, fb583fb to 31973f7; whole `signoff` run, closure 3, stages of 0ad5b79 |
-| clock arrival at port registers (own script) | within 0.5 ns of the mean | 0.370 ns at ss on closure 4's routed database with the sign-off extraction | `make clock-arrival-final`, closure 4, 31973f7 |
-| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | closure 4, routed, sign-off extraction: tt passes; at ss 4 of 16 pins over 0.5 ns (u_cov2 clk0 0.871 ns); at ff read-capture margin -0.039 ns (u_coef0 dout0) and -0.013 ns (u_cov1 dout1) | `make clock-arrival-final`, closure 4, 31973f7 |
-| clock-pin slew at tt | 150 ps | closure 4 sign-off: 170 ps on 27 pins (u_memport1.coef_rdata_q[20]); closure 3: 414 ps on 47 | whole `signoff` run, closure 4, fb583fb to 31973f7; whole `signoff` run, closure 3, stages of 0ad5b79 |
-| port-register skew (`signoff` clocks) | 0.5 ns | closure 4 sign-off: 0.503 ns at ss on 1 of 198 port registers (u_regs.g_lane_counters[2].u_clip.count[11]); closure 3: pass | whole `signoff` run, closure 4, fb583fb to 31973f7; whole `signoff` run, closure 3, stages of 0ad5b79 |
-| scan shift through 16 chains of the routed netlist | every chain returns the pattern | 16 of 16 (closure 4) | `make scan-shift`, closure 4, 31973f7 |
-| utilization (own script, routed) | frozen outline, reported beside 43% at freeze | 45.63% on closure 4 beside 43.0% at freeze (outline equal to the frozen one; the own utilization script passes, the floorplan check's utilization item, which still holds the routed design to 43.0%, fails) | `make utilization` and `make check-floorplan-final`, closure 4, 31973f7 |
-| global routing | no overflow | closure 4: 50 overflow in the global routing stage, 57 on the repair stage's fresh route (three cells one track over, at the first gap's mouth of the lower macro row); closure 3: 0 | global routing and global routing repair, closure 4, b1c8824; closure 3 |
-| detailed routing | no marker | 0 markers (closure 4: 46,085 in the first round, ten rounds, 21 minutes; ECO reroute 0) | routing and ECO, closure 4, b1c8824 and 31973f7 |
-| routing, DRC, LVS, rtl (`signoff`) | clean | pass | whole `signoff` run, closure 4, fb583fb to 31973f7 |
-| antennas | no net over a rule | closure 4 sign-off: pass (224 nets after the first routing round, 0 after two repair rounds); closure 3: 2 nets | whole `signoff` run, closure 4, fb583fb to 31973f7 |
-| electrical | Liberty and SDC limits | closure 4: 1,601 pins over 1 ns slew at ss, about 1,000 of them antenna diodes on the same detoured nets (wire8528/A 5.25 ns), 9 over capacitance; closure 3: 1,322 on the test_mode net | whole `signoff` run, closure 4, fb583fb to 31973f7; closure 3 |
-| `signoff` checks passed | all | closure 4: 24 passed, and antenna's two items pass (it failed only on a pending row with nothing left under it, now removed); open: slack, electrical, clocks, record | whole `signoff` run, closure 4, fb583fb to 31973f7 |
-| SRAM power at 80 MHz (review finding B3) | about 6 mW each | 4.44 mW from Liberty plus 1.6 mW added, 6.04 mW each (estimate) | whole `signoff` run, routing 1, 68154ee |
-| static IR drop | 3% per rail | 0.04% VDD, 0.03% VSS at 90.8 mW, fed over the 120 met5 pin shapes of each rail | whole `signoff` run, routing 1, 68154ee |
-| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | all built from the routed database of the first pass by `make views` (6 minutes) | routing 1, 8c6cf0c |
-| instances | about 35,000 (ceiling 70,000) | 53,423 synthesised (closure 4) | synthesis, fb583fb |
-| outline | 3:2, 43% utilization, end channels of 50 um or more | 3,312.57 x 2,208.38 um (7.315 mm2), gaps about 149 um, end channels 51.52 um; placement 4 and the floorplan check pass | placement 4, 3c5d3f5 |
-| signal layers | met1 to met4 | met1 to met4 (floorplan check) | placement 3, aca78bc |
-| revision B, engine's defect loop | WNS >= 0 | closure 4's floorplan: -2.170 ns after placement, -2.907 ns after its clock tree, -4.941 ns after repair at global routing (65 overflow), u_engine.lane_select1_q to u_engine.new_defect_q, about 15 ns of logic at ss in one cycle | revision B stages, closure 4, fb583fb to b1c8824 |
+| target | limit | revision A | revision B | run, commit |
+|---|---|---|---|---|
+| bench runs on RTL | 12 of 12 pass, under 40 s | 16 of 16 items pass | 16 of 16 items pass | closure 5 sign-off, 043f979 |
+| coverage | 90% of lines and branches | pass (8 of 8 items) | pass (8 of 8 items) | closure 5 sign-off, 043f979 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | 27 of 30, 18 of 20 | CI run, 29a47d9; revision B: 67980fe |
+| pixels per cycle, updates per cycle, latency | 4.0, 1.0, 8 cycles | 4.0, 1.0, 8 to 8 | 4.0, 1.0, 8 to 8 | CI run, 29a47d9; revision B: 67980fe |
+| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | -0.442 ns, 4 of 23,560 endpoints, u_coef1.rd_data[0] to u_lane1.u_gainmul.high_q[19] through hold buffer hold14490 (closure 4: -3.668 ns) | -0.058 ns, 3 of 24,394 endpoints, u_regs.top_select[14] to u_regs.br_rdata[8] | closure 5 sign-off, stages of 4681eec, ECO 95d0b8c |
+| hold at ss, tt and ff | >= 0 | met (closure 4: -0.060 ns at ff) | met | closure 5 sign-off |
+| revision B's defect decision after routing | WNS >= 0 | | +1.556 ns at E2 (u_engine.compare_carry_q), +3.611 ns on the running mean, +4.346 ns to new_defect_q, at ss on the sign-off extraction (closure 4: -4.941 ns at global routing) | query of closure 5's revision B sign-off parasitics |
+| slew, capacitance, fanout | Liberty and SDC limits | 97 pins over 1 ns slew at ss (wire8853/A 1.507 ns), none at tt and ff, capacitance clean (closure 4: 1,601 and 9) | slew 93 pins at ss (two antenna diodes at 3.69 ns) and 8 at tt; 1 pin over capacitance (199.8 fF) | closure 5 sign-off |
+| clocks (`signoff`): port skew, clock-pin slew at tt | 0.5 ns, 150 ps | pass (closure 4: 0.503 ns, 27 pins at 170 ps) | clock-pin slew 209 ps on 14 of 11,977 pins | closure 5 sign-off |
+| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | ss: u_cov2 dout1 margin -0.079 ns, u_cov3 clk1 0.546 ns; tt: u_cov2 dout1 -0.104 ns; ff: u_cov2 dout1 -0.109 ns, u_cov2 clk1 -0.009 ns; port registers pass | 3 items fail at ss, 4 at tt, 9 at ff; worst u_coef2 dout0 margin -0.205 ns at ss (u_memport2.coef_rdata_q[19]) | `make clock-arrival-final` on closure 5, 527974d |
+| scan shift, four-state simulation, utilization (own) | pass | pass; 16 of 16 chains | pass; 16 of 16 chains | `make -k` own checks, closure 5, 043f979 |
+| floorplan check on the routed database (own) | pass | pass; utilization 45.43% beside 43.0% at freeze | pass; utilization 45.93% | `make check-floorplan-final` and `make revb-check-floorplan-final`, closure 5 |
+| global routing | no overflow | 0 (closure 4: 50) | 0 | closure 5 global routing and repair stages, 4681eec |
+| detailed routing, DRC, LVS, antennas, routing (`signoff`) | clean | pass, 0 markers | pass, 0 markers | closure 5 sign-off |
+| rtl (`signoff`) | pass | 72 of 11,718 registers unmatched, all fed by a merged exp2_q[9] (closure 4: pass) | 48 of 12,129, the same cause | closure 5 sign-off, 043f979 |
+| revision B frozen against A: pins, pin order, outline; macros and die (own script); LEF abstract | identical | | pass; compare script passes; LEF byte-identical | closure 5 sign-off and own checks |
+| `signoff` checks passed | all | 25; failed: rtl, slack, electrical, record | 25; failed: rtl, slack, clocks, electrical, record | closure 5 sign-off, 043f979 |
+| SRAM power at 80 MHz (review finding B3) | about 6 mW each | 6.04 mW each (estimate) | | whole `signoff` run, routing 1, 68154ee |
+| static IR drop | 3% per rail | pass | pass | closure 5 sign-off |
+| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | built by `make views` from the routed database | built by `make revb-views` | own checks, closure 5 |
+| instances | about 35,000 (ceiling 70,000) | 54,073 synthesised | 55,734 synthesised | synthesis, closure 5 |
+| outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um (7.315 mm2), macro rows at 628.40 and 1,994.60 um | the same, frozen | closure 5 |
+| signal layers | met1 to met4 | met1 to met4 | met1 to met4 | floorplan check |
 
 Figures on SRAM paths are estimates from the macro's typical-only model.
 
@@ -66,65 +61,42 @@ Figures on SRAM paths are estimates from the macro's typical-only model.
 Closed: the specification, interface and review table (doc/), the bit-exact
 model, the RTL of every unit at full size (frozen; the register file's decode and
 byte merge restructured in closure 4, proven sequentially equivalent by
-`scripts/regs_equiv.sh`), the self-checking testbench
-at full coverage, both modes' constraints, and a flow that runs every stage:
-synthesis, floorplan, power grid, placement, scan stitching (16 chains by
-location), clock trees with the gated branches, SRAM pins and `axi_clk`
-balanced to the register tree, timing repair at ss and ff, global and detailed
-routing, antenna repair, fill, GDS and hand-off view targets. Our own checks
-(scan shift, four-state simulation, utilization, clock arrival, floorplan) run
-from `make signoff` and each fails on its bad input; clock arrival is judged
-there on the routed database with the sign-off command's extracted
-parasitics. Closure 4, built by make from synthesis, routed to 0 markers and
-passes routing, DRC, LVS, rtl and antennas in the sign-off command; scan
-shift (16 of 16 chains), four-state simulation and utilization pass on it.
+`scripts/regs_equiv.sh`), the self-checking testbench at full coverage, both
+modes' constraints, and a flow that runs every stage: synthesis, floorplan,
+power grid, placement, scan stitching (16 chains by location), clock trees
+with the gated branches, SRAM pins and `axi_clk` balanced to the register
+tree, timing repair at ss and ff, global and detailed routing, antenna
+repair, an ECO stage on extracted parasitics, fill, GDS and hand-off views.
+Revision B is a patch set in eco/ on revision A's sources and a flow on
+revision A's grid database; its skip decision is split over two stages.
+Our own checks (scan shift, four-state simulation, utilization, clock
+arrival, floorplan, the revision comparison and the LEF comparison) run from
+`make signoff` and each fails on its bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Detoured global routes. The global routing repair stage's fresh route left
-  57 overflow in three cells at the first gap's mouth of the lower macro row,
-  and its final route, after the repair, sent two nets round the congestion
-  (net8434 of `u_regs.fill_busy`, pins 0.52 mm apart, on 7.4 mm of guides;
-  `_36676_`, 0.56 mm, on 4.5 mm). They set closure 4's setup (-3.668 ns, 9
-  endpoints, the memory ports' clock gates) and most of its slew pins
-  (1,601 at ss, about 1,000 of them antenna diodes on those nets). The ECO
-  stage's repair on extraction did not mend them (-3.379 ns on its own
-  figures). Counted on the routed database, about 130 nets whose pins lie
-  0.45 to 0.7 mm apart across the lower macro row run on 4 to 7 mm of
-  guides: the lower row's gaps carry 64 to 66% of their free tracks and
-  turn at their mouths, and the detours go round the row's west end (99 nets
-  on its 142 tracks). The SRAM abstract itself obstructs 98% of met3 and
-  met4 over each macro, so fewer crossings or wider gaps must take them.
-  Detailed routing was started on the 57 overflow for lack of time for
-  another placement.
-- Hold on 1 and 2 endpoints at tt and ff (-0.060 ns): a scan hop on a bare
-  wire from a register on the free tree to one behind lane 3's clock gate,
-  0.30 ns later at ff, which the ECO stage's repair on its extraction before
-  the reroute left. Port skew 3 ps over on one port register, 27 clock pins
-  at 170 ps against 150 ps at tt.
-- SRAM clock pins (own clock-arrival check on the routed database): at ss
-  four pins come more than 0.5 ns after the mean of their capture registers
-  (up to 0.871 ns), and at ff two read ports lose their capture margin (up
-  to -0.039 ns); the clock tree stage pads the pins on estimated wires.
-- The hold repair on global routes takes half of the global routing stage
-  (30 minutes for 6 buffers): each insertion updates the global routes and
-  checks the whole grid's usage. The axi_clk tree is aligned to the mean of
-  core_clk, while the register file's request registers sit on a gated
-  branch 1.3 ns later at ss (u_regs.acc_wdata, -0.562 ns of hold at global
-  routing, left by repair_timing; the ECO stage now mends such endpoints
-  with a delay cell).
-- The clock tree is 8.4 to 8.8 ns deep at ss: the engine's gated branch spans
-  the die, and the builder pads the other branches to match; a rebalancing
-  on STA's arrivals was tried and was worse (runs/closure_3.rst).
-- The floorplan check on closure 4 fails read_address (a hold buffer 33.7 um
-  from addr1 against 30) and its utilization item (45.63% against the freeze
-  figure of 43.0%). `runs/signoff.csv` is not recorded while timing is
-  missed.
-- Revision B: bench, model and specification are complete; on closure 4's
-  floorplan its layout reached global routing (-4.941 ns after repair, 65
-  overflow). Its defect decision (from `u_engine.lane_select1_q` to
-  `u_engine.new_defect_q`) takes about 15 ns of logic at ss in one cycle;
-  no revision B sign-off, views or release 1.0 yet.
+- Revision A's setup (-0.442 ns, 4 endpoints) and slew (97 pins at ss). The
+  ECO stage's hold repair, at a 0.10 ns margin, inserted 580 delay cells on
+  its estimate of each new net; one (`hold14490`) sits on a capture
+  register's output ahead of a setup-critical multiplier and drives 70 fF at
+  1.05 ns of slew. A second ECO round on the extraction of the rerouted
+  database, repairing slew and setup with hold held, was not run.
+- Revision B's setup (-0.058 ns on the register file's read answer), slew,
+  one capacitance pin and 14 clock pins at 209 ps at tt.
+- The rtl check: synthesis merged bit 9 of some float adders' `exp2_q`
+  into bit 8 (always equal), and the check finds no partner for it and
+  leaves the registers it feeds unmatched (72 in revision A, 48 in B).
+  Listed as merged registers, the check stopped because its random runs
+  never moved them. Keeping the registers' names through synthesis is the
+  fix; it needs a rebuild from synthesis.
+- SRAM clock pins (own clock-arrival check on the routed database): the
+  clock tree stage pads each pin to 0.25 ns past its latest capture register
+  in clkbuf_2 steps on estimated wires, and on the routed wires some land
+  outside the window.
+- `runs/signoff.csv` is not recorded while timing is missed, so the
+  `record` check fails.
+- The middle gap of the lower macro row carries 273 nets, 65% of its free
+  tracks, beside the core clock's trunk; it ended without overflow.
 - The 32-bit covariance word needs the lane's pivot within about one standard
   deviation of the raw spread (specification, "Covariance word").
 
