@@ -49,12 +49,13 @@ upper row's from 302 to 283, and the placer's own congestion figure from
    tns max -1694.971
    _76341_/C2     1.00   11.32  -10.32 (VIOLATED)    33 overflow
 
+   worst path of the route below without failing-net precedence (-17.264 ns):
    u_engine.lane_limit[0] -> u_engine.gain_carry_q[27][6]
      _40520_/X   buf_6     1.071 pF   2.012 ns
      _40521_/X   clkbuf_8  0.111 pF   7.049 ns
      wire3789/X  buf_12    0.101 pF   8.100 ns
 
-The net of wire3790 has two pins 467 um apart on one row of band B and 9.6 mm
+In that route the net of wire3790 has two pins 467 um apart on one row of band B and 9.6 mm
 of guides, 171 on met1 and 57 on met2 and none on met3; the net of _40520_
 has pins within 747 um and 8.5 mm of guides. With a third more cells between
 the rows, band B's horizontal routes ran out and the router sent long nets
