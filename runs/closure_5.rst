@@ -336,4 +336,5 @@ Not run
 - The views of both revisions were built by ``make views`` and ``make
   revb-views``; their contents were not read beyond the LEF comparison.
 
-The routed layout is runs/routed_closure_5.png.
+The routed layouts are runs/routed_closure_5.png (revision A) and
+runs/routed_closure_5_revb.png (revision B).

@@ -1,11 +1,22 @@
 import collections
+import pathlib
 import re
 import sys
 
 report_path = sys.argv[1]
-upper_row = (1578.06, 1994.60)   # y span of the macro rows
-lower_row = (211.86, 628.40)
 column_width = 330.0
+macro_height = 416.54
+
+# ROWS FROM THE FLOW SETTINGS
+settings = (pathlib.Path(__file__).resolve().parent.parent / "flow" / "settings.tcl").read_text()
+row_tops = {}
+for name in ("upper_row_top", "lower_row_top"):
+    found = re.search(rf"^set {name} ([\d.]+)", settings, re.MULTILINE)
+    if not found:
+        raise SystemExit(f"flow/settings.tcl: no {name}")
+    row_tops[name] = float(found.group(1))
+upper_row = (row_tops["upper_row_top"] - macro_height, row_tops["upper_row_top"])
+lower_row = (row_tops["lower_row_top"] - macro_height, row_tops["lower_row_top"])
 
 pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 by_type = collections.Counter()
