@@ -35,24 +35,24 @@ typical-only model.
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | 27 of 30, 18 of 20 | CI run, 29a47d9; revision B: 67980fe |
 | pixels per cycle, updates per cycle, latency | 4.0, 1.0, 8 cycles | 4.0, 1.0, 8 to 8 | 4.0, 1.0, 8 to 8 | CI run, 29a47d9; revision B: 67980fe |
 | setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | -0.442 ns, 4 of 23,560 endpoints, u_coef1.rd_data[0] to u_lane1.u_gainmul.high_q[19] through hold buffer hold14490 (closure 4: -3.668 ns) | -0.058 ns, 3 of 24,394 endpoints, u_regs.top_select[14] to u_regs.br_rdata[8] | closure 5 sign-off, stages of 4681eec, ECO 95d0b8c |
-| hold at ss, tt and ff | >= 0 | met (closure 4: -0.060 ns at ff) | met | closure 5 sign-off |
+| hold at ss, tt and ff | >= 0 | met (closure 4: -0.060 ns at ff) | met | closure 5 sign-off, 043f979 |
 | revision B's defect decision after routing | WNS >= 0 | | +1.556 ns at E2 (u_engine.compare_carry_q), +3.611 ns on the running mean, +4.346 ns to new_defect_q, at ss on the sign-off extraction (closure 4: -4.941 ns at global routing) | query of closure 5's revision B sign-off parasitics |
-| slew, capacitance, fanout | Liberty and SDC limits | 97 pins over 1 ns slew at ss (wire8853/A 1.507 ns), none at tt and ff, capacitance clean (closure 4: 1,601 and 9) | slew 93 pins at ss (two antenna diodes at 3.69 ns) and 8 at tt; 1 pin over capacitance (199.8 fF) | closure 5 sign-off |
-| clocks (`signoff`): port skew, clock-pin slew at tt | 0.5 ns, 150 ps | pass (closure 4: 0.503 ns, 27 pins at 170 ps) | clock-pin slew 209 ps on 14 of 11,977 pins | closure 5 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | 97 pins over 1 ns slew at ss (wire8853/A 1.507 ns), none at tt and ff, capacitance clean (closure 4: 1,601 and 9) | slew 93 pins at ss (two antenna diodes at 3.69 ns) and 8 at tt; 1 pin over capacitance (199.8 fF) | closure 5 sign-off, 043f979 |
+| clocks (`signoff`): port skew, clock-pin slew at tt | 0.5 ns, 150 ps | pass (closure 4: 0.503 ns, 27 pins at 170 ps) | clock-pin slew 209 ps on 14 of 11,977 pins | closure 5 sign-off, 043f979 |
 | SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | ss: u_cov2 dout1 margin -0.079 ns, u_cov3 clk1 0.546 ns; tt: u_cov2 dout1 -0.104 ns; ff: u_cov2 dout1 -0.109 ns, u_cov2 clk1 -0.009 ns; port registers pass | 3 items fail at ss, 4 at tt, 9 at ff; worst u_coef2 dout0 margin -0.205 ns at ss (u_memport2.coef_rdata_q[19]) | `make clock-arrival-final` on closure 5, 527974d |
 | scan shift, four-state simulation, utilization (own) | pass | pass; 16 of 16 chains | pass; 16 of 16 chains | `make -k` own checks, closure 5, 043f979 |
-| floorplan check on the routed database (own) | pass | pass; utilization 45.43% beside 43.0% at freeze | pass; utilization 45.93% | `make check-floorplan-final` and `make revb-check-floorplan-final`, closure 5 |
+| floorplan check on the routed database (own) | pass | pass; utilization 45.43% beside 43.0% at freeze | pass; utilization 45.93% | `make check-floorplan-final` and `make revb-check-floorplan-final`, closure 5, 043f979 |
 | global routing | no overflow | 0 (closure 4: 50) | 0 | closure 5 global routing and repair stages, 4681eec |
-| detailed routing, DRC, LVS, antennas, routing (`signoff`) | clean | pass, 0 markers | pass, 0 markers | closure 5 sign-off |
+| detailed routing, DRC, LVS, antennas, routing (`signoff`) | clean | pass, 0 markers | pass, 0 markers | closure 5 sign-off, 043f979 |
 | rtl (`signoff`) | pass | 72 of 11,718 registers unmatched, all fed by a merged exp2_q[9] (closure 4: pass) | 48 of 12,129, the same cause | closure 5 sign-off, 043f979 |
-| revision B frozen against A: pins, pin order, outline; macros and die (own script); LEF abstract | identical | | pass; compare script passes; LEF byte-identical | closure 5 sign-off and own checks |
+| revision B frozen against A: pins, pin order, outline; macros and die (own script); LEF abstract | identical | | pass; compare script passes; LEF byte-identical | closure 5 sign-off and own checks, 043f979 |
 | `signoff` checks passed | all | 25; failed: rtl, slack, electrical, record | 25; failed: rtl, slack, clocks, electrical, record | closure 5 sign-off, 043f979 |
 | SRAM power at 80 MHz (review finding B3) | about 6 mW each | 6.04 mW each (estimate) | | whole `signoff` run, routing 1, 68154ee |
-| static IR drop | 3% per rail | pass | pass | closure 5 sign-off |
-| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | built by `make views` from the routed database | built by `make revb-views` | own checks, closure 5 |
-| instances | about 35,000 (ceiling 70,000) | 54,073 synthesised | 55,734 synthesised | synthesis, closure 5 |
-| outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um (7.315 mm2), macro rows at 628.40 and 1,994.60 um | the same, frozen | closure 5 |
-| signal layers | met1 to met4 | met1 to met4 | met1 to met4 | floorplan check |
+| static IR drop | 3% per rail | pass | pass | closure 5 sign-off, 043f979 |
+| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | built by `make views` from the routed database | built by `make revb-views` | own checks, closure 5, 043f979 |
+| instances | about 35,000 (ceiling 70,000) | 54,073 synthesised | 55,734 synthesised | synthesis, closure 5, 4681eec |
+| outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um (7.315 mm2), macro rows at 628.40 and 1,994.60 um | the same, frozen | closure 5, 4681eec |
+| signal layers | met1 to met4 | met1 to met4 | met1 to met4 | floorplan check, closure 5, 043f979 |
 
 Figures on SRAM paths are estimates from the macro's typical-only model.
 
