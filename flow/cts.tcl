@@ -181,16 +181,19 @@ estimate_parasitics -placement
 puts "clock pins over 0.18 ns of slew at ss: $slew_buffers, each given a buffer"
 
 # CAPTURE REGISTERS
-# A macro pin must come at least 0.25 ns after its latest capture register and at most 0.5 ns
-# after their mean, so the capture registers of a port may spread by little more than 0.25 ns.
-# Those over 0.2 ns ahead of their port's latest get a delay buffer ahead of their clock pins,
+# A macro pin must come after its latest capture register by the read-capture margin, and at most
+# 0.5 ns after their mean, so the capture registers of a port may spread by little more than the
+# difference (sram_clock_lead and capture_spread in the flow settings).
+# Those over 0.15 ns ahead of their port's latest get a delay buffer ahead of their clock pins,
 # one leaf net at a time, against floors set once. The buffer is a clkbuf_4: on closure 3's
 # routed layout the clkbuf_2 of this step drove 6 to 11 registers each at 0.25 to 0.41 ns of
-# slew at tt, all 47 of the clock pins over 150 ps.
+# slew at tt, all 47 of the clock pins over 150 ps. It stands at the centre of the registers it
+# drives: at the first register's place, one in revision B of closure 5 drove a register 233 um
+# away at 209 ps of slew at tt.
 set floors [dict create]
 foreach item $sram_pins {
   set registers [lindex $item 3]
-  set floor [expr {[latest_capture $registers] - 0.2}]
+  set floor [expr {[latest_capture $registers] - $capture_spread}]
   foreach register $registers {
     dict set floors $register [expr {[dict exists $floors $register] ? max($floor, [dict get $floors $register]) : $floor}]
   }
@@ -206,7 +209,13 @@ for {set round 0} {$round < 4} {incr round} {
   if {![dict size $early]} break
   dict for {net registers} $early {
     set pins [lmap register $registers { get_full_name [get_pins "[$register getName]/CLK"] }]
-    lassign [[lindex $registers 0] getLocation] x y
+    set x 0.0
+    set y 0.0
+    foreach register $registers {
+      lassign [$register getLocation] register_x register_y
+      set x [expr {$x + double($register_x) / [llength $registers]}]
+      set y [expr {$y + double($register_y) / [llength $registers]}]
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
       -location [list [microns $x] [microns $y]] -buffer_name capture_delay_$capture_buffers \
       -net_name capture_delay_$capture_buffers
@@ -217,15 +226,15 @@ for {set round 0} {$round < 4} {incr round} {
 puts "capture registers: $capture_buffers delay buffers in $round rounds"
 
 # SRAM PIN DELAY
-# Delay is added until each macro pin's edge comes at least 0.25 ns after its latest capture
-# register's at ss, since read data is lost just after the macro's next rising edge.
+# Delay is added until each macro pin's edge comes at least sram_clock_lead after its latest
+# capture register's at ss, since read data is lost just after the macro's next rising edge.
 set delays 0
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set short 0
   foreach item $sram_pins {
     lassign $item pin_name name location registers
-    if {[late_latency [get_pins $pin_name]] >= [latest_capture $registers] + 0.25} continue
+    if {[late_latency [get_pins $pin_name]] >= [latest_capture $registers] + $sram_clock_lead} continue
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
       -location $location -buffer_name ${name}_delay_$delays
     incr delays

@@ -95,7 +95,6 @@ puts "hold mend: $mended delay cells, [llength [hold_endpoints]] endpoints still
 # 33.7 um in closure 4). Such a driver is moved to the pin, just outside the macro's halo.
 set moved_drivers 0
 foreach sram [dict values [find_srams]] {
-  set macro [$sram getBBox]
   foreach iterm [$sram getITerms] {
     if {![regexp {^(addr1\[\d+\]|csb1)$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set pin [$iterm getBBox]
@@ -108,18 +107,8 @@ foreach sram [dict values [find_srams]] {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $address_reach]} continue
-      set reach [dbu [expr {$macro_halo + 1.0}]]
-      set width [[$driver getMaster] getWidth]
-      set height [[$driver getMaster] getHeight]
-      set faces [list west [expr {abs($pin_x - [$macro xMin])}] east [expr {abs($pin_x - [$macro xMax])}] \
-        south [expr {abs($pin_y - [$macro yMin])}] north [expr {abs($pin_y - [$macro yMax])}]]
-      switch [lindex [lsort -real -stride 2 -index 1 $faces] 0] {
-        west  { set location [list [expr {[$macro xMin] - $reach - $width}] [expr {$pin_y - $height / 2}]] }
-        east  { set location [list [expr {[$macro xMax] + $reach}] [expr {$pin_y - $height / 2}]] }
-        south { set location [list [expr {$pin_x - $width / 2}] [expr {[$macro yMin] - $reach - $height}]] }
-        north { set location [list [expr {$pin_x - $width / 2}] [expr {[$macro yMax] + $reach}]] }
-      }
-      $driver setLocation {*}$location
+      lassign [beside_pin $sram $iterm $driver] x y
+      $driver setLocation [dbu $x] [dbu $y]
       incr moved_drivers
     }
   }

@@ -71,6 +71,29 @@ proc find_srams {} {
   return $srams
 }
 
+# CELLS BESIDE MACRO PINS
+# Lower-left corner, in microns, for a cell beside a macro pin, just outside the macro's halo, on
+# the macro's face nearest the pin. Placement anchors the read-address drivers and capture registers
+# with it, and the ECO stage moves read-address drivers back with it.
+proc beside_pin {inst iterm cell} {
+  set box [$iterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set macro [$inst getBBox]
+  set width [microns [[$cell getMaster] getWidth]]
+  set height [microns [[$cell getMaster] getHeight]]
+  set reach [expr {$::macro_halo + 1.0}]
+  set faces [list \
+    west [expr {abs($x - [microns [$macro xMin]])}] east [expr {abs($x - [microns [$macro xMax]])}] \
+    south [expr {abs($y - [microns [$macro yMin]])}] north [expr {abs($y - [microns [$macro yMax]])}]]
+  switch [lindex [lsort -real -stride 2 -index 1 $faces] 0] {
+    west  { return [list [expr {[microns [$macro xMin]] - $reach - $width}] [expr {$y - $height / 2}]] }
+    east  { return [list [expr {[microns [$macro xMax]] + $reach}] [expr {$y - $height / 2}]] }
+    south { return [list [expr {$x - $width / 2}] [expr {[microns [$macro yMin]] - $reach - $height}]] }
+    north { return [list [expr {$x - $width / 2}] [expr {[microns [$macro yMax]] + $reach}]] }
+  }
+}
+
 # REGISTERS AT PORTS
 proc is_register {inst} { return [regexp {__s?e?df} [[$inst getMaster] getName]] }
 

@@ -64,7 +64,7 @@ set macro_halo 4.0
 # The rows stand about 200 um from the north and south core edges, so band B between them is
 # 950 um tall and holds the engine, lanes and settings at the placement density. With 618 um a
 # third of that logic went to the outer bands, and 600 nets crossed the lower row at global
-# placement of closure 4 (316 with these rows); the outer bands keep port-0 staging, the AXI slave
+# placement of closure 4 (358 at closure 5's, with these rows); the outer bands keep port-0 staging, the AXI slave
 # and the port registers. Band B's middle, on which the west and east pins centre, is unchanged.
 set upper_row_top 1994.60                  ;# 0.5 um above 289 x 6.9 um
 set lower_row_top 628.40                   ;# 0.5 um above 91 x 6.9 um
@@ -72,6 +72,14 @@ set upper_row {u_coef0 u_cov0 u_cov1 u_coef1}
 set lower_row {u_coef2 u_cov2 u_cov3 u_coef3}
 set port_reach 100.0                       ;# port and capture registers to their pins
 set address_reach 30.0                     ;# read address and csb1 drivers to their pins
+# Read capture at the SRAMs: each macro clock pin's edge comes this long after its latest capture
+# register's at ss, on the clock tree stage's estimates and again on the ECO stage's extraction.
+# On closure 5's routed layouts the capture difference at ff was about 0.36 of that at ss, and ff
+# needs 0.10 to 0.11 ns of it (the read-capture rule's skew and hold terms), so ss needs about
+# 0.33 ns; at 0.25 ns nine ports missed at ff. The registers of a port spread by at most
+# capture_spread before their delay buffers, so that the pin stays within 0.5 ns of their mean.
+set sram_clock_lead 0.35
+set capture_spread 0.15
 set utilization_max 43.0
 set port_register_ports {pix_* ref_* out_* s_axi_* irq}   ;# traced through two cells of logic
 set pin_side_rules {

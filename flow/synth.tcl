@@ -34,7 +34,34 @@ memory_map
 # Adders get a Kogge-Stone carry tree: the ripple chain of a 21-bit lane sum took 11 ns at ss.
 # State machines keep their RTL encoding. Recoding the AXI state to one-hot left two bits of the old
 # register without names, beside new bits that took the old names.
-synth -top $top -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
+# Register bits are kept apart from here on. Word reduction would drop a register bit that is a
+# sign copy of the bit below it (exp2_q[9] of the float adders, -127 to 128 in ten bits), and the
+# merge pass would then fold the two flops into one: the netlist loses a register that the RTL
+# has, and the register comparison with the RTL cannot pair what it feeds. The coarse steps of
+# synth are therefore run here one by one, with the flops marked keep once enables and constant
+# bits are settled, and word reduction run on all other cells. The mark goes after synth, so
+# flops left unread are still removed.
+set synth_args [list -top $top -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run begin:coarse
+yosys proc
+yosys check
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys opt
+yosys setattr -set keep 1 {t:$*dff*}
+yosys wreduce {t:$*dff*} %n
+yosys peepopt
+yosys opt_clean
+yosys booth
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap
+yosys opt_clean
+synth {*}$synth_args -run fine:
+setattr -unset keep {t:$*dff*} {t:$_*DFF*_}
 opt_clean -purge
 
 # CLOCK GATES FOR ENABLE REGISTERS
