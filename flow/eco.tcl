@@ -16,48 +16,47 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 }
 
 # EXTRACTION
-# Each corner is extracted in a session of its own from the routed database, because extraction
-# drops the router's patches from the database it runs on.
+# Each corner is extracted in a session of its own from a database on disk, because extraction
+# drops the router's patches from the database it runs on. The SPEF of both corners is then read
+# into this session.
 set rules_dir $pdk/libs.tech/openlane
-foreach {corner rules} [list $slow_corner max $fast_corner min] {
-  set spef $build/eco/$corner.spef
-  set script $build/eco/extract_$corner.tcl
-  set channel [open $script w]
-  puts $channel "read_db $build/route.odb"
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel "extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre"
-  puts $channel "write_spef $spef.tmp"
-  puts $channel "file rename -force $spef.tmp $spef"
-  close $channel
-  exec openroad -no_init -exit -threads $threads $script > $build/eco/extract_$corner.log 2>@1
-  read_spef -corner $corner $spef
+proc extract {db tag} {
+  foreach {corner rules} [list $::slow_corner max $::fast_corner min] {
+    set spef $::build/eco/${tag}_$corner.spef
+    set script $::build/eco/extract_${tag}_$corner.tcl
+    set channel [open $script w]
+    puts $channel "read_db $db"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre"
+    puts $channel "write_spef $spef.tmp"
+    puts $channel "file rename -force $spef.tmp $spef"
+    close $channel
+    exec openroad -no_init -exit -threads $::threads $script > $::build/eco/extract_${tag}_$corner.log 2>@1
+    read_spef -corner $corner $spef
+  }
 }
-puts "before the ECO, on extracted parasitics:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+proc report_state {title} {
+  puts "$title, on extracted parasitics:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 # SNAPSHOT
 # Cells and connections as routed, to find afterwards what the repairs touched.
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
 }
-remove_fillers
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc snapshot {} {
+  set ::cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set ::connections [dict create]
+  foreach net [$::block getNets] { dict set ::connections [$net getName] [net_pins $net] }
 }
-set connections [dict create]
-foreach net [$block getNets] { dict set connections [$net getName] [net_pins $net] }
-
-# REPAIR
-global_route -start_incremental
-repair_design_all_nets -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.02
-# The hold margin covers the change from this session's view after repair to the extraction of the
-# rerouted nets: closure 4's sign-off found two endpoints 0.08 ns short of what this stage reported.
-repair_timing -hold -hold_margin 0.10
 
 # HOLD MEND
 # repair_timing -hold can leave a few endpoints (RSZ-0064). In closure 4's global routing stage it
@@ -72,108 +71,209 @@ proc hold_endpoints {} {
   }
   return [lsort -unique $names]
 }
-set mended 0
-for {set round 0} {$round < 4} {incr round} {
-  set names [hold_endpoints]
-  if {![llength $names]} break
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { puts "hold mend: $name is a port, left"; continue }
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup < 1.0} { puts "hold mend: $name left, setup slack $setup"; continue }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [microns $x] [microns $y]] -buffer_name hold_mend_$mended -net_name hold_mend_$mended
-    incr mended
+proc mend_hold {tag} {
+  set mended 0
+  for {set round 0} {$round < 4} {incr round} {
+    set names [hold_endpoints]
+    if {![llength $names]} break
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { puts "hold mend: $name is a port, left"; continue }
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < 1.0} { puts "hold mend: $name left, setup slack $setup"; continue }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name ${tag}_hold_mend_$mended -net_name ${tag}_hold_mend_$mended
+      incr mended
+    }
   }
+  puts "hold mend: $mended delay cells, [llength [hold_endpoints]] endpoints still short of hold"
 }
-puts "hold mend: $mended delay cells, [llength [hold_endpoints]] endpoints still short of hold"
 
 # READ ADDRESS DRIVERS
 # A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
 # of the anchored register, often from further than the 40 ps transition allows (hold12657 at
 # 33.7 um in closure 4). Such a driver is moved to the pin, just outside the macro's halo.
-set moved_drivers 0
-foreach sram [dict values [find_srams]] {
-  foreach iterm [$sram getITerms] {
-    if {![regexp {^(addr1\[\d+\]|csb1)$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    foreach other [[$iterm getNet] getITerms] {
-      if {![$other isOutputSignal]} continue
-      set driver [$other getInst]
-      set box [$driver getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $address_reach]} continue
-      lassign [beside_pin $sram $iterm $driver] x y
-      $driver setLocation [dbu $x] [dbu $y]
-      incr moved_drivers
+proc move_address_drivers {} {
+  set moved_drivers 0
+  foreach sram [dict values [find_srams]] {
+    foreach iterm [$sram getITerms] {
+      if {![regexp {^(addr1\[\d+\]|csb1)$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getInst]
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $::address_reach]} continue
+        lassign [beside_pin $sram $iterm $driver] x y
+        $driver setLocation [dbu $x] [dbu $y]
+        incr moved_drivers
+      }
     }
   }
+  puts "read address drivers moved to their pins: $moved_drivers"
 }
-puts "read address drivers moved to their pins: $moved_drivers"
+
+# SRAM CLOCK PINS ON EXTRACTED WIRES
+# The clock tree stage sets each macro clock pin sram_clock_lead after its latest capture register
+# at ss on estimated wires; on closure 5's routed layouts some pins had lost all of it (revision B,
+# u_coef2 dout0). On the extraction, a pin short of the lead gets clkbuf_2 delay cells at the pin,
+# one a round, while its edge stays within 0.45 ns of its capture registers' mean (0.5 is the
+# limit of the read-capture rule). Capture registers are found from dout through buffers and delay
+# cells, as hold repair may have put them there.
+proc capture_registers {sram port} {
+  set registers {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set work [list [[$sram findITerm dout$port\[$bit\]] getNet]]
+    while {[llength $work]} {
+      set work [lassign $work net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $inst
+        } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+          lappend work [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+proc late_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e6} { error "no clock arrival at [get_full_name $pin]" }
+  return $late
+}
+proc pad_sram_clocks {tag} {
+  set padded 0
+  dict for {wrapper sram} [find_srams] {
+    foreach port {0 1} {
+      set registers [capture_registers $sram $port]
+      if {[llength $registers] < 32} { error "$wrapper dout$port reaches [llength $registers] capture registers" }
+      set pin_name [$sram getName]/clk$port
+      set box [[$sram findITerm clk$port] getBBox]
+      set location [list [microns [$box xMin]] [microns [$box yMin]]]
+      for {set round 0} {$round < 6} {incr round} {
+        set arrivals [lmap register $registers { late_arrival [get_pins "[$register getName]/CLK"] }]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set pin_late [late_arrival [get_pins $pin_name]]
+        set line [format "%-24s %.3f ns at ss, capture registers up to %.3f, mean %.3f" $pin_name $pin_late $latest $mean]
+        if {$pin_late >= $latest + $::sram_clock_lead} { puts "$line: kept"; break }
+        if {$pin_late + 0.1 > $mean + 0.45} { puts "$line: short of the lead, held by the mean"; break }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
+          -location $location -buffer_name ${tag}_[string map {. _ / _} $pin_name]_delay_$round
+        incr padded
+        puts "$line: delay cell added"
+      }
+    }
+  }
+  puts "SRAM clock pins: $padded delay cells on extracted wires"
+}
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repairs left alone are locked, so that legalizing moves only new, resized and
 # moved ones.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} continue
-  lassign [dict get $cells $name] master x y
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+proc place_changed {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells $name]} continue
+    lassign [dict get $::cells $name] master x y
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  check_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return [llength $locked]
 }
-detailed_placement
-check_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # TOUCHED NETS
 # A net whose pins changed, or which reaches a new, resized or moved cell, loses its wires and is
-# routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] &&
-      [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+# routed again, globally and then in detail, with antenna rounds as in the routing stage.
+proc reroute_changed {tag kept} {
+  set touched {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells $name] &&
+        [dict get $::cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
   }
-}
-set rewired 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set rewired 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
   }
-}
-puts "ECO: [llength $locked] cells kept in place, [dict size $touched] nets touched, $rewired unrouted"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+  puts "ECO $tag: $kept cells kept in place, [dict size $touched] nets touched, $rewired unrouted"
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build/reports/congestion_eco_$tag.rpt
 
-# DETAILED ROUTING
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas -report_file $build/reports/eco_antenna_$round.rpt]
-  if {!$violations} break
-  # The diodes' nets are routed again globally; without -allow_congestion the router marks the
-  # guides congested wherever the ECO's own global route left overflow, and the detailed router then
-  # refuses them (DRT-0352, revision B of closure 5 after 544 hold buffers).
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-  check_placement
-  detailed_route -output_drc $build/reports/eco_drc_$round.rpt -verbose 1
+  detailed_route -output_drc $::build/reports/eco_drc_$tag.rpt -verbose 1
+  for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas -report_file $::build/reports/eco_antenna_${tag}_$round.rpt]
+    if {!$violations} break
+    # The diodes' nets are routed again globally; without -allow_congestion the router marks the
+    # guides congested wherever the ECO's own global route left overflow, and the detailed router
+    # then refuses them (DRT-0352, revision B of closure 5 after 544 hold buffers).
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+    check_placement
+    detailed_route -output_drc $::build/reports/eco_drc_${tag}_$round.rpt -verbose 1
+  }
+  check_antennas
 }
-check_antennas
+
+# ROUND 1, ON THE ROUTED DATABASE
+extract $build/route.odb round_1
+report_state "before the ECO"
+remove_fillers
+snapshot
+global_route -start_incremental
+repair_design_all_nets -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02
+# The hold margin covers the change from this session's view after repair to the extraction of the
+# rerouted nets: closure 4's sign-off found two endpoints 0.08 ns short of what this stage reported.
+repair_timing -hold -hold_margin 0.10
+mend_hold round_1
+move_address_drivers
+reroute_changed round_1 [place_changed]
+
+# ROUND 2, ON THE EXTRACTION OF ROUND 1
+# Round 1 judges new and rerouted nets on its global routes. In closure 5 one of its hold cells
+# (hold14490, a dlygate4sd3_1 ahead of lane 1's gain multiplier) drove 70 fF on extraction with
+# 1.89 ns of delay, and 97 pins were over 1 ns of slew at ss: revision A missed setup by 0.442 ns.
+# Round 2 extracts round 1's wiring and repairs slew, setup and the SRAM clock pins on it, with
+# hold held at a margin of 0.05 ns, since only the nets it touches are judged on estimates.
+write_db $build/eco/round_1.odb
+extract $build/eco/round_1.odb round_2
+report_state "after round 1"
+snapshot
+global_route -start_incremental
+pad_sram_clocks round_2
+repair_design_all_nets -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.05
+mend_hold round_2
+move_address_drivers
+reroute_changed round_2 [place_changed]
+file delete $build/eco/round_1.odb
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
