@@ -90,6 +90,61 @@ proc mend_hold {tag} {
   puts "hold mend: $mended delay cells, [llength [hold_endpoints]] endpoints still short of hold"
 }
 
+# SLEW MEND
+# repair_design leaves two kinds of slew and capacitance violators on the extraction. Nets held at
+# a constant by a tie cell (closure 5: clkbuf_1 and buf_1 behind a conb_1 and an inverter, driving
+# 10 to 17 pins at 1.2 to 1.4 ns) carry no timing, and the resizer skips them; a few long nets stay
+# over the limit after its repair on estimated wires. Each driver of a net still over a limit on the
+# sign-off limits takes the next drive strength of its family, up to three steps, clock nets aside.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+proc mend_slew {tag} {
+  set sized 0
+  for {set step 0} {$step < 3} {incr step} {
+    set drivers [dict create]
+    foreach name [limit_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+      foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set output [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$output ne "" && [llength [get_property $output clocks]]} continue
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+      foreach candidate {2 4 6 8 12 16} {
+        if {$candidate <= $size} continue
+        set master [[ord::get_db] findMaster $family$candidate]
+        if {$master eq "NULL"} continue
+        set usable 1
+        foreach pattern $::dont_use { if {[string match $pattern [$master getName]]} { set usable 0 } }
+        if {!$usable} continue
+        $inst swapMaster $master
+        incr sized
+        incr changed
+        break
+      }
+    }
+    if {!$changed} break
+  }
+  puts "slew mend $tag: $sized size steps, [llength [limit_violators]] pins still over a limit"
+}
+
 # READ ADDRESS DRIVERS
 # A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
 # of the anchored register, often from further than the 40 ps transition allows (hold12657 at
@@ -246,7 +301,9 @@ report_state "before the ECO"
 remove_fillers
 snapshot
 global_route -start_incremental
+pad_sram_clocks round_1
 repair_design_all_nets -slew_margin 5 -cap_margin 5
+mend_slew round_1
 repair_timing -setup -setup_margin 0.02
 # The hold margin covers the change from this session's view after repair to the extraction of the
 # rerouted nets: closure 4's sign-off found two endpoints 0.08 ns short of what this stage reported.
@@ -268,6 +325,7 @@ snapshot
 global_route -start_incremental
 pad_sram_clocks round_2
 repair_design_all_nets -slew_margin 5 -cap_margin 5
+mend_slew round_2
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
 mend_hold round_2
