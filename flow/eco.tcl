@@ -177,8 +177,8 @@ proc move_address_drivers {} {
 # The clock tree stage sets each macro clock pin sram_clock_lead after its latest capture register
 # at ss on estimated wires; on closure 5's routed layouts some pins had lost all of it (revision B,
 # u_coef2 dout0). On the extraction, a pin short of the lead gets clkbuf_2 delay cells at the pin,
-# one a round, while its edge stays within 0.45 ns of its capture registers' mean (0.5 is the
-# limit of the read-capture rule). A pin more than 0.48 ns after the mean loses the delay cell next
+# one a round, while its edge stays within 0.48 ns of its capture registers' mean (0.5 is the
+# limit of the read-capture rule); a clkbuf_2 there adds about 0.21 ns at ss (closure 5). A pin more than 0.48 ns after the mean loses the delay cell next
 # to it where the lead allows (revision A of closure 5: u_cov3 clk1 0.546 ns after the mean). Capture registers are found from dout through buffers and delay
 # cells, as hold repair may have put them there.
 proc capture_registers {sram port} {
@@ -237,7 +237,7 @@ proc pad_sram_clocks {tag} {
           break
         }
         if {$pin_late >= $latest + $::sram_clock_lead} { puts "$line: kept"; break }
-        if {$pin_late + 0.1 > $mean + 0.45} { puts "$line: short of the lead, held by the mean"; break }
+        if {$pin_late + 0.21 > $mean + 0.48} { puts "$line: short of the lead, held by the mean"; break }
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
           -location $location -buffer_name ${tag}_[string map {. _ / _} $pin_name]_delay_$round
         incr padded
@@ -343,7 +343,9 @@ global_route -start_incremental
 pad_sram_clocks round_2
 repair_design_all_nets -slew_margin 5 -cap_margin 5
 mend_slew round_2
-repair_timing -setup -setup_margin 0.02
+# The setup margin covers the change from this round's estimates to the extraction of its nets:
+# with 0.02 ns, revision B of closure 5 went from +0.022 ns in this session to -0.069 ns.
+repair_timing -setup -setup_margin 0.10
 repair_timing -hold -hold_margin 0.05
 mend_hold round_2
 move_address_drivers
