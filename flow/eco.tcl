@@ -177,9 +177,11 @@ proc move_address_drivers {} {
 # The clock tree stage sets each macro clock pin sram_clock_lead after its latest capture register
 # at ss on estimated wires; on closure 5's routed layouts some pins had lost all of it (revision B,
 # u_coef2 dout0). On the extraction, a pin short of the lead gets clkbuf_2 delay cells at the pin,
-# one a round, while its edge stays within 0.48 ns of its capture registers' mean (0.5 is the
-# limit of the read-capture rule); a clkbuf_2 there adds about 0.21 ns at ss (closure 5). A pin more than 0.48 ns after the mean loses the delay cell next
-# to it where the lead allows (revision A of closure 5: u_cov3 clk1 0.546 ns after the mean). Capture registers are found from dout through buffers and delay
+# one a round, while its late edge stays within 0.50 ns of its capture registers' mean late edge;
+# a clkbuf_2 there adds about 0.21 ns at ss (closure 5). A pin more than 0.52 ns after the mean
+# loses the delay cell next to it where the lead allows (revision A of closure 5: u_cov3 clk1,
+# 0.573 ns late edge to late edge, 0.546 ns mid-point to mid-point in the read-capture rule,
+# whose limit is 0.5 ns). Capture registers are found from dout through buffers and delay
 # cells, as hold repair may have put them there.
 proc capture_registers {sram port} {
   set registers {}
@@ -220,7 +222,7 @@ proc pad_sram_clocks {tag} {
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set pin_late [late_arrival [get_pins $pin_name]]
         set line [format "%-24s %.3f ns at ss, capture registers up to %.3f, mean %.3f" $pin_name $pin_late $latest $mean]
-        if {$pin_late > $mean + 0.48} {
+        if {$pin_late > $mean + 0.52} {
           # A pin too late for the balance sheds the delay cell next to it, if the lead allows.
           set driver ""
           foreach iterm [[[$sram findITerm clk$port] getNet] getITerms] {
@@ -228,16 +230,16 @@ proc pad_sram_clocks {tag} {
           }
           if {$driver ne "" && [string match *_delay_* [$driver getName]] &&
               $pin_late - 0.2 >= $latest + $::sram_clock_lead - 0.1 &&
-              ![catch { remove_buffers [get_cells [$driver getName]] } message]} {
+              ![catch { remove_buffers [get_cells [set removed [$driver getName]]] } message]} {
             incr padded -1
-            puts "$line: delay cell [$driver getName] removed"
+            puts "$line: delay cell $removed removed"
             continue
           }
           puts "$line: over the mean, kept"
           break
         }
         if {$pin_late >= $latest + $::sram_clock_lead} { puts "$line: kept"; break }
-        if {$pin_late + 0.21 > $mean + 0.48} { puts "$line: short of the lead, held by the mean"; break }
+        if {$pin_late + 0.21 > $mean + 0.50} { puts "$line: short of the lead, held by the mean"; break }
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
           -location $location -buffer_name ${tag}_[string map {. _ / _} $pin_name]_delay_$round
         incr padded
