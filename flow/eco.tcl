@@ -207,47 +207,72 @@ proc late_arrival {pin} {
   if {![string is double -strict $late] || abs($late) > 1e6} { error "no clock arrival at [get_full_name $pin]" }
   return $late
 }
+proc sram_clock_state {sram port registers} {
+  set arrivals [lmap register $registers { late_arrival [get_pins "[$register getName]/CLK"] }]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set pin_late [late_arrival [get_pins "[$sram getName]/clk$port"]]
+  set line [format "%-24s %.3f ns at ss, capture registers up to %.3f, mean %.3f" "[$sram getName]/clk$port" $pin_late $latest $mean]
+  return [list $pin_late $latest $mean $line]
+}
+# A delay cell is taken out by moving the pin to the cell's input net and deleting the cell:
+# remove_buffers stopped in the router's incremental mode on GRT-0703 (no routing segment at the
+# cell's pin). Removals come before insertions.
 proc pad_sram_clocks {tag} {
-  set padded 0
+  set ports {}
   dict for {wrapper sram} [find_srams] {
     foreach port {0 1} {
       set registers [capture_registers $sram $port]
       if {[llength $registers] < 32} { error "$wrapper dout$port reaches [llength $registers] capture registers" }
-      set pin_name [$sram getName]/clk$port
-      set box [[$sram findITerm clk$port] getBBox]
-      set location [list [microns [$box xMin]] [microns [$box yMin]]]
-      for {set round 0} {$round < 6} {incr round} {
-        set arrivals [lmap register $registers { late_arrival [get_pins "[$register getName]/CLK"] }]
-        set latest [tcl::mathfunc::max {*}$arrivals]
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set pin_late [late_arrival [get_pins $pin_name]]
-        set line [format "%-24s %.3f ns at ss, capture registers up to %.3f, mean %.3f" $pin_name $pin_late $latest $mean]
-        if {$pin_late > $mean + 0.52} {
-          # A pin too late for the balance sheds the delay cell next to it, if the lead allows.
-          set driver ""
-          foreach iterm [[[$sram findITerm clk$port] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-          }
-          if {$driver ne "" && [string match *_delay_* [$driver getName]] &&
-              $pin_late - 0.2 >= $latest + $::sram_clock_lead - 0.1 &&
-              ![catch { remove_buffers [get_cells [set removed [$driver getName]]] } message]} {
-            incr padded -1
-            puts "$line: delay cell $removed removed"
-            continue
-          }
-          puts "$line: over the mean, kept"
-          break
-        }
-        if {$pin_late >= $latest + $::sram_clock_lead} { puts "$line: kept"; break }
-        if {$pin_late + 0.21 > $mean + 0.50} { puts "$line: short of the lead, held by the mean"; break }
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
-          -location $location -buffer_name ${tag}_[string map {. _ / _} $pin_name]_delay_$round
-        incr padded
-        puts "$line: delay cell added"
-      }
+      lappend ports [list $sram $port $registers]
     }
   }
-  puts "SRAM clock pins: $padded delay cells added, less those removed, on extracted wires"
+  set removed 0
+  foreach item $ports {
+    lassign $item sram port registers
+    for {set round 0} {$round < 3} {incr round} {
+      lassign [sram_clock_state $sram $port $registers] pin_late latest mean line
+      if {$pin_late <= $mean + 0.52} break
+      # A pin too late for the balance sheds the delay cell next to it, if the lead allows.
+      set driver ""
+      foreach iterm [[[$sram findITerm clk$port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match *_delay_* [$driver getName]] ||
+          $pin_late - 0.2 < $latest + $::sram_clock_lead - 0.1} {
+        puts "$line: over the mean, kept"
+        break
+      }
+      # The pin moves to the cell's input net, and the cell and its net go.
+      set name [$driver getName]
+      set output [[$driver findITerm X] getNet]
+      set input [[$driver findITerm A] getNet]
+      set pin [$sram findITerm clk$port]
+      $pin disconnect
+      $pin connect $input
+      odb::dbInst_destroy $driver
+      if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+      incr removed
+      puts "$line: delay cell $name removed"
+    }
+  }
+  set padded 0
+  foreach item $ports {
+    lassign $item sram port registers
+    set pin_name [$sram getName]/clk$port
+    set box [[$sram findITerm clk$port] getBBox]
+    set location [list [microns [$box xMin]] [microns [$box yMin]]]
+    for {set round 0} {$round < 6} {incr round} {
+      lassign [sram_clock_state $sram $port $registers] pin_late latest mean line
+      if {$pin_late >= $latest + $::sram_clock_lead} { puts "$line: kept"; break }
+      if {$pin_late + 0.21 > $mean + 0.50} { puts "$line: short of the lead, held by the mean"; break }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
+        -location $location -buffer_name ${tag}_[string map {. _ / _} $pin_name]_delay_$round
+      incr padded
+      puts "$line: delay cell added"
+    }
+  }
+  puts "SRAM clock pins: $removed delay cells removed, $padded added, on extracted wires"
 }
 
 # PLACEMENT OF NEW AND RESIZED CELLS
