@@ -145,6 +145,48 @@ proc mend_slew {tag} {
   puts "slew mend $tag: $sized size steps, [llength [limit_violators]] pins still over a limit"
 }
 
+# Long nets that no drive strength clears (a wire buffer or flop at its largest size, 1.2 to 1.6 ns
+# at ss on closure 6's first ECO) get a buffer halfway between the driver and the centre of their
+# loads, which quarters the wire's RC on each side. The resizer does not buffer routed nets.
+proc split_long_nets {tag} {
+  set nets [dict create]
+  foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND} || [llength [$db_net getBTerms]]} continue
+    dict set nets [$db_net getName] $db_net
+  }
+  set split 0
+  dict for {name db_net} $nets {
+    set driver ""
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$db_net getITerms] {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $inst_x $inst_y]
+        set output [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$output ne "" && [llength [get_property $output clocks]]} { set driver "" ; break }
+      } else {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2}]
+    set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] -load_pins [get_pins $loads] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${tag}_split_$split -net_name ${tag}_split_$split
+    incr split
+  }
+  puts "long nets split $tag: $split buffers, [llength [limit_violators]] pins still over a limit on this session's view"
+}
+
 # READ ADDRESS DRIVERS
 # A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
 # of the anchored register, often from further than the 40 ps transition allows (hold12657 at
@@ -356,28 +398,37 @@ mend_hold round_1
 move_address_drivers
 reroute_changed round_1 [place_changed]
 
-# ROUND 2, ON THE EXTRACTION OF ROUND 1
+# ROUNDS 2 AND 3, ON THE EXTRACTION OF THE ROUND BEFORE
 # Round 1 judges new and rerouted nets on its global routes. In closure 5 one of its hold cells
 # (hold14490, a dlygate4sd3_1 ahead of lane 1's gain multiplier) drove 70 fF on extraction with
 # 1.89 ns of delay, and 97 pins were over 1 ns of slew at ss: revision A missed setup by 0.442 ns.
-# Round 2 extracts round 1's wiring and repairs slew, setup and the SRAM clock pins on it, with
-# hold held at a margin of 0.05 ns, since only the nets it touches are judged on estimates.
-write_db $build/eco/round_1.odb
-extract $build/eco/round_1.odb round_2
-report_state "after round 1"
-snapshot
-global_route -start_incremental
-pad_sram_clocks round_2
-repair_design_all_nets -slew_margin 5 -cap_margin 5
-mend_slew round_2
-# The setup margin covers the change from this round's estimates to the extraction of its nets:
-# with 0.02 ns, revision B of closure 5 went from +0.022 ns in this session to -0.069 ns.
-repair_timing -setup -setup_margin 0.10
-repair_timing -hold -hold_margin 0.05
-mend_hold round_2
-move_address_drivers
-reroute_changed round_2 [place_changed]
-file delete $build/eco/round_1.odb
+# Each later round extracts the wiring of the round before and repairs slew, setup and the SRAM
+# clock pins on it, with hold held at a margin of 0.05 ns, since only the nets it touches are
+# judged on estimates. Round 3 runs only if round 2's extraction still shows a miss.
+for {set round 2} {$round <= 3} {incr round} {
+  set previous round_[expr {$round - 1}]
+  write_db $build/eco/$previous.odb
+  extract $build/eco/$previous.odb round_$round
+  file delete $build/eco/$previous.odb
+  report_state "after $previous"
+  if {$round == 3 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![llength [limit_violators]]} {
+    puts "round 3 not needed: setup, hold, slew and capacitance are met on the extraction of round 2"
+    break
+  }
+  snapshot
+  global_route -start_incremental
+  pad_sram_clocks round_$round
+  repair_design_all_nets -slew_margin 5 -cap_margin 5
+  mend_slew round_$round
+  split_long_nets round_$round
+  # The setup margin covers the change from this round's estimates to the extraction of its nets:
+  # with 0.02 ns, revision B of closure 5 went from +0.022 ns in this session to -0.069 ns.
+  repair_timing -setup -setup_margin 0.10
+  repair_timing -hold -hold_margin 0.05
+  mend_hold round_$round
+  move_address_drivers
+  reroute_changed round_$round [place_changed]
+}
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
