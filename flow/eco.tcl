@@ -187,6 +187,46 @@ proc split_long_nets {tag} {
   puts "long nets split $tag: $split buffers, [llength [limit_violators]] pins still over a limit on this session's view"
 }
 
+# USEFUL SKEW AT SETUP ENDPOINTS
+# After routing the resizer's repairs look better in its session than on the next extraction: in
+# closure 6 revision B's second round reached +0.076 ns on its estimates and -0.302 ns extracted,
+# on lane 0's gain multiplier, whose gated branch arrives 1.04 ns before the coefficient capture
+# register that launches the path. A register still short of setup gets clkbuf_2 cells ahead of
+# its own clock pin, about 0.2 ns at ss each and at most two, where the paths it launches and the
+# hold of its own input have room for the delay and a 0.2 ns margin.
+proc skew_endpoints {tag} {
+  set delayed 0
+  # Endpoints and slacks are read first: a path object does not survive a change of the netlist.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach item $endpoints {
+    lassign $item name slack
+    set pin [get_pins $name]
+    if {![regexp {^(.*)/D$} $name -> register]} { puts "useful skew: $name is no register input, left"; continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![is_register $inst]} { puts "useful skew: $name is no register input, left"; continue }
+    set cells [expr {min(2, int(ceil(-$slack / 0.18)))}]
+    set launch [get_property [get_pins "$register/Q"] slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $launch] || ![string is double -strict $hold] ||
+        $launch < 0.2 * $cells + 0.2 || $hold < 0.2 * $cells + 0.2} {
+      puts [format "useful skew: %s left (setup %.3f, launched paths %s, hold %s)" $register $slack $launch $hold]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set clock_pin [get_pins "$register/CLK"]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [microns $x] [microns $y]] -buffer_name ${tag}_skew_$delayed -net_name ${tag}_skew_$delayed
+      incr delayed
+    }
+    puts [format "useful skew: %s setup %.3f, %d clkbuf_2 ahead of its clock pin" $register $slack $cells]
+  }
+  puts "useful skew $tag: $delayed delay cells on [llength $endpoints] endpoints short of setup"
+}
+
 # READ ADDRESS DRIVERS
 # A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
 # of the anchored register, often from further than the 40 ps transition allows (hold12657 at
@@ -418,6 +458,8 @@ for {set round 2} {$round <= 3} {incr round} {
   snapshot
   global_route -start_incremental
   pad_sram_clocks round_$round
+  # Useful skew is judged on the extraction, before the repairs change any net.
+  skew_endpoints round_$round
   repair_design_all_nets -slew_margin 5 -cap_margin 5
   mend_slew round_$round
   split_long_nets round_$round
