@@ -187,6 +187,41 @@ proc split_long_nets {tag} {
   puts "long nets split $tag: $split buffers, [llength [limit_violators]] pins still over a limit on this session's view"
 }
 
+# SRAM OUTPUT LOADS
+# The macro's read data pins allow 27.56 fF, and the sign-off extraction of closure 6's revision A
+# found u_coef0 dout0[8] at 27.58 fF where this stage's own extraction had it under the limit. A
+# read data net over 90% of the limit gets a buf_8 at the pin, which then drives all its loads.
+set sram_output_limit 0.02756
+proc buffer_sram_outputs {tag} {
+  set buffered 0
+  dict for {wrapper sram} [find_srams] {
+    foreach iterm [$sram getITerms] {
+      if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      sta::redirect_string_begin
+      report_net -digits 5 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> low high]} {
+        error "no capacitance for [$net getName]"
+      }
+      set load [expr {$high eq "" ? $low : $high}]
+      if {$load <= 0.9 * $::sram_output_limit} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm && [$other isInputSignal]} { lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName]" }
+      }
+      if {![llength $loads]} continue
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name ${tag}_sram_out_$buffered -net_name ${tag}_sram_out_$buffered
+      puts [format "SRAM output %s/%s: %.2f fF, buffered" [$sram getName] [[$iterm getMTerm] getName] [expr {$load * 1000}]]
+      incr buffered
+    }
+  }
+  puts "SRAM outputs $tag: $buffered buffers"
+}
+
 # USEFUL SKEW AT SETUP ENDPOINTS
 # After routing the resizer's repairs look better in its session than on the next extraction: in
 # closure 6 revision B's second round reached +0.076 ns on its estimates and -0.302 ns extracted,
@@ -428,6 +463,7 @@ remove_fillers
 snapshot
 global_route -start_incremental
 pad_sram_clocks round_1
+buffer_sram_outputs round_1
 repair_design_all_nets -slew_margin 5 -cap_margin 5
 mend_slew round_1
 repair_timing -setup -setup_margin 0.02
@@ -460,6 +496,7 @@ for {set round 2} {$round <= 3} {incr round} {
   pad_sram_clocks round_$round
   # Useful skew is judged on the extraction, before the repairs change any net.
   skew_endpoints round_$round
+  buffer_sram_outputs round_$round
   repair_design_all_nets -slew_margin 5 -cap_margin 5
   mend_slew round_$round
   split_long_nets round_$round
