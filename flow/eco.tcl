@@ -187,6 +187,39 @@ proc split_long_nets {tag} {
   puts "long nets split $tag: $split buffers, [llength [limit_violators]] pins still over a limit on this session's view"
 }
 
+# CLOCK PIN SLEW
+# The capture delay buffers of the clock tree stage are clkbuf_4 at the centre of their registers,
+# and on closure 6's sign-off of revision A 19 register clock pins were at up to 169.5 ps of slew
+# at tt against 150 (u_memport3.coef_rdata_q[3], 10 registers over 175 um on capture_delay_110995).
+# The clock buffer driving a register clock pin over 0.19 ns at ss (about 0.13 ns at tt) takes the
+# next size, up to clkbuf_16.
+proc mend_clock_slew {tag} {
+  set drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.19} continue
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  set sized 0
+  set left {}
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set next [dict get {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+      sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+      [expr {[string match sky130_fd_sc_hd__clkbuf_* $master] && $master ne "sky130_fd_sc_hd__clkbuf_16" ? $master : "sky130_fd_sc_hd__clkbuf_1"}]]
+    if {![string match sky130_fd_sc_hd__clkbuf_* $master] || $master eq "sky130_fd_sc_hd__clkbuf_16"} {
+      lappend left "$name ($master)"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr sized
+  }
+  puts "clock pin slew $tag: [dict size $drivers] drivers of clock pins over 0.19 ns at ss, $sized sized up; left: [lrange $left 0 5]"
+}
+
 # SRAM OUTPUT LOADS
 # The macro's read data pins allow 27.56 fF, and the sign-off extraction of closure 6's revision A
 # found u_coef0 dout0[8] at 27.58 fF where this stage's own extraction had it under the limit. A
@@ -462,6 +495,7 @@ report_state "before the ECO"
 remove_fillers
 snapshot
 global_route -start_incremental
+mend_clock_slew round_1
 pad_sram_clocks round_1
 buffer_sram_outputs round_1
 repair_design_all_nets -slew_margin 5 -cap_margin 5
@@ -493,6 +527,7 @@ for {set round 2} {$round <= 3} {incr round} {
   }
   snapshot
   global_route -start_incremental
+  mend_clock_slew round_$round
   pad_sram_clocks round_$round
   # Useful skew is judged on the extraction, before the repairs change any net.
   skew_endpoints round_$round
