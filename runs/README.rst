@@ -398,3 +398,93 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.93%
      - closure_5.rst
+   * - closure 6 placement, register bits kept by synthesis
+     - 9579a84
+     - detailed placement
+     - -0.340
+     - -1.702
+     - not run
+     - not run
+     - not run
+     - 54,032 cells, 44%
+     - closure_6.rst
+   * - closure 6 clock tree
+     - 9579a84
+     - clock tree, timing repair
+     - -0.550
+     - -0.552
+     - +0.050
+     - not run
+     - not run
+     - 45%
+     - closure_6.rst
+   * - closure 6 global routing
+     - 9579a84
+     - global routing, after repair
+     - -0.147 (-0.788 before repair)
+     - -0.147
+     - +0.050
+     - 0
+     - not run
+     - 45%
+     - closure_6.rst
+   * - closure 6 global routing repair
+     - 9579a84
+     - fresh route, repair, final route
+     - -0.024
+     - -0.024
+     - +0.032
+     - 0
+     - not run
+     - 45%
+     - closure_6.rst
+   * - closure 6 routing and ECO 5, revision A
+     - stages of 9579a84, ECO c8c3d45
+     - ECO in three rounds on extraction, detailed routing
+     - +0.189 before the ECO, +0.184 after round 2 (extraction)
+     - 0
+     - -0.023 before, -0.015 after round 2, mended in round 3
+     - 
+     - 0 markers
+     - 45.37%
+     - closure_6.rst
+   * - closure 6 revision B, global routing repair
+     - 9579a84
+     - fresh route, repair, final route
+     - -0.856
+     - -4.537
+     - -0.011
+     - 0
+     - not run
+     - 46%
+     - closure_6.rst
+   * - closure 6 routing and ECO 5, revision B
+     - stages of 9579a84, ECO c8c3d45
+     - ECO in three rounds on extraction, useful skew, detailed routing
+     - -0.210 before the ECO, -0.056 after round 2 (extraction)
+     - -0.678 before the ECO
+     - -0.014 before, +0.079 after round 2
+     - 
+     - 0 markers
+     - 
+     - closure_6.rst
+   * - closure 6 sign-off, revision A
+     - stages of 9579a84, ECO c8c3d45, sign-off c8c3d45
+     - sign-off (SIGNOFF FAIL, 28 passed; failed: antenna)
+     - +0.184
+     - 0
+     - +0.083 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.37%
+     - closure_6.rst
+   * - closure 6 sign-off, revision B
+     - stages of 9579a84, ECO c8c3d45, sign-off c8c3d45
+     - sign-off (SIGNOFF FAIL, 29 passed; failed: electrical)
+     - +0.012
+     - 0
+     - +0.077 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.93%
+     - closure_6.rst
