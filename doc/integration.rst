@@ -543,9 +543,13 @@ Known limitations
   the macro's typical-only model, derated by 10%.
 - ``make views`` writes the functional mode's SDC only. The shift mode is
   given by its constraint file.
-- No make target writes revision B's Liberty, netlist, SPEF, SDC or pin order
-  yet. Revision B has targets for its layout and GDS (``make revb-final``) and
-  its LEF (``make lef-compare``).
+- Revision B's views are written by ``make revb-views`` with the same rules
+  as revision A's; only its LEF abstract is compared with revision A's
+  (``make lef-compare``), and the contents of the other views were not read.
+- Nets that synthesis holds at a constant (a unit's input tied in its parent
+  is not propagated into the unit, whose hierarchy is kept until mapping)
+  keep their gates; in revision A one tie-low net reaches 290 pins. The ECO
+  stage sizes up their drivers, since the resizer does not repair them.
 - The Liberty models carry no shift-mode timing.
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.

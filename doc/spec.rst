@@ -481,7 +481,11 @@ rising edge, so the capture register's clock must arrive before the macro's
 every corner (second review, case 3). The same holds on port 0, whose read
 data an AXI read captures in the outer band against ``clk0``. Both ports of
 every macro are checked by the project's clock arrival script after the clock
-tree is built and on the routed database.
+tree is built and on the routed database. The clock tree stage sets each
+macro clock pin 0.35 ns after its latest capture register at ss on estimated
+wires; the ECO stage adds or removes clkbuf_2 delay cells at the pin on the
+extraction of the routed wiring, so that the pin stays 0.35 ns after its
+latest capture register and within 0.5 ns of their mean.
 
 Port 0 is shared by three users, each macro through its lane's
 ``colcal_memport``:
