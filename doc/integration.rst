@@ -548,7 +548,7 @@ Known limitations
   (``make lef-compare``), and the contents of the other views were not read.
 - Nets that synthesis holds at a constant (a unit's input tied in its parent
   is not propagated into the unit, whose hierarchy is kept until mapping)
-  keep their gates; in revision A one tie-low net reaches 290 pins. The ECO
+  keep their gates; in revision A one tie-low net reaches 289 input pins. The ECO
   stage sizes up their drivers, since the resizer does not repair them.
 - The Liberty models carry no shift-mode timing.
 - The IR-drop figure of the sign-off command feeds each rail over every met5

@@ -75,8 +75,8 @@ a tie cell: each ``clkbuf_1`` or ``buf_1`` behind a ``conb_1`` and an
 inverter drives 10 to 17 pins at 1.2 to 1.4 ns. The resizer skips them, as
 they carry no timing. Synthesis keeps the hierarchy until mapping, so a
 constant that a unit receives from its parent is not propagated into the
-unit's logic: revision A's netlist has one tie-low net on 290 pins (xnor2,
-nand2, maj3 and others). The stage now:
+unit's logic: revision A's netlist has one tie-low net on 289 input pins
+(xnor2, nand2, maj3 and others). The stage now:
 
 - pads or sheds SRAM clock delay cells on the extraction, in every round:
   a pin more than 0.52 ns (late edge to late edge) after its capture
@@ -139,10 +139,10 @@ own extraction (OpenRCX, max and min rules), before each round's repair.
                                                       on 4 endpoints)
    ECO 5, c8c3d45     the final stage, below          the final stage, below
 
-- ECO 1's first SRAM pass stopped removing delay cells after its first
-  insertion (GRT-0703 from ``remove_buffers`` in the router's incremental
-  mode) and was stopped and restarted with the pin moved to the cell's input
-  net instead (485801a).
+- The first start of the stage (d8562ff) stopped removing SRAM delay cells
+  after its first insertion (GRT-0703 from ``remove_buffers`` in the router's
+  incremental mode). It was stopped, and ECO 1 started again with the pin
+  moved to the cell's input net instead (485801a).
 - In ECO 1 the resizer repaired 24 nets for slew in round 2 but inserted no
   buffer: it only resizes routed nets. The 16 pins left were long nets behind
   a wire buffer or flop at its largest size. ECO 2 splits such nets; its

@@ -88,7 +88,7 @@ Open, each listed in `signoff/pending` with its figure:
   check fails.
 - Synthesis does not carry a constant into a unit whose parent ties its
   input, since the hierarchy stays until mapping; such nets keep their
-  gates (one tie-low net on 290 pins in revision A), and the ECO stage
+  gates (one tie-low net on 289 input pins in revision A), and the ECO stage
   sizes up their drivers.
 - The middle gap of the lower macro row carries 273 nets, 65% of its free
   tracks, beside the core clock's trunk; it ended without overflow
