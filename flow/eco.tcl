@@ -106,17 +106,25 @@ proc limit_violators {} {
   }
   return [lsort -unique $pins]
 }
+# Signal nets with a pin over a limit, by name; ports and clock and supply nets aside.
+proc limit_violator_nets {} {
+  set nets [dict create]
+  foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set nets [$db_net getName] $db_net
+  }
+  return $nets
+}
 proc mend_slew {tag} {
   set sized 0
   for {set step 0} {$step < 3} {incr step} {
     set drivers [dict create]
-    foreach name [limit_violators] {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
-      set db_net [sta::sta_to_db_net $net]
-      if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    dict for {net_name db_net} [limit_violator_nets] {
       foreach iterm [$db_net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set output [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -149,18 +157,9 @@ proc mend_slew {tag} {
 # at ss on closure 6's first ECO) get a buffer halfway between the driver and the centre of their
 # loads, which quarters the wire's RC on each side. The resizer does not buffer routed nets.
 proc split_long_nets {tag} {
-  set nets [dict create]
-  foreach name [limit_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] in {CLOCK POWER GROUND} || [llength [$db_net getBTerms]]} continue
-    dict set nets [$db_net getName] $db_net
-  }
   set split 0
-  dict for {name db_net} $nets {
+  dict for {name db_net} [limit_violator_nets] {
+    if {[llength [$db_net getBTerms]]} continue
     set driver ""
     set loads {}
     set x 0.0
@@ -205,16 +204,15 @@ proc mend_clock_slew {tag} {
   }
   set sized 0
   set left {}
+  set next_size {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
-    set next [dict get {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-      sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-      [expr {[string match sky130_fd_sc_hd__clkbuf_* $master] && $master ne "sky130_fd_sc_hd__clkbuf_16" ? $master : "sky130_fd_sc_hd__clkbuf_1"}]]
-    if {![string match sky130_fd_sc_hd__clkbuf_* $master] || $master eq "sky130_fd_sc_hd__clkbuf_16"} {
+    if {![dict exists $next_size $master]} {
       lappend left "$name ($master)"
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $next]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
     incr sized
   }
   puts "clock pin slew $tag: [dict size $drivers] drivers of clock pins over 0.19 ns at ss, $sized sized up; left: [lrange $left 0 5]"

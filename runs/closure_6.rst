@@ -318,3 +318,23 @@ Not run
 
 The routed layouts are runs/routed_closure_6.png (revision A) and
 runs/routed_closure_6_revb.png (revision B).
+
+After the sign-off
+==================
+
+A reading of the change after the runs shared two copies of one loop in the
+ECO stage (the nets behind the pins over a limit, in the slew mend and the
+long-net split) as one procedure, and replaced the clock buffer step's
+next-size expression by a table lookup. Their output on saved databases is
+unchanged: on revision A's routed database with its round 1 extraction the
+slew mend made 18 size steps with 24 pins left and the split 7 buffers, and
+on ECO 2's final database with that sign-off's extraction the clock buffer
+step sized 2 of 3 drivers and left the clkbuf_16, as before the change. The
+ECO stage was not run again, so closure 6's figures name c8c3d45, and a make
+in closure 6's build folders would run the ECO stage again, since its script's
+content changed.
+
+Left as found: the ECO stage's ``capture_registers`` repeats the clock tree
+stage's, with delay cells followed too, since hold repair may put them on
+read data. Sharing it would mean changing flow/session.tcl, which every stage
+hashes, so every stage would run again.
