@@ -487,6 +487,96 @@ proc reroute_changed {tag kept} {
   check_antennas
 }
 
+# ANTENNA NETS THAT DIODES DO NOT MEND
+# In closure 6 revision A, net9644 ran 253 um along met1 in the south row from wire9740 to
+# output517. From the routing stage through every ECO round its met1 piece at output517/A kept a
+# side area ratio of 760 against 400, and sign-off failed on it: each round added diodes beside
+# the pin (12 in the end), and the router joined every one of them to the net through met2, so
+# none was on the met1 piece that the rule judges at that layer. A net still over the rule after
+# the diode rounds loses those diodes and gets buf_4 repeaters on the straight line from its driver
+# to each violating pin, at most 100 um apart, so that no piece of one layer is long enough to
+# break the rule; then only the nets so changed are routed again.
+proc antenna_violations {report} {
+  set violations [dict create]
+  set net ""
+  set pin ""
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} { close $channel ; error "antenna report $report: violation outside a net and pin: $line" }
+      if {![dict exists $violations $net] || $pin ni [dict get $violations $net]} { dict lappend violations $net $pin }
+    }
+  }
+  close $channel
+  return $violations
+}
+proc db_net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [string map {\\ ""} $name]] }
+  if {$net eq "NULL"} { error "antenna mend: no net $name" }
+  return $net
+}
+proc mend_antennas {tag} {
+  set report $::build/reports/eco_antenna_${tag}_left.rpt
+  set count [check_antennas -report_file $report]
+  set violations [antenna_violations $report]
+  if {$count && ![dict size $violations]} { error "antenna mend $tag: $count nets reported, none read from $report" }
+  if {!$count} return
+  snapshot
+  global_route -start_incremental
+  set diodes 0
+  set repeaters 0
+  dict for {name pins} $violations {
+    set net [db_net_named $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        incr diodes
+      } elseif {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set driver [list $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq ""} { error "antenna mend $tag: net $name has no driver" }
+    foreach pin $pins {
+      set load [get_pins -quiet $pin]
+      if {$load eq ""} { error "antenna mend $tag: no pin $pin on net $name" }
+      set slash [string last / $pin]
+      set iterm [[$::block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+      lassign [$iterm getAvgXY] found x y
+      set dx [expr {$x - [lindex $driver 0]}]
+      set dy [expr {$y - [lindex $driver 1]}]
+      set count [expr {max(1, int(ceil(double(abs($dx) + abs($dy)) / [ord::microns_to_dbu 100])) - 1)}]
+      # From the pin back to the driver, each repeater driving the one after it.
+      for {set k $count} {$k >= 1} {incr k -1} {
+        set fraction [expr {double($k) / ($count + 1)}]
+        set location [list [ord::dbu_to_microns [expr {round([lindex $driver 0] + $fraction * $dx)}]] \
+                           [ord::dbu_to_microns [expr {round([lindex $driver 1] + $fraction * $dy)}]]]
+        # insert_buffer appends a number to the name that it is given, and returns the instance.
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $load] \
+          -load_pins $load -location $location -buffer_name ${tag}_antenna_$repeaters -net_name ${tag}_antenna_$repeaters]
+        set load [get_pins "[get_full_name $buffer]/A"]
+        if {$load eq ""} { error "antenna mend $tag: no input pin on the repeater [get_full_name $buffer]" }
+        incr repeaters
+      }
+    }
+  }
+  puts "antenna mend $tag: [dict size $violations] nets over the rule after the diode rounds, $diodes diodes taken off, $repeaters repeaters"
+  reroute_changed ${tag}_antenna [place_changed]
+}
+
 # ROUND 1, ON THE ROUTED DATABASE
 extract $build/route.odb round_1
 report_state "before the ECO"
@@ -505,22 +595,40 @@ repair_timing -hold -hold_margin 0.10
 mend_hold round_1
 move_address_drivers
 reroute_changed round_1 [place_changed]
+mend_antennas round_1
 
-# ROUNDS 2 AND 3, ON THE EXTRACTION OF THE ROUND BEFORE
+# ROUNDS 2 TO 4, ON THE EXTRACTION OF THE ROUND BEFORE
 # Round 1 judges new and rerouted nets on its global routes. In closure 5 one of its hold cells
 # (hold14490, a dlygate4sd3_1 ahead of lane 1's gain multiplier) drove 70 fF on extraction with
 # 1.89 ns of delay, and 97 pins were over 1 ns of slew at ss: revision A missed setup by 0.442 ns.
 # Each later round extracts the wiring of the round before and repairs slew, setup and the SRAM
 # clock pins on it, with hold held at a margin of 0.05 ns, since only the nets it touches are
-# judged on estimates. Round 3 runs only if round 2's extraction still shows a miss.
-for {set round 2} {$round <= 3} {incr round} {
+# judged on estimates. Rounds 3 and 4 run only if the extraction of the round before still shows
+# a miss. The wiring of the last round that ran is extracted and judged too: in closure 6 round 3
+# of revision B rerouted nets after the last extraction, and sign-off found 4 pins on them at
+# 1.136 ns of slew at ss.
+proc eco_misses {} {
+  set misses {}
+  if {[sta::worst_slack_cmd max] < 0} { lappend misses setup }
+  if {[sta::worst_slack_cmd min] < 0} { lappend misses hold }
+  if {[llength [limit_violators]]} { lappend misses "slew or capacitance" }
+  if {[check_antennas]} { lappend misses antenna }
+  return $misses
+}
+for {set round 2} {$round <= 5} {incr round} {
   set previous round_[expr {$round - 1}]
   write_db $build/eco/$previous.odb
   extract $build/eco/$previous.odb round_$round
   file delete $build/eco/$previous.odb
   report_state "after $previous"
-  if {$round == 3 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![llength [limit_violators]]} {
-    puts "round 3 not needed: setup, hold, slew and capacitance are met on the extraction of round 2"
+  set misses [eco_misses]
+  puts "misses after $previous: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+  if {$round == 5} {
+    if {[llength $misses]} { puts "ECO: round 4 was the last, and misses remain" }
+    break
+  }
+  if {$round >= 3 && ![llength $misses]} {
+    puts "round $round not needed: setup, hold, slew, capacitance and antennas are met on the extraction of $previous"
     break
   }
   snapshot
@@ -540,6 +648,7 @@ for {set round 2} {$round <= 3} {incr round} {
   mend_hold round_$round
   move_address_drivers
   reroute_changed round_$round [place_changed]
+  mend_antennas round_$round
 }
 
 # FILL
