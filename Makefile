@@ -194,6 +194,17 @@ REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utiliz
 
 signoff: $(REVA_SIGNOFF) $(REVB_SIGNOFF)
 
+# In one run from an empty build folder, the checks of the routed design wait for what they read:
+# scan shift for the final netlist, utilization for the final database, clock arrival for the
+# sign-off command's extracted parasitics.
+# Run alone, each reads what the build folder holds.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+scan-shift: $(BUILD)/final.v
+utilization: $(BUILD)/final.odb
+clock-arrival-final: $(BUILD)/final.odb signoff-command
+revb-clock-arrival-final: $(BUILD_REVB)/final.odb revb-signoff-command
+endif
+
 signoff-command: $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run signoff/colcal.toml -j 8 --out $(SIGNOFF_OUT)
 
