@@ -488,3 +488,53 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.93%
      - closure_6.rst
+   * - closure 7 ECO stage, revision A
+     - stages of 9579a84, ECO aeac464
+     - ECO in three rounds on extraction, antenna repeaters, detailed routing
+     - +0.189 before the ECO, +0.184 after round 3 (extraction)
+     - 0
+     - -0.023 before, +0.083 after round 3
+     - 
+     - 0 markers, 0 antenna nets
+     - 45.37%
+     - closure_7.rst
+   * - closure 7 sign-off, revision A
+     - stages of 9579a84, ECO aeac464, sign-off 0d04141
+     - sign-off (SIGNOFF PASS, 29 passed)
+     - +0.184
+     - 0
+     - +0.083 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.37%
+     - closure_7.rst
+   * - closure 7 ECO stage, revision B
+     - stages of 9579a84, ECO aeac464
+     - ECO in four rounds on extraction, useful skew, detailed routing
+     - -0.210 before the ECO, +0.066 after round 4 (extraction)
+     - -0.678 before the ECO, 0 after
+     - -0.014 before, +0.077 after round 4
+     - 
+     - 0 markers, 0 antenna nets
+     - 45.93%
+     - closure_7.rst
+   * - closure 7 sign-off, revision B
+     - stages of 9579a84, ECO aeac464, sign-off 0d04141
+     - sign-off (SIGNOFF PASS, 30 passed)
+     - +0.066
+     - 0
+     - +0.077 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.93%
+     - closure_7.rst
+   * - closure 7 second build, make -k -j2 signoff from an empty build folder
+     - 0d04141
+     - both revisions to GDS in 2 h 22 min; revision A sign-off (SIGNOFF FAIL: electrical, and stale pending rows); revision B sign-off killed for memory
+     - revision A +0.204, revision B +0.088 after the ECO (extraction)
+     - 0
+     - revision A +0.058, revision B +0.087 after the ECO
+     - 
+     - 
+     - 
+     - closure_7.rst
