@@ -198,12 +198,34 @@ placed DEF), but its clock tree stage differed from closure 6's from the
 SRAM pin report on: ``u_coef2.u_macro/clk1`` at 9.402 against 9.235 ns at
 ss, 114 SRAM delay cells against 115, 602 hold buffers against 596. The
 clock tree stage does not repeat exactly at 8 threads from the same inputs.
-Read in flow/cts.tcl, not yet tested: the SRAM capture registers are
-collected with ``lsort -unique`` on database handles, whose text is a memory
-address, and the leaf chosen for each SRAM tap among equal counts, the order
-of the capture delay buffers and their names follow that order; addresses
-differ from run to run. Sorting by names would remove this; it changes the
-clock tree stage, so every stage after it runs again, and it was not run.
+Read in flow/cts.tcl: the SRAM capture registers are collected with
+``lsort -unique`` on database handles, whose text is a memory address, and
+the leaf chosen for each SRAM tap among equal counts, the order of the
+capture delay buffers and their names follow that order. Probes of the clock
+tree stage alone, each by ``make cts`` from the second build's scan database
+in a build folder of its own:
+
+.. code-block:: text
+
+   script                        build folder              SRAM delay   hold      cts.odb
+                                                           cells        buffers
+   as committed                  .../ctsC                  113          602       \ identical
+   as committed                  .../ctsD                  113          602       /
+   as committed                  .../cts_unpatched_longer  113          598       differs
+   as committed (second build)   .../clean16/colcal        114          602
+   as committed (closure 6)      .../pass15                115          596
+   registers sorted by name      .../ctsA                  111          610       \
+   registers sorted by name      .../ctsB                  111          610        identical
+   registers sorted by name      .../cts_patched_longer    111          610       /
+
+The stage as committed repeated in two folders whose paths have the same
+length and changed with a longer path; the likely mechanism is that the
+path's length shifts the heap and so the order of the handles. With
+``capture_registers`` returning the registers sorted by instance name, the
+database was byte-identical across those paths. The change is not
+committed: it changes the clock tree stage, so every later stage would run
+again, and neither revision could be rebuilt and signed off on it in this
+closure.
 
 The second build (``make -k -j2 signoff`` in the fresh clone, started at
 08:35, with the ECO runs and sign-offs above beside it on the same machine):

@@ -91,9 +91,11 @@ Open, each listed in `signoff/pending` with its figure:
   legalizing with the other cells locked puts it back.
 - `make signoff` from an empty build folder does not repeat the layout: the
   clock tree stage of a second build differed from the first on identical
-  inputs. The likely cause, read in flow/cts.tcl, is that lists of database
-  objects are sorted by their handles, which are memory addresses, and the
-  SRAM taps and capture delay buffers follow that order.
+  inputs. The cause, found by probes of that stage alone: flow/cts.tcl
+  sorts the SRAM capture registers by their database handles, which are
+  memory addresses, so the stage's database changed with the build folder's
+  path length; sorted by name, it came out byte-identical. The change waits
+  for a full rebuild and sign-off.
 - Synthesis does not carry a constant into a unit whose parent ties its
   input, since the hierarchy stays until mapping; such nets keep their
   gates (one tie-low net on 289 input pins in revision A), and the ECO stage
