@@ -554,10 +554,12 @@ Known limitations
 - The read-capture rule of the SRAMs (the capture registers take their clock
   edge before the macro's) is met at ss and tt and missed at ff on dout1 of
   ``u_cov0`` and ``u_cov1``, by 0.003 to 0.033 ns, in the project's own
-  check of closure 7. Both figures are estimates from the typical-only model.
+  check of closure 7. These figures are estimates from the typical-only
+  model.
 - Two builds of the layout from the same sources do not come out the same:
-  the clock tree stage differed between two runs of closure 7, so the
-  figures in the README hold for the build they name.
+  the clock tree stage orders the SRAM capture registers by memory address,
+  so its result changes with the build folder's path. The figures in the
+  README hold for the build they name.
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.
 - The die-to-die fit makes each die's output match the previous die's output.

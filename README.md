@@ -77,7 +77,7 @@ simulation, utilization, clock arrival, floorplan, the revision comparison
 and the LEF comparison) run from `make signoff` and each fails on its bad
 input.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the first three are listed in `signoff/pending` with their figures):
 
 - Read capture at ff (own clock-arrival check) on `u_cov0` and `u_cov1`
   dout1 of both revisions, by 0.003 to 0.033 ns: their clock pins stop
@@ -96,6 +96,9 @@ Open, each listed in `signoff/pending` with its figure:
   memory addresses, so the stage's database changed with the build folder's
   path length; sorted by name, it came out byte-identical. The change waits
   for a full rebuild and sign-off.
+- Revision B's `design.json` in its build folder names the sources
+  relative to the checkout that ran make; a sign-off from another checkout
+  does not find them (seen in closure 7).
 - Synthesis does not carry a constant into a unit whose parent ties its
   input, since the hierarchy stays until mapping; such nets keep their
   gates (one tie-low net on 289 input pins in revision A), and the ECO stage
