@@ -26,7 +26,7 @@ proc capture_registers {sram port} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [by_name $registers]
 }
 
 set clock_pins {}

@@ -348,7 +348,7 @@ proc capture_registers {sram port} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [by_name $registers]
 }
 proc late_arrival {pin} {
   set late [get_property $pin arrival_max_rise]

@@ -97,6 +97,15 @@ proc beside_pin {inst iterm cell} {
 # REGISTERS AT PORTS
 proc is_register {inst} { return [regexp {__s?e?df} [[$inst getMaster] getName]] }
 
+# Instances in the order of their names, each once. A list sorted by database handles, which are
+# memory addresses, follows the build folder's path: the clock tree stage's SRAM taps and capture
+# delay cells changed with the path's length until its registers were taken in this order.
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts { dict set named [$inst getName] $inst }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 # First registers behind a port, through at most depth cells of logic and any number of buffers:
 # the D side of an input, the Q side of an output.
 proc registers_at_port {bterm depth} {
@@ -126,7 +135,7 @@ proc registers_at_port {bterm depth} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 # Slew, load and wire-length repair with test_mode let free. The SDC holds test_mode constant in

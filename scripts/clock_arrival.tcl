@@ -298,7 +298,7 @@ dict for {wrapper sram} $srams {
     set worst {}
     set unread {}
     set capture_sum 0.0
-    foreach inst [lsort -unique $registers] {
+    foreach inst [by_name $registers] {
       set register [latency [sta_pin $inst CLK]]
       set hold [hold_time $inst]
       set credit [common_credit [[$inst findITerm CLK] getNet] $macro_net]
