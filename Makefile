@@ -66,7 +66,7 @@ $(BUILD)/stamps/global_route_repair: $(BUILD)/global_route.odb FORCE
 $(BUILD)/stamps/route: $(BUILD)/global_route_repair.odb FORCE
 	$(call stamp,$(BUILD)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version; echo $(ECO_REPAIR))
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl scripts/clock_arrival.tcl $(SESSION),$(OPENROAD) -version; echo $(ECO_REPAIR))
 
 # STAGES
 $(BUILD)/views/.done: $(BUILD)/stamps/views
@@ -185,6 +185,9 @@ FORCE:
 # revisions are compared. Both revisions' views are built too. make -k runs every one of them
 # whatever fails first.
 SIGNOFF_OUT ?= build/signoff/colcal
+# SIGNOFF_ARGS=--record makes both sign-off runs write their figures into runs/signoff.csv, which
+# the command's record check compares each later run with.
+SIGNOFF_ARGS ?=
 SIGNOFF_REVB_OUT ?= build/signoff/colcal_revb
 BUILD_REVB ?= build/revb
 
@@ -206,7 +209,7 @@ revb-clock-arrival-final: $(BUILD_REVB)/final.odb revb-signoff-command
 endif
 
 signoff-command: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run signoff/colcal.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/colcal.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Argument: build folder
 define check_floorplan_final
@@ -222,7 +225,7 @@ check-floorplan-final: $(BUILD)/final.odb
 # make builds a target once a run, so a check that revision A has run already is run again for
 # revision B in a make of its own, with B's files on its command line.
 revb-signoff-command: $(BUILD_REVB)/final.odb $(BUILD_REVB)/final.gds $(BUILD)/final.odb
-	signoff run signoff/colcal_revb.toml -D revb=$(BUILD_REVB) -j 8 --out $(SIGNOFF_REVB_OUT)
+	signoff run signoff/colcal_revb.toml -D revb=$(BUILD_REVB) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_REVB_OUT)
 
 revb-scan-shift: $(BUILD_REVB)/final.v
 	$(MAKE) scan-shift NETLIST=$(BUILD_REVB)/final.v CHAINS=$(BUILD_REVB)/scan_chains.tsv SCAN_BUILD=$(BUILD_REVB)/scan-sim

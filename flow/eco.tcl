@@ -297,6 +297,8 @@ proc skew_endpoints {tag} {
 # A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
 # of the anchored register, often from further than the 40 ps transition allows (hold12657 at
 # 33.7 um in closure 4). Such a driver is moved to the pin, just outside the macro's halo.
+set address_targets {}
+set address_drivers [dict create]
 proc move_address_drivers {} {
   set moved_drivers 0
   foreach sram [dict values [find_srams]] {
@@ -308,12 +310,14 @@ proc move_address_drivers {} {
       foreach other [[$iterm getNet] getITerms] {
         if {![$other isOutputSignal]} continue
         set driver [$other getInst]
+        dict set ::address_drivers [$driver getName] 1
         set box [$driver getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $::address_reach]} continue
         lassign [beside_pin $sram $iterm $driver] x y
         $driver setLocation [dbu $x] [dbu $y]
+        lappend ::address_targets [list $driver $x $y]
         incr moved_drivers
       }
     }
@@ -367,6 +371,7 @@ proc sram_clock_state {sram port registers} {
 # remove_buffers stopped in the router's incremental mode on GRT-0703 (no routing segment at the
 # cell's pin). Removals come before insertions.
 proc pad_sram_clocks {tag} {
+  set ::clock_pins_changed [dict create]
   set ports {}
   dict for {wrapper sram} [find_srams] {
     foreach port {0 1} {
@@ -401,6 +406,7 @@ proc pad_sram_clocks {tag} {
       odb::dbInst_destroy $driver
       if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
       incr removed
+      dict set ::clock_pins_changed "[$sram getName]/clk$port" 1
       puts "$line: delay cell $name removed"
     }
   }
@@ -417,28 +423,285 @@ proc pad_sram_clocks {tag} {
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
         -location $location -buffer_name ${tag}_[string map {. _ / _} $pin_name]_delay_$round
       incr padded
+      dict set ::clock_pins_changed $pin_name 1
       puts "$line: delay cell added"
     }
   }
   puts "SRAM clock pins: $removed delay cells removed, $padded added, on extracted wires"
 }
 
+# READ CAPTURE AT FF
+# The lead above is judged at ss. On closure 7's sign-off parasitics the read-capture rule of the
+# clock-arrival check still missed at ff on u_cov0 and u_cov1 dout1: revision A by 0.003 and
+# 0.026 ns (the first with its ss lead met, the second held by the mean, 0.046 ns short of the lead
+# with a clkbuf_2 step of 0.21 ns), revision B by 0.032 and 0.033 ns. The rule is therefore judged
+# here as that check judges it: its script runs at ff on the database and the ff extraction of the
+# round, in a session of its own, since latencies of several loaded corners mix. A port under
+# capture_target of margin gets one of three steps: the smallest that covers its shortfall, else
+# the largest that keeps its pin's ss late edge within 0.50 ns of its capture registers' mean.
+# Read on closure 7's revision A with the sign-off parasitics, in the chains of clkbuf_2 delay
+# cells between each macro pin and its tap:
+#   a clkbuf_2 inserted ahead of the cell next to the pin:      about 0.21 ns at ss, 0.07 at ff;
+#   a clkbuf_1 inserted there:                                  0.16 to 0.17 ns at ss, 0.055 at ff;
+#   the cell next to the pin taken from clkbuf_2 to clkbuf_1:   0.03 to 0.04 ns at ss, 0.01 at ff.
+# (Further up the chain a clkbuf_1 is faster than a clkbuf_2, by 0.017 ns at ss and 0.008 at ff.)
+# Each round takes one step a port, and the next round's extraction judges it.
+set capture_target 0.02
+proc capture_margins {db spef tag} {
+  set dir $::build/eco/arrival_$tag
+  file delete -force $dir
+  file mkdir $dir
+  file link -symbolic $dir/$::fast_corner.spef [file normalize $spef]
+  set log $dir/clock_arrival.log
+  # The script exits with 1 when any of its items fails; its log is read either way, and a log
+  # without a verdict or without all 16 read-capture lines stops the stage.
+  catch {
+    exec env DB=$db CORNER=$::fast_corner SPEF_DIR=$dir REPORTS=$dir FLOW_BUILD=$::build \
+      openroad -no_init -exit $::root/scripts/clock_arrival.tcl > $log 2>@1
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^CLOCK ARRIVAL (PASS|FAIL)} $text]} {
+    error "read capture $tag: the clock-arrival check gave no verdict, see $log"
+  }
+  set margins [dict create]
+  foreach {line verdict wrapper port margin} [regexp -all -inline -line \
+      {^(ok|FAIL)\s+capture/(\S+)/dout([01])\s+worst \S+, margin (-?[\d.]+) ns$} $text] {
+    dict set margins $wrapper $port $margin
+  }
+  set ports 0
+  dict for {wrapper by_port} $margins { incr ports [dict size $by_port] }
+  if {$ports != 16} { error "read capture $tag: $ports of 16 ports read from $log" }
+  return $margins
+}
+proc capture_misses {} {
+  set misses {}
+  dict for {wrapper by_port} $::capture_margins {
+    dict for {port margin} $by_port { if {$margin <= 0} { lappend misses $wrapper/dout$port } }
+  }
+  return $misses
+}
+proc mend_capture {tag} {
+  set srams [find_srams]
+  set steps 0
+  dict for {wrapper by_port} $::capture_margins {
+    dict for {port margin} $by_port {
+      if {$margin >= $::capture_target} continue
+      set sram [dict get $srams $wrapper]
+      set pin_name "[$sram getName]/clk$port"
+      if {[dict exists $::clock_pins_changed $pin_name]} {
+        puts [format "read capture %s/dout%s: margin %.3f at ff; its clock pin changed this round, so the next round judges it" $wrapper $port $margin]
+        continue
+      }
+      lassign [sram_clock_state $sram $port [capture_registers $sram $port]] pin_late latest mean line
+      set room [expr {$mean + 0.50 - $pin_late}]
+      set driver ""
+      foreach iterm [[[$sram findITerm clk$port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      set name ${tag}_[string map {. _ / _} $pin_name]_delay_ff
+      if {$driver ne "" && [string match *_delay_* [$driver getName]]} {
+        set input [get_pins "[$driver getName]/A"]
+        set location [list [microns [lindex [$driver getLocation] 0]] [microns [lindex [$driver getLocation] 1]]]
+      } else {
+        set input [get_pins $pin_name]
+        set box [[$sram findITerm clk$port] getBBox]
+        set location [list [microns [$box xMin]] [microns [$box yMin]]]
+      }
+      # The smallest step that covers the shortfall, else the largest that fits the room.
+      set shortfall [expr {$::capture_target - $margin}]
+      set swappable [expr {$driver ne "" && [string match *_delay_* [$driver getName]] &&
+                           [[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_2"}]
+      set options {}
+      if {$swappable && $shortfall <= 0.010} { lappend options swap 0.04 }
+      if {$shortfall <= 0.055} { lappend options sky130_fd_sc_hd__clkbuf_1 0.17 sky130_fd_sc_hd__clkbuf_2 0.21 } \
+      else { lappend options sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkbuf_1 0.17 }
+      if {$swappable} { lappend options swap 0.04 }
+      set step ""
+      foreach {option cost} $options {
+        if {$cost > $room} continue
+        if {$option eq "swap"} {
+          $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+          set step "[$driver getName] taken from clkbuf_2 to clkbuf_1"
+        } else {
+          insert_buffer -buffer_cell $option -net [get_nets -of_objects $input] -load_pins $input -location $location \
+            -buffer_name $name -net_name ${name}_net
+          set step "[string range $option 17 end] inserted ahead of the cell next to the pin"
+        }
+        break
+      }
+      if {$step eq ""} { set step "no step fits" } else { incr steps }
+      puts [format "read capture %s/dout%s: margin %.3f at ff, %.3f ns of room at ss: %s" $wrapper $port $margin $room $step]
+    }
+  }
+  puts "read capture $tag: $steps steps"
+}
+
+# CLOCK NETS OVER THE SLEW LIMIT
+# mend_slew and split_long_nets leave clock nets alone. In a second build of closure 7 the tree
+# builder's balancing net delaynet_69_core_clk ran from one clkbuf_16 at the core's centre to three
+# leaf buffers up to 1.3 mm away, and on the sign-off parasitics its farthest input had 1.43 ns of
+# slew at ss against the limit of 1. On a clock net with an input over 0.8 ns at ss, each load more
+# than 300 um from the driver gets a clkbuf_16 of its own halfway along, moved out of any macro
+# and its halo. The skew that this adds is left to the setup and hold repairs of the later rounds.
+proc outside_macros {x y} {
+  set halo [expr {$::macro_halo + 2.0}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[microns [$box xMin]] - $halo}]
+    set x1 [expr {[microns [$box xMax]] + $halo}]
+    set y0 [expr {[microns [$box yMin]] - $halo}]
+    set y1 [expr {[microns [$box yMax]] + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    # The nearest face.
+    set options [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $options] 0] distance x y
+  }
+  return [list $x $y]
+}
+proc mend_clock_nets {tag} {
+  set nets [dict create]
+  foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.8} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} { dict set nets [$db_net getName] $db_net }
+  }
+  set buffers 0
+  set diodes 0
+  dict for {name db_net} $nets {
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found dx dy; set driver [list $dx $dy] }
+    }
+    if {$driver eq ""} { puts "clock net $name: no driver, left"; continue }
+    lassign $driver dx dy
+    # Its antenna diodes go, since the net is routed again: on the sign-off parasitics the far
+    # diodes' own pins were over the limit too (ANTENNA_5325/DIODE, 1.33 ns).
+    foreach iterm [$db_net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found lx ly
+      if {[microns [expr {abs($lx - $dx) + abs($ly - $dy)}]] <= 300.0} continue
+      lassign [outside_macros [microns [expr {($lx + $dx) / 2}]] [microns [expr {($ly + $dy) / 2}]]] x y
+      set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $name] -load_pins [get_pins $load] \
+        -location [list $x $y] -buffer_name ${tag}_clock_net_$buffers -net_name ${tag}_clock_net_$buffers
+      incr buffers
+    }
+  }
+  puts "clock nets over 0.8 ns of slew at ss $tag: [dict size $nets], $diodes diodes taken off, $buffers repeaters"
+}
+
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repairs left alone are locked, so that legalizing moves only new, resized and
-# moved ones.
+# moved ones. A read-address driver moved to its pin is first set on the nearest free site, clear
+# of the fixed cells by the placement padding, and locked there for the legalizing, while the
+# signal cells within address_window of it stay free to make room: in closure 7 revision B's
+# hold16146 was moved beside addr1[7] of u_coef0 in rounds 2, 3 and 4, and each time legalizing
+# among locked neighbours put it back 35.6 um from the pin, against the 30 um of address_reach.
+set address_window 12.0
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+# Cells that stay where they are while a driver is held: fixed and locked ones (taps, macros),
+# clock cells, and drivers held before it (held, boxes in database units).
+proc address_site {driver tx ty held} {
+  set width [[$driver getMaster] getWidth]
+  set height [[$driver getMaster] getHeight]
+  set clearance [expr {$::detail_padding + 1}]
+  set fixed [lmap box $held { list {*}$box 0 }]
+  foreach inst [$::block getInsts] {
+    if {$inst eq $driver} continue
+    set box [$inst getBBox]
+    set block [[$inst getMaster] isBlock]
+    if {!$block && (abs([microns [$box xMin]] - $tx) > 40 || abs([microns [$box yMin]] - $ty) > 40)} continue
+    if {$block || [$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER} || [drives_clock $inst]} {
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $block]
+    }
+  }
+  set best ""
+  foreach row [$::block getRows] {
+    set rb [$row getBBox]
+    set y [$rb yMin]
+    if {abs([microns $y] - $ty) > 12.0} continue
+    set site [[$row getSite] getWidth]
+    set base [expr {[$rb xMin] + round(double([dbu $tx] - [$rb xMin]) / $site) * $site}]
+    for {set k -40} {$k <= 40} {incr k} {
+      set x [expr {$base + $k * $site}]
+      if {$x < [$rb xMin] || $x + $width > [$rb xMax]} continue
+      set cost [expr {abs([microns $x] - $tx) + abs([microns $y] - $ty)}]
+      if {$best ne "" && $cost >= [lindex $best 0]} continue
+      set clear 1
+      foreach box $fixed {
+        lassign $box x0 y0 x1 y1 block
+        set margin [expr {$block ? [dbu [expr {$::macro_halo}]] : $clearance * $site}]
+        if {$x < $x1 + $margin && $x + $width > $x0 - $margin && $y < $y1 && $y + $height > $y0} { set clear 0; break }
+      }
+      if {$clear} { set best [list $cost $x $y] }
+    }
+  }
+  return $best
+}
 proc place_changed {} {
+  set free [dict create]
+  set held {}
+  foreach target $::address_targets {
+    lassign $target driver tx ty
+    set site [address_site $driver $tx $ty [lmap inst $held { set b [$inst getBBox]; list [$b xMin] [$b yMin] [$b xMax] [$b yMax] }]]
+    if {$site eq ""} {
+      puts "placement: no free site for [$driver getName] within reach of its pin"
+    } else {
+      lassign $site cost x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus LOCKED
+      lappend held $driver
+      set tx [microns $x]
+      set ty [microns $y]
+    }
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {abs($x - $tx) > $::address_window || abs($y - $ty) > $::address_window} continue
+      # Clock cells and the other read-address drivers stay.
+      if {![drives_clock $inst] && ![dict exists $::address_drivers [$inst getName]]} { dict set free [$inst getName] 1 }
+    }
+  }
+  set ::address_targets {}
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::cells $name]} continue
+    if {![dict exists $::cells $name] || [dict exists $free $name]} continue
     lassign [dict get $::cells $name] master x y
     if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  if {[llength $held]} {
+    puts "placement: [llength $held] read-address drivers held on sites beside their pins, [dict size $free] cells around them left free"
+  }
   detailed_placement
   check_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst [concat $locked $held] { $inst setPlacementStatus PLACED }
   return [llength $locked]
 }
 
@@ -579,12 +842,15 @@ proc mend_antennas {tag} {
 
 # ROUND 1, ON THE ROUTED DATABASE
 extract $build/route.odb round_1
+set capture_margins [capture_margins $build/route.odb $build/eco/round_1_$fast_corner.spef round_1]
 report_state "before the ECO"
 remove_fillers
 snapshot
 global_route -start_incremental
 mend_clock_slew round_1
+mend_clock_nets round_1
 pad_sram_clocks round_1
+mend_capture round_1
 buffer_sram_outputs round_1
 repair_design_all_nets -slew_margin 5 -cap_margin 5
 mend_slew round_1
@@ -613,12 +879,14 @@ proc eco_misses {} {
   if {[sta::worst_slack_cmd min] < 0} { lappend misses hold }
   if {[llength [limit_violators]]} { lappend misses "slew or capacitance" }
   if {[check_antennas]} { lappend misses antenna }
+  if {[llength [capture_misses]]} { lappend misses "read capture at ff ([join [capture_misses] {, }])" }
   return $misses
 }
 for {set round 2} {$round <= 5} {incr round} {
   set previous round_[expr {$round - 1}]
   write_db $build/eco/$previous.odb
   extract $build/eco/$previous.odb round_$round
+  set capture_margins [capture_margins $build/eco/$previous.odb $build/eco/round_${round}_$fast_corner.spef round_$round]
   file delete $build/eco/$previous.odb
   report_state "after $previous"
   set misses [eco_misses]
@@ -634,13 +902,18 @@ for {set round 2} {$round <= 5} {incr round} {
   snapshot
   global_route -start_incremental
   mend_clock_slew round_$round
+  mend_clock_nets round_$round
   pad_sram_clocks round_$round
+  mend_capture round_$round
   # Useful skew is judged on the extraction, before the repairs change any net.
   skew_endpoints round_$round
   buffer_sram_outputs round_$round
-  repair_design_all_nets -slew_margin 5 -cap_margin 5
+  # Sizing and splitting act on the extraction first, and the resizer after them: in closure 7's
+  # second build, repair_design buffered u_memport0.held_cov[18]'s net on its estimates in rounds
+  # 3 and 4, which hid it from split_long_nets, and each extraction found it at 1.30 to 1.48 ns.
   mend_slew round_$round
   split_long_nets round_$round
+  repair_design_all_nets -slew_margin 5 -cap_margin 5
   # The setup margin covers the change from this round's estimates to the extraction of its nets:
   # with 0.02 ns, revision B of closure 5 went from +0.022 ns in this session to -0.069 ns.
   repair_timing -setup -setup_margin 0.10

@@ -46,7 +46,7 @@ $(BUILD_REVB)/stamps/global_route_repair: $(BUILD_REVB)/global_route.odb FORCE
 $(BUILD_REVB)/stamps/route: $(BUILD_REVB)/global_route_repair.odb FORCE
 	$(call stamp,$(BUILD_REVB)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/eco: $(BUILD_REVB)/route.odb FORCE
-	$(call stamp,$(BUILD_REVB)/route.odb flow/eco.tcl $(SESSION),$(OPENROAD) -version)
+	$(call stamp,$(BUILD_REVB)/route.odb flow/eco.tcl scripts/clock_arrival.tcl $(SESSION),$(OPENROAD) -version)
 
 # STAGES
 $(BUILD_REVB)/views/.done: $(BUILD_REVB)/stamps/views
