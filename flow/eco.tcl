@@ -437,14 +437,15 @@ proc pad_sram_clocks {tag} {
 # with a clkbuf_2 step of 0.21 ns), revision B by 0.032 and 0.033 ns. The rule is therefore judged
 # here as that check judges it: its script runs at ff on the database and the ff extraction of the
 # round, in a session of its own, since latencies of several loaded corners mix. A port under
-# capture_target of margin gets one of three steps: the smallest that covers its shortfall, else
-# the largest that keeps its pin's ss late edge within 0.50 ns of its capture registers' mean.
-# Read on closure 7's revision A with the sign-off parasitics, in the chains of clkbuf_2 delay
-# cells between each macro pin and its tap:
+# capture_target of margin gets one of two steps: the smaller if it covers the shortfall, else the
+# larger; either only while its pin's ss late edge stays within 0.50 ns of its capture registers'
+# mean. Read on closure 7's revision A with the sign-off parasitics, in the chains of clkbuf_2
+# delay cells between each macro pin and its tap:
 #   a clkbuf_2 inserted ahead of the cell next to the pin:      about 0.21 ns at ss, 0.07 at ff;
-#   a clkbuf_1 inserted there:                                  0.16 to 0.17 ns at ss, 0.055 at ff;
-#   the cell next to the pin taken from clkbuf_2 to clkbuf_1:   0.03 to 0.04 ns at ss, 0.01 at ff.
-# (Further up the chain a clkbuf_1 is faster than a clkbuf_2, by 0.017 ns at ss and 0.008 at ff.)
+#   a clkbuf_1 inserted there:                                  0.16 to 0.17 ns at ss, 0.055 at ff.
+# The cell next to the pin stays a clkbuf_2: as a clkbuf_1 it gave 0.01 ns at ff, but the pin's
+# slew reached 0.25 ns at ss, over the clock-pin slew mend's 0.19 ns, which sized it back in the
+# next round; further up the chain a clkbuf_1 is faster than a clkbuf_2.
 # Each round takes one step a port, and the next round's extraction judges it.
 set capture_target 0.02
 proc capture_margins {db spef tag} {
@@ -509,26 +510,22 @@ proc mend_capture {tag} {
         set box [[$sram findITerm clk$port] getBBox]
         set location [list [microns [$box xMin]] [microns [$box yMin]]]
       }
-      # The smallest step that covers the shortfall, else the largest that fits the room.
+      # The smaller step if it covers the shortfall, else the larger, within the room. A cell that
+      # would drive the pin itself is a clkbuf_2.
       set shortfall [expr {$::capture_target - $margin}]
-      set swappable [expr {$driver ne "" && [string match *_delay_* [$driver getName]] &&
-                           [[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_2"}]
-      set options {}
-      if {$swappable && $shortfall <= 0.010} { lappend options swap 0.04 }
-      if {$shortfall <= 0.055} { lappend options sky130_fd_sc_hd__clkbuf_1 0.17 sky130_fd_sc_hd__clkbuf_2 0.21 } \
-      else { lappend options sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkbuf_1 0.17 }
-      if {$swappable} { lappend options swap 0.04 }
+      if {[get_full_name $input] eq $pin_name} {
+        set options {sky130_fd_sc_hd__clkbuf_2 0.21}
+      } elseif {$shortfall <= 0.055} {
+        set options {sky130_fd_sc_hd__clkbuf_1 0.17 sky130_fd_sc_hd__clkbuf_2 0.21}
+      } else {
+        set options {sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkbuf_1 0.17}
+      }
       set step ""
-      foreach {option cost} $options {
+      foreach {cell cost} $options {
         if {$cost > $room} continue
-        if {$option eq "swap"} {
-          $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
-          set step "[$driver getName] taken from clkbuf_2 to clkbuf_1"
-        } else {
-          insert_buffer -buffer_cell $option -net [get_nets -of_objects $input] -load_pins $input -location $location \
-            -buffer_name $name -net_name ${name}_net
-          set step "[string range $option 17 end] inserted ahead of the cell next to the pin"
-        }
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins $input -location $location \
+          -buffer_name $name -net_name ${name}_net
+        set step "[string range $cell 17 end] inserted ahead of the cell next to the pin"
         break
       }
       if {$step eq ""} { set step "no step fits" } else { incr steps }
