@@ -572,7 +572,7 @@ proc mend_clock_nets {tag} {
     if {[$db_net getSigType] eq "CLOCK"} { dict set nets [$db_net getName] $db_net }
   }
   set buffers 0
-  set diodes 0
+  set moved_diodes 0
   dict for {name db_net} $nets {
     set driver ""
     foreach iterm [$db_net getITerms] {
@@ -580,28 +580,40 @@ proc mend_clock_nets {tag} {
     }
     if {$driver eq ""} { puts "clock net $name: no driver, left"; continue }
     lassign $driver dx dy
-    # Its antenna diodes go, since the net is routed again: on the sign-off parasitics the far
-    # diodes' own pins were over the limit too (ANTENNA_5325/DIODE, 1.33 ns).
-    foreach iterm [$db_net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        $iterm disconnect
-        odb::dbInst_destroy $inst
-        incr diodes
-      }
-    }
+    set diodes {}
+    set repeated {}
     foreach iterm [$db_net getITerms] {
       if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { lappend diodes $iterm; continue }
       lassign [$iterm getAvgXY] found lx ly
       if {[microns [expr {abs($lx - $dx) + abs($ly - $dy)}]] <= 300.0} continue
       lassign [outside_macros [microns [expr {($lx + $dx) / 2}]] [microns [expr {($ly + $dy) / 2}]]] x y
       set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $name] -load_pins [get_pins $load] \
-        -location [list $x $y] -buffer_name ${tag}_clock_net_$buffers -net_name ${tag}_clock_net_$buffers
+      # insert_buffer appends a number to the name that it is given, and returns the instance.
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $name] -load_pins [get_pins $load] \
+        -location [list $x $y] -buffer_name ${tag}_clock_net_$buffers -net_name ${tag}_clock_net_$buffers]
+      set output [sta::sta_to_db_net [get_nets -of_objects [get_pins "[get_full_name $buffer]/X"]]]
+      lappend repeated [list $lx $ly $output]
       incr buffers
     }
+    # The net's antenna diodes that lie beyond 300 um move to the repeated branch whose load is
+    # nearest, so that no long wire stays on the driver for them: on the sign-off parasitics the far
+    # diodes' own pins were over the limit too (ANTENNA_5325/DIODE, 1.33 ns). They are moved, not
+    # removed: in the first build of closure 8 the round in which this step destroyed two diodes
+    # ended in a crash of the router's antenna repair (signal 11 in dbInst::getBBox).
+    foreach iterm $diodes {
+      lassign [$iterm getAvgXY] found lx ly
+      if {![llength $repeated] || [microns [expr {abs($lx - $dx) + abs($ly - $dy)}]] <= 300.0} continue
+      set nearest [lindex [lsort -real -index 0 [lmap item $repeated {
+        lassign $item rx ry output
+        list [expr {abs($lx - $rx) + abs($ly - $ry)}] $output
+      }]] 0 1]
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved_diodes
+    }
   }
-  puts "clock nets over 0.8 ns of slew at ss $tag: [dict size $nets], $diodes diodes taken off, $buffers repeaters"
+  puts "clock nets over 0.8 ns of slew at ss $tag: [dict size $nets], $buffers repeaters, $moved_diodes diodes moved to their branches"
 }
 
 # PLACEMENT OF NEW AND RESIZED CELLS
