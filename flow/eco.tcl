@@ -195,6 +195,9 @@ proc split_long_nets {tag} {
 proc mend_clock_slew {tag} {
   set drivers [dict create]
   foreach pin [sta::all_registers -clock_pins] {
+    # The macros' clock pins are left to their Liberty limit (0.5 ns): the sign-off command's
+    # clock-pin slew bar counts the registers' pins only (11,579 of 11,595 clock pins in closure 7).
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= 0.19} continue
     set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -437,16 +440,18 @@ proc pad_sram_clocks {tag} {
 # with a clkbuf_2 step of 0.21 ns), revision B by 0.032 and 0.033 ns. The rule is therefore judged
 # here as that check judges it: its script runs at ff on the database and the ff extraction of the
 # round, in a session of its own, since latencies of several loaded corners mix. A port under
-# capture_target of margin gets one of two steps: the smaller if it covers the shortfall, else the
-# larger; either only while its pin's ss late edge stays within 0.50 ns of its capture registers'
-# mean. Read on closure 7's revision A with the sign-off parasitics, in the chains of clkbuf_2
-# delay cells between each macro pin and its tap:
-#   a clkbuf_2 inserted ahead of the cell next to the pin:      about 0.21 ns at ss, 0.07 at ff;
-#   a clkbuf_1 inserted there:                                  0.16 to 0.17 ns at ss, 0.055 at ff.
-# The cell next to the pin stays a clkbuf_2: as a clkbuf_1 it gave 0.01 ns at ff, but the pin's
-# slew reached 0.25 ns at ss, over the clock-pin slew mend's 0.19 ns, which sized it back in the
-# next round; further up the chain a clkbuf_1 is faster than a clkbuf_2.
-# Each round takes one step a port, and the next round's extraction judges it.
+# capture_target of margin gets one step a round, and the next round's extraction judges it. Read
+# on closure 7's revision A with the sign-off parasitics, in the chains of clkbuf_2 delay cells
+# between each macro pin and its tap:
+#   the cell next to the pin taken from clkbuf_2 to clkbuf_1:   0.026 ns at ss, 0.012 at ff;
+#   a clkbuf_1 inserted ahead of that cell:                     0.146 ns at ss, 0.051 at ff;
+#   a clkbuf_2 inserted there:                                  about 0.21 ns at ss, 0.07 at ff.
+# Further up the chain a clkbuf_1 adds nothing at ff. In closure 8's first build a clkbuf_1
+# inserted on revision A's u_cov1 clk1 cost 0.187 ns at ss, which passed the 0.52 ns at which
+# pad_sram_clocks takes a delay cell out again, so each insertion is allowed 0.20 or 0.24 ns of
+# the room that the pin has up to 0.50 ns after its capture registers' mean at ss. The swap is
+# taken for a small shortfall, or where no insertion fits; it leaves the pin at about 0.25 ns of
+# slew at ss, within the macro's Liberty limit of 0.5 ns.
 set capture_target 0.02
 proc capture_margins {db spef tag} {
   set dir $::build/eco/arrival_$tag
@@ -510,23 +515,31 @@ proc mend_capture {tag} {
         set box [[$sram findITerm clk$port] getBBox]
         set location [list [microns [$box xMin]] [microns [$box yMin]]]
       }
-      # The smaller step if it covers the shortfall, else the larger, within the room. A cell that
-      # would drive the pin itself is a clkbuf_2.
       set shortfall [expr {$::capture_target - $margin}]
-      if {[get_full_name $input] eq $pin_name} {
-        set options {sky130_fd_sc_hd__clkbuf_2 0.21}
-      } elseif {$shortfall <= 0.055} {
-        set options {sky130_fd_sc_hd__clkbuf_1 0.17 sky130_fd_sc_hd__clkbuf_2 0.21}
-      } else {
-        set options {sky130_fd_sc_hd__clkbuf_2 0.21 sky130_fd_sc_hd__clkbuf_1 0.17}
-      }
+      set swappable [expr {$driver ne "" && [string match *_delay_* [$driver getName]] &&
+                           [[$driver getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_2"}]
+      set at_pin [expr {[get_full_name $input] eq $pin_name}]
       set step ""
-      foreach {cell cost} $options {
-        if {$cost > $room} continue
-        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins $input -location $location \
+      if {$swappable && $shortfall <= 0.010 && $room >= 0.04} {
+        set choice swap
+      } elseif {!$at_pin && $shortfall <= 0.05 && $room >= 0.20} {
+        set choice sky130_fd_sc_hd__clkbuf_1
+      } elseif {$room >= 0.24} {
+        set choice sky130_fd_sc_hd__clkbuf_2
+      } elseif {!$at_pin && $room >= 0.20} {
+        set choice sky130_fd_sc_hd__clkbuf_1
+      } elseif {$swappable && $room >= 0.04} {
+        set choice swap
+      } else {
+        set choice ""
+      }
+      if {$choice eq "swap"} {
+        $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+        set step "[$driver getName] taken from clkbuf_2 to clkbuf_1"
+      } elseif {$choice ne ""} {
+        insert_buffer -buffer_cell $choice -net [get_nets -of_objects $input] -load_pins $input -location $location \
           -buffer_name $name -net_name ${name}_net
-        set step "[string range $cell 17 end] inserted ahead of the cell next to the pin"
-        break
+        set step "[string range $choice 17 end] inserted [expr {$at_pin ? {at the pin} : {ahead of the cell next to the pin}}]"
       }
       if {$step eq ""} { set step "no step fits" } else { incr steps }
       puts [format "read capture %s/dout%s: margin %.3f at ff, %.3f ns of room at ss: %s" $wrapper $port $margin $room $step]
@@ -882,6 +895,11 @@ mend_antennas round_1
 # a miss. The wiring of the last round that ran is extracted and judged too: in closure 6 round 3
 # of revision B rerouted nets after the last extraction, and sign-off found 4 pins on them at
 # 1.136 ns of slew at ss.
+proc resizer_step {tag command} {
+  if {[catch { uplevel #0 $command } message]} {
+    puts "ECO $tag: [lindex $command 0] stopped: $message"
+  }
+}
 proc eco_misses {} {
   set misses {}
   if {[sta::worst_slack_cmd max] < 0} { lappend misses setup }
@@ -922,11 +940,14 @@ for {set round 2} {$round <= 5} {incr round} {
   # 3 and 4, which hid it from split_long_nets, and each extraction found it at 1.30 to 1.48 ns.
   mend_slew round_$round
   split_long_nets round_$round
-  repair_design_all_nets -slew_margin 5 -cap_margin 5
+  # In closure 8's first build, round 4 of revision A stopped in repair_design on RSZ-0074 (no tree
+  # from the global routes of net _34909_). A resizer error in these rounds ends that repair only;
+  # the round goes on, and its extraction judges the result.
+  resizer_step round_$round {repair_design_all_nets -slew_margin 5 -cap_margin 5}
   # The setup margin covers the change from this round's estimates to the extraction of its nets:
   # with 0.02 ns, revision B of closure 5 went from +0.022 ns in this session to -0.069 ns.
-  repair_timing -setup -setup_margin 0.10
-  repair_timing -hold -hold_margin 0.05
+  resizer_step round_$round {repair_timing -setup -setup_margin 0.10}
+  resizer_step round_$round {repair_timing -hold -hold_margin 0.05}
   mend_hold round_$round
   move_address_drivers
   reroute_changed round_$round [place_changed]
