@@ -488,7 +488,8 @@ proc capture_misses {} {
   }
   return $misses
 }
-proc mend_capture {tag} {
+# With dry set, the steps are only counted.
+proc mend_capture {tag {dry 0}} {
   set srams [find_srams]
   set steps 0
   dict for {wrapper by_port} $::capture_margins {
@@ -533,6 +534,10 @@ proc mend_capture {tag} {
       } else {
         set choice ""
       }
+      if {$dry} {
+        if {$choice ne ""} { incr steps }
+        continue
+      }
       if {$choice eq "swap"} {
         $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
         set step "[$driver getName] taken from clkbuf_2 to clkbuf_1"
@@ -545,7 +550,8 @@ proc mend_capture {tag} {
       puts [format "read capture %s/dout%s: margin %.3f at ff, %.3f ns of room at ss: %s" $wrapper $port $margin $room $step]
     }
   }
-  puts "read capture $tag: $steps steps"
+  if {!$dry} { puts "read capture $tag: $steps steps" }
+  return $steps
 }
 
 # CLOCK NETS OVER THE SLEW LIMIT
@@ -925,6 +931,16 @@ for {set round 2} {$round <= 5} {incr round} {
   if {$round >= 3 && ![llength $misses]} {
     puts "round $round not needed: setup, hold, slew, capacitance and antennas are met on the extraction of $previous"
     break
+  }
+  # A round for read capture alone runs only if a step fits one of its ports: in closure 8's build
+  # revision A's round 4 ran for u_cov1 dout1 (-0.006 ns, no step fitting its 0.137 ns of room),
+  # and its resizer stopped on RSZ-0074 and then crashed (signal 11 in repair_timing).
+  if {$round >= 3 && [llength $misses] == 1 && [string match "read capture*" [lindex $misses 0]]} {
+    set ::clock_pins_changed [dict create]
+    if {![mend_capture $previous 1]} {
+      puts "round $round not needed: only read capture misses ([join [capture_misses] {, }]), and no step fits"
+      break
+    }
   }
   snapshot
   global_route -start_incremental
