@@ -683,7 +683,7 @@ proc address_site {driver tx ty held} {
         set margin [expr {$block ? [dbu [expr {$::macro_halo}]] : $clearance * $site}]
         if {$x < $x1 + $margin && $x + $width > $x0 - $margin && $y < $y1 && $y + $height > $y0} { set clear 0; break }
       }
-      if {$clear} { set best [list $cost $x $y] }
+      if {$clear} { set best [list $cost $x $y [$row getOrient]] }
     }
   }
   return $best
@@ -697,8 +697,13 @@ proc place_changed {} {
     if {$site eq ""} {
       puts "placement: no free site for [$driver getName] within reach of its pin"
     } else {
-      lassign $site cost x y
+      # The row's orientation goes with it: in closure 8's build three held drivers of revision A
+      # kept the orientation of their old rows, and their rails shorted VDD to VSS.
+      lassign $site cost x y orient
+      $driver setOrient $orient
       $driver setLocation $x $y
+      set box [$driver getBBox]
+      if {[$box xMin] != $x || [$box yMin] != $y} { error "placement: [$driver getName] is not at its site" }
       $driver setPlacementStatus LOCKED
       lappend held $driver
       set tx [microns $x]
