@@ -553,13 +553,17 @@ Known limitations
 - The Liberty models carry no shift-mode timing.
 - The read-capture rule of the SRAMs (the capture registers take their clock
   edge before the macro's) is met at ss and tt and missed at ff on dout1 of
-  ``u_cov0`` and ``u_cov1``, by 0.003 to 0.033 ns, in the project's own
-  check of closure 7. These figures are estimates from the typical-only
-  model.
-- Two builds of the layout from the same sources do not come out the same:
-  the clock tree stage orders the SRAM capture registers by memory address,
-  so its result changes with the build folder's path. The figures in the
-  README hold for the build they name.
+  ``u_cov0`` and ``u_cov1``: by 0.009 ns in revision B of closure 8, with
+  the sign-off extraction, and by 0.006 ns on ``u_cov1`` in revision A, on
+  the ECO stage's own extraction. These figures are estimates from the
+  typical-only model.
+- Until closure 8 the clock tree stage ordered the SRAM capture registers by
+  memory address, so its result changed with the build folder's path. The
+  flow now takes every ordered list of instances by name; closure 8's build
+  from an empty folder gave a clock tree database byte-identical to two
+  runs of that stage in other folders. The stages after the clock tree were
+  not built twice at one commit, and the figures in the README hold for the
+  build they name.
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.
 - The die-to-die fit makes each die's output match the previous die's output.

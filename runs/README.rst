@@ -538,3 +538,53 @@ uncertainty; before the clock tree the clocks are ideal.
      - 
      - 
      - closure_7.rst
+   * - closure 8 build from an empty build folder, synthesis to routing
+     - 115926e
+     - both revisions routed in 81 min
+     - revision A -0.122, revision B -1.012 after global-route repair (estimates)
+     - 
+     - revision A +0.040, revision B -0.012 after global-route repair
+     - 0
+     - 0 markers after detailed routing
+     - 
+     - closure_8.rst
+   * - closure 8 ECO stage, revision A
+     - stages of 115926e, ECO 6e341a6
+     - ECO in three rounds on extraction; round 4 not needed
+     - +0.299 before the ECO, +0.280 after round 3 (extraction)
+     - 0
+     - -0.124 before, +0.063 after round 3
+     - 
+     - 0 markers
+     - 
+     - closure_8.rst
+   * - closure 8 sign-off, revision A
+     - stages of 115926e, ECO 6e341a6
+     - sign-off (SIGNOFF FAIL: grid, routing, DRC, LVS at three mis-oriented read-address drivers; IR in error)
+     - +0.280
+     - 0
+     - +0.062 (tt)
+     - 0
+     - fail (hvtp.1, nwell.1, nwell.2a)
+     - 45.36%
+     - closure_8.rst
+   * - closure 8 ECO stage, revision B
+     - stages of 115926e, ECO 5a41687
+     - ECO in four rounds on extraction
+     - -0.524 before the ECO, +0.100 after round 4 (extraction)
+     - 0 after
+     - -0.018 before, +0.074 after round 4
+     - 
+     - 0 markers
+     - 
+     - closure_8.rst
+   * - closure 8 sign-off, revision B
+     - stages of 115926e, ECO 5a41687
+     - sign-off (SIGNOFF PASS, 30 passed)
+     - +0.100
+     - 0
+     - +0.074 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.92%
+     - closure_8.rst

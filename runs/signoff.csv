@@ -21,17 +21,17 @@ colcal_revb,bench_latency_max_cycles,8
 colcal_revb,bench_latency_min_cycles,8
 colcal_revb,bench_pixels_per_cycle,4
 colcal_revb,bench_updates_per_cycle,1
-colcal_revb,cell_area_um2,939511
+colcal_revb,cell_area_um2,939139
 colcal_revb,core_area_um2,7.17756e+06
 colcal_revb,die_area_um2,7.31541e+06
-colcal_revb,excepted_endpoints,4334
+colcal_revb,excepted_endpoints,4346
 colcal_revb,exceptions,8
-colcal_revb,hold_slack_ns,0.076954
+colcal_revb,hold_slack_ns,0.073927
 colcal_revb,latency_spread_cycles,0
 colcal_revb,max_delays_ns,31.25
 colcal_revb,period_ns,12.5
-colcal_revb,power_mw,99.7666
-colcal_revb,setup_slack_ns,0.065551
+colcal_revb,power_mw,99.7625
+colcal_revb,setup_slack_ns,0.099563
 colcal_revb,synth_cells,55782
-colcal_revb,timed_endpoints,49170
-colcal_revb,wire_length_um,6.35064e+06
+colcal_revb,timed_endpoints,49176
+colcal_revb,wire_length_um,6.35158e+06
