@@ -588,3 +588,13 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.92%
      - closure_8.rst
+   * - closure 8 sign-off, revision A again
+     - stages of 115926e, ECO fa587ad
+     - sign-off (SIGNOFF PASS, 29 passed)
+     - +0.280
+     - 0
+     - +0.062 (tt)
+     - 0
+     - pass (0 markers)
+     - 45.36%
+     - closure_8.rst

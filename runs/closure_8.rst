@@ -259,9 +259,35 @@ held driver its row's orientation and stops if the driver's box is not on
 its site; on closure 7's revision B database the held ``hold16146`` then had
 its row's orientation, MX. Revision B held no driver in this build.
 
-Revision A's ECO stage, GDS, sign-off and own checks were started again at
-fa587ad (18:26), from the second clone, in the same build folder. That run
-had not reached the sign-off's verdict when this record was committed.
+Revision A's ECO stage, GDS, sign-off and own checks ran again at fa587ad
+(from 18:26), from the second clone, in the same build folder. The ECO
+stage gave the same figures round by round (+0.280 / +0.063 ns after round
+3, u_cov1 dout1 -0.006 ns, round 4 not needed), with the three drivers in
+their rows' orientation:
+
+.. code-block:: text
+
+   SIGNOFF PASS colcal: 29 passed; not applicable: frozen, rebuilt, levels,
+     faults, record
+   setup  func ss  +0.280 ns  u_regs.xc[36] to u_lane3.l3_centred[12]
+          tt +2.427 ns, ff +2.993 ns
+   hold   func ss  +0.198 ns, tt +0.062 ns, ff +0.063 ns
+          (u_engine.wb_coef[5] to u_memport2.held_coef[5])
+   slew   0 pins over; worst u_cov0.u_macro/wmask0[2] 0.913 ns at ss
+   clocks port skew 0.448 ns (limit 0.5), clock-pin slew 119.5 ps at tt
+   grid, routing, DRC, LVS  pass; IR 0.042% on VDD, 0.056% on VSS
+   mutants 27 of 30 and 18 of 20 caught; rtl 161 of 11,721 registers on
+          random cycles, no difference
+   record 18 figures written to runs/signoff.csv
+   wall time about 33 min
+
+Own checks on that database: scan shift 16 of 16 chains (its make), and
+the floorplan check passes (read-address drivers at most 25.1 um from their
+pins, utilization 45.36%), run by its script directly, since a new make in
+that folder would have started the ECO stage again on the stamp that the
+stray start above wrote. Its clock arrival with the sign-off extraction,
+utilization check and views were still running when this record was
+committed, and the LEF comparison was not run.
 
 Revision B's sign-off (5a41687)
 ===============================

@@ -16,12 +16,12 @@ flow.
 Closure 8 (runs/closure_8.rst) built both revisions again from an empty
 build folder: synthesis to routing at 115926e, whose clock tree stage now
 repeats across build folders, and the ECO stage onward at 5a41687
-(revision B) and 6e341a6 (revision A). Revision B's routed database passes
-the whole `signoff` command (SIGNOFF PASS, 30 checks). Revision A's failed
-it (grid, routing, DRC, LVS, IR) on three read-address drivers that the ECO
-stage had placed without their row's orientation; every timing, clock and
-electrical figure passed. fa587ad mends that step, and revision A's ECO stage and sign-off were started again at it; that run had not reached a verdict when this record was committed. Revision A's
-last signed-off database is closure 7's (runs/closure_7.rst). The design is
+(revision B) and 6e341a6, then fa587ad (revision A). Both revisions' routed databases pass
+the whole `signoff` command: revision B with the ECO stage of 5a41687
+(SIGNOFF PASS, 30 checks), and revision A with the ECO stage of fa587ad
+(SIGNOFF PASS, 29 checks). Revision A's first sign-off, at 6e341a6, failed
+on three read-address drivers that the ECO stage had placed without their
+row's orientation, and fa587ad mends that step. The design is
 **not signed off** as a whole: our own clock-arrival check misses the
 read-capture rule at ff on SRAM ports of both revisions by 0.006 to 0.009
 ns, and the build was not one `make signoff` at one commit (see Status).
@@ -38,15 +38,16 @@ Figures on SRAM paths are estimates from the typical-only model.
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | clocks (`signoff`): port skew, clock-pin slew at tt | 0.5 ns, 150 ps | pass; port skew 0.448 ns, clock-pin slew 119.5 ps worst | pass; port skew 0.384 ns, clock-pin slew 119.5 ps worst | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | not run on the sign-off extraction; the ECO stage's own extraction has u_cov1 dout1 at -0.006 ns at ff | ss, tt pass; ff: u_cov0 and u_cov1 dout1 margin -0.009 ns | `make revb-clock-arrival-final` on the sign-off extraction, closure 8, 5a41687; ECO stage of 6e341a6 |
-| scan shift, four-state simulation, utilization (own) | pass | four-state pass; scan and utilization not run on this database | pass; 16 of 16 chains; 45.92% | own checks, closure 8 (four-state at 5a41687) |
-| floorplan check on the routed database (own) | pass | not run on this database | pass; read-address drivers within 25.2 um of their pins (closure 7: 35.6 um) | `make revb-check-floorplan-final`, closure 8, 5a41687 |
+| scan shift, four-state simulation, utilization (own) | pass | four-state pass; scan 16 of 16 chains on fa587ad's database; utilization 45.36% (floorplan check) | pass; 16 of 16 chains; 45.92% | own checks, closure 8 (four-state at 5a41687) |
+| floorplan check on the routed database (own) | pass | pass on fa587ad's database; read-address drivers within 25.1 um of their pins | pass; read-address drivers within 25.2 um of their pins (closure 7: 35.6 um) | `make revb-check-floorplan-final`, closure 8, 5a41687 |
 | global routing | no overflow | 0 | 0 | closure 8 global routing and repair stages, 115926e |
 | detailed routing (0 markers), DRC, LVS, routing (`signoff`) | clean | 0 markers after routing; DRC (hvtp.1, nwell.1, nwell.2a), LVS and routing fail at three mis-oriented cells | pass, 0 markers | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | antennas (`signoff`) | clean | pass | pass | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | rtl (`signoff`) | pass | pass, 161 of 11,721 registers on random cycles | pass, 160 of 12,131 registers on random cycles | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | revision B frozen against A: pins, pin order, outline; macros and die (own script); LEF abstract | identical |  | pins, pin order, outline: 0 changes (`signoff`); compare script passes against revision A's database of 6e341a6; revision B's LEF is byte-identical (`cmp`) to closure 7's revision A LEF, and `make lef-compare` was not run in this build | closure 8 sign-off of revision B, 5a41687 |
 | `signoff` checks passed | all | SIGNOFF FAIL: grid, routing, DRC, LVS fail, IR in error; the others pass | SIGNOFF PASS, 30 passed | closure 8 sign-offs (A 6e341a6, B 5a41687) |
-| record (`signoff`) | within 2% of runs/signoff.csv | runs/signoff.csv holds closure 7's figures of revision A | written by that run (18 figures) | closure 7 sign-off of A, 0d04141; closure 8 sign-off of B |
+| revision A again, ECO stage of fa587ad: `signoff` checks passed | all | SIGNOFF PASS, 29 passed; setup +0.280 ns, hold +0.062 ns at tt and +0.063 ns at ff, port skew 0.448 ns, clock-pin slew 119.5 ps, IR 0.042% and 0.056%, DRC, LVS and routing pass; runs/signoff.csv written by that run | | closure 8 sign-off of revision A, fa587ad |
+| record (`signoff`) | within 2% of runs/signoff.csv | written by the sign-off of fa587ad (18 figures) | written by that run (18 figures) | closure 8 sign-offs (A fa587ad, B 5a41687) |
 | SRAM power at 80 MHz (review finding B3) | about 6 mW each | 6.04 mW each (estimate) |  | whole `signoff` run, routing 1, 68154ee |
 | static IR drop | 3% per rail | error: supplies not in one piece | pass, 0.042% VDD, 0.048% VSS | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | not built from this database | built by `make revb-views` | closure 8, 5a41687 |
@@ -78,8 +79,8 @@ list of instances that a stage orders is taken by name, and closure 8's
 clock tree database came out byte-identical to two earlier runs of that
 stage in other build folders. Revision B is a patch set in eco/ on revision
 A's sources and a flow on revision A's grid database; its skip decision is
-split over two stages. Both revisions' routed databases of closure 7, and
-revision B's of closure 8, pass the whole `signoff` command. Our own checks (scan shift, four-state
+split over two stages. Both revisions' routed databases of closure 7 and
+of closure 8 pass the whole `signoff` command. Our own checks (scan shift, four-state
 simulation, utilization, clock arrival, floorplan, the revision comparison
 and the LEF comparison) run from `make signoff` and each fails on its bad
 input.
@@ -100,8 +101,8 @@ Open (the first two are listed in `signoff/pending` with their figures):
 - `make signoff` from an empty build folder was not one run at one commit:
   closure 8's build ran synthesis to routing of both revisions at 115926e
   from an empty folder, and the ECO stage onward at 5a41687 (revision B) and
-  6e341a6 (revision A), since the ECO stage changed between starts
-  (runs/closure_8.rst). Revision B's ECO stage at 6e341a6 would stop one
+  fa587ad (revision A), since the ECO stage changed between starts
+  (runs/closure_8.rst). Revision B's ECO stage at fa587ad would stop one
   round earlier.
 - Revision B's `design.json` in its build folder names the sources
   relative to the checkout that ran make; a sign-off from another checkout
