@@ -553,9 +553,8 @@ Known limitations
 - The Liberty models carry no shift-mode timing.
 - The read-capture rule of the SRAMs (the capture registers take their clock
   edge before the macro's) is met at ss and tt and missed at ff on dout1 of
-  ``u_cov0`` and ``u_cov1``: by 0.009 ns in revision B of closure 8, with
-  the sign-off extraction, and by 0.006 ns on ``u_cov1`` in revision A, on
-  the ECO stage's own extraction. These figures are estimates from the
+  ``u_cov0`` and ``u_cov1``: by 0.009 ns in revision B of closure 8 and
+  by 0.006 ns on ``u_cov1`` in revision A, with the sign-off extraction. These figures are estimates from the
   typical-only model.
 - Until closure 8 the clock tree stage ordered the SRAM capture registers by
   memory address, so its result changed with the build folder's path. The

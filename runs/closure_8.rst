@@ -281,12 +281,13 @@ their rows' orientation:
    record 18 figures written to runs/signoff.csv
    wall time about 33 min
 
-Own checks on that database: scan shift 16 of 16 chains (its make), and
-the floorplan check passes (read-address drivers at most 25.1 um from their
-pins, utilization 45.36%), run by its script directly, since a new make in
-that folder would have started the ECO stage again on the stamp that the
-stray start above wrote. Its clock arrival with the sign-off extraction,
-utilization check and views were still running when this record was
+Own checks on that database: scan shift 16 of 16 chains, the utilization
+check, and the clock arrival with the sign-off extraction (ss and tt pass;
+ff fails on u_cov1 dout1, margin -0.006 ns), by its make; the floorplan
+check passes (read-address drivers at most 25.1 um from their pins,
+utilization 45.36%), run by its script directly, since a new make in that
+folder would have started the ECO stage again on the stamp that the stray
+start above wrote. Its views were still being built when this record was
 committed, and the LEF comparison was not run.
 
 Revision B's sign-off (5a41687)

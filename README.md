@@ -37,8 +37,8 @@ Figures on SRAM paths are estimates from the typical-only model.
 | hold at ss, tt and ff | >= 0 | met, +0.062 ns at tt, +0.063 ns at ff | met, +0.074 ns at ff, +0.115 ns at tt | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | clocks (`signoff`): port skew, clock-pin slew at tt | 0.5 ns, 150 ps | pass; port skew 0.448 ns, clock-pin slew 119.5 ps worst | pass; port skew 0.384 ns, clock-pin slew 119.5 ps worst | closure 8 sign-offs (A 6e341a6, B 5a41687) |
-| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | not run on the sign-off extraction; the ECO stage's own extraction has u_cov1 dout1 at -0.006 ns at ff | ss, tt pass; ff: u_cov0 and u_cov1 dout1 margin -0.009 ns | `make revb-clock-arrival-final` on the sign-off extraction, closure 8, 5a41687; ECO stage of 6e341a6 |
-| scan shift, four-state simulation, utilization (own) | pass | four-state pass; scan 16 of 16 chains on fa587ad's database; utilization 45.36% (floorplan check) | pass; 16 of 16 chains; 45.92% | own checks, closure 8 (four-state at 5a41687) |
+| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | ss, tt pass; ff: u_cov1 dout1 margin -0.006 ns (fa587ad's database) | ss, tt pass; ff: u_cov0 and u_cov1 dout1 margin -0.009 ns | clock arrival on each sign-off's extraction, closure 8 (A fa587ad, B 5a41687) |
+| scan shift, four-state simulation, utilization (own) | pass | pass; 16 of 16 chains; 45.36% (fa587ad's database) | pass; 16 of 16 chains; 45.92% | own checks, closure 8 (four-state at 5a41687) |
 | floorplan check on the routed database (own) | pass | pass on fa587ad's database; read-address drivers within 25.1 um of their pins | pass; read-address drivers within 25.2 um of their pins (closure 7: 35.6 um) | `make revb-check-floorplan-final`, closure 8, 5a41687 |
 | global routing | no overflow | 0 | 0 | closure 8 global routing and repair stages, 115926e |
 | detailed routing (0 markers), DRC, LVS, routing (`signoff`) | clean | 0 markers after routing; DRC (hvtp.1, nwell.1, nwell.2a), LVS and routing fail at three mis-oriented cells | pass, 0 markers | closure 8 sign-offs (A 6e341a6, B 5a41687) |
@@ -87,7 +87,7 @@ input.
 
 Open (the first two are listed in `signoff/pending` with their figures):
 
-- Read capture at ff (own clock-arrival check): revision B misses on u_cov0 and u_cov1 dout1 by 0.009 ns with the sign-off extraction; revision A's u_cov1 dout1 is at -0.006 ns on the ECO stage's own extraction. The
+- Read capture at ff (own clock-arrival check): with each sign-off's extraction, revision B misses on u_cov0 and u_cov1 dout1 by 0.009 ns and revision A on u_cov1 dout1 by 0.006 ns. The
   read-capture step of the ECO stage moves a pin at ff by about a third of
   what it moves it at ss, and no inserted cell moves it by less than 0.14 ns
   at ss, which these pins' room below the 0.5 ns bound on their capture
