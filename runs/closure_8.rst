@@ -287,8 +287,14 @@ ff fails on u_cov1 dout1, margin -0.006 ns), by its make; the floorplan
 check passes (read-address drivers at most 25.1 um from their pins,
 utilization 45.36%), run by its script directly, since a new make in that
 folder would have started the ECO stage again on the stamp that the stray
-start above wrote. Its views were still being built when this record was
-committed, and the LEF comparison was not run.
+start above wrote. Its views were built by that make (``make views``).
+The LEF comparison ran by hand as the recipe of ``make lef-compare`` runs it,
+``cmp`` of the two revisions' views_out/colcal.lef: identical.
+
+The layout pictures are runs/routed_closure_8.png (revision A; the picture
+that the ECO stage of 6e341a6 wrote is byte-identical to fa587ad's, whose
+change set only three cells' orientation) and runs/routed_closure_8_revb.png
+(revision B).
 
 Revision B's sign-off (5a41687)
 ===============================
@@ -336,8 +342,7 @@ clone; the clock arrival with the sign-off command's extracted parasitics):
                                (333 pins, 8 macros, die)
    views                       built by make revb-views
    LEF                         byte-identical (cmp) to closure 7's revision A
-                               LEF; make lef-compare did not run, since
-                               revision A's views were not built
+                               LEF, and to revision A's of fa587ad (below)
 
 The revision comparison and the clock arrival ran from the clone of
 5a41687 by their make targets; revision B's make of the comparison first

@@ -44,13 +44,13 @@ Figures on SRAM paths are estimates from the typical-only model.
 | detailed routing (0 markers), DRC, LVS, routing (`signoff`) | clean | 0 markers after routing; DRC (hvtp.1, nwell.1, nwell.2a), LVS and routing fail at three mis-oriented cells | pass, 0 markers | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | antennas (`signoff`) | clean | pass | pass | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | rtl (`signoff`) | pass | pass, 161 of 11,721 registers on random cycles | pass, 160 of 12,131 registers on random cycles | closure 8 sign-offs (A 6e341a6, B 5a41687) |
-| revision B frozen against A: pins, pin order, outline; macros and die (own script); LEF abstract | identical |  | pins, pin order, outline: 0 changes (`signoff`); compare script passes against revision A's database of 6e341a6; revision B's LEF is byte-identical (`cmp`) to closure 7's revision A LEF, and `make lef-compare` was not run in this build | closure 8 sign-off of revision B, 5a41687 |
+| revision B frozen against A: pins, pin order, outline; macros and die (own script); LEF abstract | identical |  | pins, pin order, outline: 0 changes (`signoff`); compare script passes against revision A's database of 6e341a6 (die, pins, macros, which the ECO stage does not move); LEF byte-identical to revision A's of fa587ad, by `cmp` as `make lef-compare` runs it, run by hand | closure 8 sign-off of revision B, 5a41687 |
 | `signoff` checks passed | all | SIGNOFF FAIL: grid, routing, DRC, LVS fail, IR in error; the others pass | SIGNOFF PASS, 30 passed | closure 8 sign-offs (A 6e341a6, B 5a41687) |
 | revision A again, ECO stage of fa587ad: `signoff` checks passed | all | SIGNOFF PASS, 29 passed; setup +0.280 ns, hold +0.062 ns at tt and +0.063 ns at ff, port skew 0.448 ns, clock-pin slew 119.5 ps, IR 0.042% and 0.056%, DRC, LVS and routing pass; runs/signoff.csv written by that run | | closure 8 sign-off of revision A, fa587ad |
 | record (`signoff`) | within 2% of runs/signoff.csv | written by the sign-off of fa587ad (18 figures) | written by that run (18 figures) | closure 8 sign-offs (A fa587ad, B 5a41687) |
 | SRAM power at 80 MHz (review finding B3) | about 6 mW each | 6.04 mW each (estimate) |  | whole `signoff` run, routing 1, 68154ee |
 | static IR drop | 3% per rail | error: supplies not in one piece | pass, 0.042% VDD, 0.048% VSS | closure 8 sign-offs (A 6e341a6, B 5a41687) |
-| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | not built from this database | built by `make revb-views` | closure 8, 5a41687 |
+| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | built by `make views` from fa587ad's database | built by `make revb-views` | closure 8 (A fa587ad, B 5a41687) |
 | instances | about 35,000 (ceiling 70,000) | 54,032 synthesised | 56,440 synthesised | synthesis, closure 6, 9579a84 |
 | outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um (7.315 mm2), macro rows at 628.40 and 1,994.60 um | the same, frozen | closure 6, 9579a84 |
 | signal layers | met1 to met4 | met1 to met4 | met1 to met4 | floorplan check, closure 8, 5a41687 |
