@@ -444,8 +444,9 @@ proc pad_sram_clocks {tag} {
 # on closure 7's revision A with the sign-off parasitics, in the chains of clkbuf_2 delay cells
 # between each macro pin and its tap:
 #   the cell next to the pin taken from clkbuf_2 to clkbuf_1:   0.026 ns at ss, 0.012 at ff;
-#   a clkbuf_1 inserted ahead of that cell:                     0.146 ns at ss, 0.051 at ff;
-#   a clkbuf_2 inserted there:                                  about 0.21 ns at ss, 0.07 at ff.
+#   a clkbuf_1 inserted ahead of that cell:                     0.141 to 0.146 ns at ss, 0.050 at ff;
+#   a clkbuf_2 inserted there:                                  0.152 ns at ss, 0.055 at ff
+#   (0.21 ns at ss on the clock tree stage's estimates, from which the 0.24 ns allowance came).
 # Further up the chain a clkbuf_1 adds nothing at ff. In closure 8's first build a clkbuf_1
 # inserted on revision A's u_cov1 clk1 cost 0.187 ns at ss, which passed the 0.52 ns at which
 # pad_sram_clocks takes a delay cell out again, so each insertion is allowed 0.20 or 0.24 ns of

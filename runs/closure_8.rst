@@ -81,6 +81,11 @@ u_cov1 clk1 moved the pin by 0.187 ns on the next extraction, past the
 0.52 ns at which the stage's SRAM clock step takes a delay cell out again,
 and the round after took one out.
 
+Read so, a clkbuf_2 gains little more at ff than a clkbuf_1 for its extra
+cost at ss; the step list still offers it for a shortfall over 0.05 ns with
+0.24 ns of room, an allowance set from the clock tree stage's 0.21 ns
+estimate. That choice was not revisited after the probe.
+
 c8f06aa had taken the swap out, since the clock-pin slew mend (0.19 ns at
 ss) sized the cell back to clkbuf_2 in the next round (the trial below, on
 u_cov3 dout1); the pin then has about 0.25 ns of slew at ss. 5a41687 leaves
