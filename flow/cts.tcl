@@ -77,10 +77,12 @@ proc gate_above {net} {
 }
 
 # SRAM PINS ON THE TREE
-# Each macro pin hangs on the ungated net above its capture registers' gate, through a strong buffer
-# beside the registers, which drives the way to the macro. Delay cells at the pin follow once the
-# tree is timed.
+# Each macro pin hangs on the clock input of its capture registers' gate (on the leaf net itself
+# where the registers are ungated), through a strong buffer beside the registers, which drives the
+# way to the macro. The gate's balance buffers (below) then drive that buffer too. Delay cells at the
+# pin follow once the tree is timed.
 set sram_pins {}
+set gate_taps [dict create]
 foreach item $clock_pins {
   lassign $item sram pin registers
   set count [dict create]
@@ -94,9 +96,10 @@ foreach item $clock_pins {
   set pin_name [$sram getName]/[[$pin getMTerm] getName]
   set name [string map {. _ / _} $pin_name]
   $pin connect $tap
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$tap getName]] \
+  set tap_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$tap getName]] \
     -load_pins [get_pins $pin_name] -location [list [microns $driver_x] [microns $driver_y]] \
-    -buffer_name ${name}_tap -net_name ${name}_tap
+    -buffer_name ${name}_tap -net_name ${name}_tap]
+  if {$gate ne ""} { dict lappend gate_taps [$gate getName] "[get_full_name $tap_buffer]/A" }
   lappend sram_pins [list $pin_name $name [list [microns [$box xMin]] [microns [$box yMin]]] $registers]
 }
 
@@ -130,8 +133,13 @@ proc latest_capture {registers} {
 
 # GATED BRANCHES
 # The builder balances the branches behind clock gates against the free tree only coarsely: the
-# engine's branch, half of all flops, came out 1.3 ns early. Buffers behind each core_clk gate
-# bring its registers to the mean arrival of the free registers, about 0.2 ns a buffer at ss.
+# engine's branch, half of all flops, came out 1.3 ns early. Buffers ahead of each core_clk gate
+# bring its registers to the mean arrival of the free registers, about 0.2 ns a buffer at ss. They
+# stand ahead of the gate, driving the gate and the macro taps of its registers, rather than behind
+# it: on closure 8 they stood behind the gate, so a macro's path and its capture registers' path
+# parted above up to six of them, and the derates on both sides of that part cost u_cov1 dout1 its
+# read-capture margin at ff. Each round puts the remaining lag into buffers and times the tree
+# again, since a buffer that drives one gate is faster than one that drives the gate's branch.
 set branches [dict create]
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
@@ -142,21 +150,65 @@ foreach inst [$block getInsts] {
   dict lappend branches [expr {$gate eq "" ? "free" : [$gate getName]}] $pin
 }
 set target [late_latency [dict get $branches free]]
-set branch_buffers 0
-dict for {name pins} $branches {
+# The gates above each gate, nearest first
+set outer_gates [dict create]
+foreach name [dict keys $branches] {
   if {$name eq "free"} continue
-  set gate [$block findInst $name]
-  set output [[$gate findITerm GCLK] getNet]
-  set stages [expr {round(($target - [late_latency $pins]) / 0.2)}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$output getName]] \
-      -location [list [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]]] \
-      -buffer_name [string map {. _} $name]_balance_$stage
-    incr branch_buffers
+  set outer {}
+  set gate [gate_above [[[$block findInst $name] findITerm CLK] getNet]]
+  while {$gate ne ""} {
+    lappend outer [$gate getName]
+    set gate [gate_above [[$gate findITerm CLK] getNet]]
   }
+  dict set outer_gates $name $outer
 }
-estimate_parasitics -placement
-puts [format "gated branches: %d buffers toward %.3f ns at ss" $branch_buffers $target]
+set branch_buffers 0
+set stages [dict create]
+set first_lags [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  set lags [dict create]
+  foreach name [lsort [dict keys $branches]] {
+    if {$name ne "free"} { dict set lags $name [expr {$target - [late_latency [dict get $branches $name]]}] }
+  }
+  if {!$round} { set first_lags $lags }
+  set inserted 0
+  set touched {}
+  # Outer gates first. A gate behind another gets its own buffers only once the outer gate's are in
+  # and timed: on the first try of this step, two gates behind the engine's gate got 13 buffers
+  # each on top of the outer gate's 13, and their 27 registers came out 2.8 ns late.
+  set order [lsort -integer -index 0 [lmap name [dict keys $lags] { list [llength [dict get $outer_gates $name]] $name }]]
+  foreach item $order {
+    set name [lindex $item 1]
+    set lag [dict get $lags $name]
+    if {$lag <= 0.1} continue
+    set outer_touched 0
+    foreach outer [dict get $outer_gates $name] { if {$outer in $touched} { set outer_touched 1 } }
+    if {$outer_touched} continue
+    lappend touched $name
+    set loads [list "$name/CLK"]
+    if {[dict exists $gate_taps $name]} { lappend loads {*}[dict get $gate_taps $name] }
+    set gate [$block findInst $name]
+    for {set count 0} {$count < max(1, round($lag / 0.2))} {incr count} {
+      set stage [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects [get_pins "$name/CLK"]] \
+        -load_pins [get_pins $loads] \
+        -location [list [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]]] \
+        -buffer_name [string map {. _} $name]_balance_$stage -net_name [string map {. _} $name]_balance_$stage
+      dict set stages $name [expr {$stage + 1}]
+      incr branch_buffers
+      incr inserted
+    }
+  }
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
+foreach name [lsort [dict keys $branches]] {
+  if {$name eq "free"} continue
+  puts [format "gate %-12s %5d registers, behind %d gates, %2d buffers, lag %.3f ns at ss before, %.3f after" $name \
+    [llength [dict get $branches $name]] [llength [dict get $outer_gates $name]] [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}] \
+    [dict get $first_lags $name] [expr {$target - [late_latency [dict get $branches $name]]}]]
+}
+puts [format "gated branches: %d buffers ahead of their gates in %d rounds toward %.3f ns at ss" $branch_buffers $round $target]
 
 # CLOCK PIN SLEW
 # The builder leaves a few sinks far from their leaf buffer, and the long leaf wire gave them up to
