@@ -173,9 +173,15 @@ ci:
 	$(MAKE) ci-signoff
 	$(MAKE) ci-early
 	$(MAKE) BUILD=$(CI_BUILD) check-floorplan-bad
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) antenna-parser
+	@echo "ci: 5 passed, 0 failed"
 
-.PHONY: ci ci-signoff ci-early model vectors
+# The ECO stage's reader of the router's antenna report, on a report in its form and on one with a
+# violation outside any net and pin, which it must refuse.
+antenna-parser:
+	$(TCLSH) scripts/antenna_parser_test.tcl
+
+.PHONY: ci ci-signoff ci-early model vectors antenna-parser
 
 FORCE:
 
