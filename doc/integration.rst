@@ -2,6 +2,8 @@
 colcal integration notes
 ========================
 
+Version 1.0: revisions A and B.
+
 colcal is the column calibration and correction block of the camera ASIC. It
 takes the four taps of the TDI sensor from the deserializer on the west edge,
 sends the corrected pixels to the die-to-die differencing block on the east
@@ -552,17 +554,16 @@ Known limitations
   stage sizes up their drivers, since the resizer does not repair them.
 - The Liberty models carry no shift-mode timing.
 - The read-capture rule of the SRAMs (the capture registers take their clock
-  edge before the macro's) is met at ss and tt and missed at ff on dout1 of
-  ``u_cov0`` and ``u_cov1``: by 0.009 ns in revision B of closure 8 and
-  by 0.006 ns on ``u_cov1`` in revision A, with the sign-off extraction. These figures are estimates from the
-  typical-only model.
-- Until closure 8 the clock tree stage ordered the SRAM capture registers by
-  memory address, so its result changed with the build folder's path. The
-  flow now takes every ordered list of instances by name; closure 8's build
-  from an empty folder gave a clock tree database byte-identical to two
-  runs of that stage in other folders. The stages after the clock tree were
-  not built twice at one commit, and the figures in the README hold for the
-  build they name.
+  edge before the macro's) is met at ss, tt and ff on both read ports of
+  every macro in both revisions of closure 9, with the sign-off extraction;
+  the least margin is +0.036 ns at ff (revision A, ``u_coef2`` dout0). These
+  figures are estimates from the typical-only model. Each macro clock pin
+  hangs on the clock input of its capture registers' clock gate, behind the
+  gate's balance buffers, so that the pin and its registers share every
+  buffer down to the gate.
+- The flow takes every ordered list of instances by name, so a stage's result
+  does not follow the build folder's path. Closure 9's figures come from one
+  ``make signoff`` at 6332b36 from an empty build folder.
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.
 - The die-to-die fit makes each die's output match the previous die's output.

@@ -2,6 +2,8 @@
 colcal: column calibration and correction
 ==========================================
 
+Version 1.0: revisions A and B.
+
 colcal corrects the four taps of a 2,048-column TDI sensor and keeps every
 column's gain and offset calibrated while the wafer is scanned. It sits between
 the sensor deserializer on the west edge and the die-to-die differencing block

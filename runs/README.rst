@@ -598,3 +598,33 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.36%
      - closure_8.rst
+   * - closure 9 probe, clock tree stage alone on closure 8's scan database
+     - 6332b36 (before commit, in a folder of its own)
+     - clock tree stage; read capture at ff +0.058 worst (was -0.023)
+     - +0.007
+     - 
+     - +0.048
+     - 
+     - 
+     - 45%
+     - closure_9.rst
+   * - closure 9 build, make -k -j2 signoff from an empty build folder, revision A
+     - 6332b36
+     - sign-off (SIGNOFF PASS, 29 passed), own checks pass; 2 h 19 min for both revisions
+     - +0.123
+     - 0
+     - +0.051 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.36%
+     - closure_9.rst
+   * - closure 9 build, revision B
+     - 6332b36
+     - sign-off (SIGNOFF PASS, 30 passed), own checks pass
+     - +0.066
+     - 0
+     - +0.063 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.92%
+     - closure_9.rst
