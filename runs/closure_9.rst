@@ -30,9 +30,10 @@ register ``u_cov1.rd_data[16]``:
 
 Macro pin and capture register part after ``delaybuf_54``, about 1.1 ns
 before either clock pin at ff, and the 5% derates on both sides of that
-part take about 0.1 ns of the margin (the check's s term, 0.137 ns here
-against 0.05 to 0.09 ns at the ports whose registers are not behind
-balance buffers). The balance buffers that bring a gated branch to the
+part take margin: the check's s term is 0.137 ns here. Over the sixteen
+ports of closure 8's revision A ff report it runs from 0.088 to 0.138 ns,
+and the four largest (0.121 to 0.138 ns) are the dout1 ports of u_coef2,
+u_cov0, u_cov1 and u_cov2, the four whose margin the change below raised. The balance buffers that bring a gated branch to the
 free registers' mean arrival stood behind the gate (on its GCLK net),
 where no macro pin may hang, so every macro pin whose capture registers sit
 in a balanced gated branch parted from them above those buffers, and its
@@ -59,9 +60,10 @@ stage balances outer gates first and an inner gate only in a later round,
 once the outer gate's buffers are in and timed; the two inner gates then
 took no buffer, 0.12 ns from the target.
 
-The stage alone on closure 8's scan database (the same input as that
-build's), before and after, with the clock-arrival script on placement
-estimates, one corner a session; read-capture margin in ns:
+Closure 8's own clock tree database (before) and the stage of 6332b36 run
+alone on closure 8's scan database (after), each judged by the clock-arrival
+script on placement estimates, one corner a session; read-capture margin in
+ns:
 
 .. code-block:: text
 
@@ -118,8 +120,9 @@ folder. Milestones of that run (file times):
    GDS written           21:56         22:08
    sign-off verdict      22:31         22:46
 
-Its clock tree stage gave the same figures as the stage's probe on closure
-8's scan database (the lines of gated branches, SRAM delay cells, hold
+Its scan database has the size of closure 8's and differs from it in 1,127
+bytes (``cmp -l``), which were not read. Its clock tree stage gave the same
+figures as the stage's probe on closure 8's scan database (the lines of gated branches, SRAM delay cells, hold
 buffers, slack and area are identical). Revision B's stage put 86 delay
 cells on its SRAM pins (closure 8: 130) and 159 balance buffers, as before.
 Detailed routing ended with 0 markers in both revisions.
