@@ -628,3 +628,13 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.92%
      - closure_9.rst
+   * - closure 9 second build from an empty build folder, both revisions
+     - c83ec7c (flow as 6332b36)
+     - sign-off (SIGNOFF PASS, 29 and 30 passed), own checks pass; 2 h 21 min; final databases and GDS byte-identical to the first build
+     - +0.123 (A), +0.066 (B)
+     - 0
+     - +0.051 (A, ff), +0.063 (B, ff)
+     - 0
+     - pass (0 markers)
+     - 45.36%, 45.92%
+     - closure_9.rst

@@ -24,7 +24,10 @@ SIGNOFF PASS, 29 checks; revision B: SIGNOFF PASS, 30 checks), and every one
 of our own checks passes on both. 6332b36 changed the clock tree stage so
 that an SRAM clock pin and its capture registers share the balance buffers
 of their clock gate, which cured closure 8's read-capture misses at ff.
-Every figure below comes from that run unless its row names another. Figures
+A second build from an empty build folder, at c83ec7c (the same flow, with
+one more CI test), gave byte-identical final databases and GDS and the same
+sign-off figures. Every figure below comes from the first run unless its
+row names another. Figures
 on SRAM paths are estimates from the macro's typical-only model.
 
 | target | limit | revision A | revision B | run, commit |
