@@ -561,9 +561,12 @@ Known limitations
   hangs on the clock input of its capture registers' clock gate, behind the
   gate's balance buffers, so that the pin and its registers share every
   buffer down to the gate.
-- The flow takes every ordered list of instances by name, so a stage's result
-  does not follow the build folder's path. Closure 9's figures come from one
-  ``make signoff`` at 6332b36 from an empty build folder.
+- The flow takes every ordered list of instances by name. Closure 9's
+  figures come from one ``make signoff`` at 6332b36 from an empty build
+  folder; a second build at c83ec7c, in another folder whose path has the
+  same length, gave byte-identical final databases and GDS. Builds in
+  folders of other path lengths were compared only up to the clock tree
+  stage (closure 8).
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.
 - The die-to-die fit makes each die's output match the previous die's output.

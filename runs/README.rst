@@ -599,7 +599,7 @@ uncertainty; before the clock tree the clocks are ideal.
      - 45.36%
      - closure_8.rst
    * - closure 9 probe, clock tree stage alone on closure 8's scan database
-     - 6332b36 (before commit, in a folder of its own)
+     - flow/cts.tcl as committed in 6332b36, run before the commit in a folder of its own
      - clock tree stage; read capture at ff +0.058 worst (was -0.023)
      - +0.007
      - 

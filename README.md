@@ -27,8 +27,8 @@ of their clock gate, which cured closure 8's read-capture misses at ff.
 A second build from an empty build folder, at c83ec7c (the same flow, with
 one more CI test), gave byte-identical final databases and GDS and the same
 sign-off figures. Every figure below comes from the first run unless its
-row names another. Figures
-on SRAM paths are estimates from the macro's typical-only model.
+row names another. Figures on SRAM paths are estimates from the macro's
+typical-only model.
 
 | target | limit | revision A | revision B | run, commit |
 | --- | --- | --- | --- | --- |
@@ -95,6 +95,13 @@ signoff/pending is empty. Open, none of them a failed check:
   (`u_lane3.out_die_start`), the figure with the least room in closure 9's
   sign-offs; the worst read-capture margin at ff is +0.036 ns (revision A,
   u_coef2 dout0, whose capture registers are on the free tree).
+- The clock tree is not shallower than at sign-off 1: mean insertion of
+  `core_clk` is 8.36 ns at ss on closure 9's extraction of revision A
+  (5.8 ns on estimated wires then); the skew, slew, hold and read-capture
+  targets are met with it.
+- The clock tree stage balances only gated branches that arrive early: a
+  branch that is already late takes no buffer and stays as it is (up to
+  1.369 ns after the free registers' mean at ss at that stage in closure 9).
 - The ECO stage's read-capture steps (runs/closure_8.rst) still offer an
   inserted clkbuf_2, whose 0.24 ns allowance came from an estimate that the
   closure 8 probe did not bear out; no step was needed in closure 9, so the
