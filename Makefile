@@ -168,20 +168,29 @@ vectors:
 ci-signoff:
 	signoff run signoff/colcal.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci-signoff
 
+# Revision B's bench runs on a patched copy of its own, so that an ECO patch that fails to apply or
+# breaks the bench is caught here and not first by make signoff.
+CI_REVB ?= build/revb-ci
+
+ci-revb:
+	$(MAKE) BUILD_REVB=$(CI_REVB) revb-design
+	signoff run signoff/colcal_revb.toml --only design,bench -D revb=$(CI_REVB) -j 8 --out build/ci-revb
+
 ci:
 	$(MAKE) model
 	$(MAKE) ci-signoff
+	$(MAKE) ci-revb
 	$(MAKE) ci-early
 	$(MAKE) BUILD=$(CI_BUILD) check-floorplan-bad
 	$(MAKE) antenna-parser
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # The ECO stage's reader of the router's antenna report, on a report in its form and on one with a
 # violation outside any net and pin, which it must refuse.
 antenna-parser:
 	$(TCLSH) scripts/antenna_parser_test.tcl
 
-.PHONY: ci ci-signoff ci-early model vectors antenna-parser
+.PHONY: ci ci-signoff ci-revb ci-early model vectors antenna-parser
 
 FORCE:
 

@@ -57,11 +57,14 @@ $(BUILD_REVB)/views/.done: $(BUILD_REVB)/stamps/views
 # Synthesis and sign-off both read the paths of design.json from the project's root, so the
 # patched copy's file would send them to revision A's RTL and bench. Revision B's design file
 # takes every path that the copy holds from the copy.
+# Those paths climb 32 levels, which reaches the file system's root from any checkout, and then
+# name the copy by its real location. A sign-off may run in another checkout than the one whose
+# make wrote the copy, and an absolute path would not do, because synthesis prefixes the root.
 define REVB_DESIGN_SCRIPT
 import json, os, sys
-source, root = sys.argv[1:]
+source = sys.argv[1]
 design = json.load(open(os.path.join(source, "design.json")))
-prefix = os.path.relpath(source, root)
+prefix = os.path.join(*[os.pardir] * 32, os.path.realpath(source).lstrip(os.sep))
 def rebase(path):
     if isinstance(path, list):
         return [rebase(item) for item in path]
@@ -76,8 +79,8 @@ print()
 endef
 export REVB_DESIGN_SCRIPT
 
-$(BUILD_REVB)/design.json: $(REVB_SRC)/.applied
-	$(PYTHON) -c "$$REVB_DESIGN_SCRIPT" $(REVB_SRC) $(CURDIR) > $@.tmp
+$(BUILD_REVB)/design.json: $(REVB_SRC)/.applied mk/revb.mk
+	$(PYTHON) -c "$$REVB_DESIGN_SCRIPT" $(REVB_SRC) > $@.tmp
 	@mv $@.tmp $@
 
 $(BUILD_REVB)/synth.v: $(BUILD_REVB)/stamps/synth $(BUILD_REVB)/views/.done

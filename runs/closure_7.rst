@@ -209,14 +209,14 @@ in a build folder of its own:
 
    script                        build folder              SRAM delay   hold      cts.odb
                                                            cells        buffers
-   as committed                  .../ctsC                  113          602       \ identical
-   as committed                  .../ctsD                  113          602       /
-   as committed                  .../cts_unpatched_longer  113          598       differs
-   as committed (second build)   .../clean16/colcal        114          602
-   as committed (closure 6)      .../pass15                115          596
-   registers sorted by name      .../ctsA                  111          610       \
-   registers sorted by name      .../ctsB                  111          610        identical
-   registers sorted by name      .../cts_patched_longer    111          610       /
+   as committed                  probe 1                   113          602       \ identical
+   as committed                  probe 2                   113          602       /
+   as committed                  probe 3, longer path      113          598       differs
+   as committed (second build)   second build              114          602
+   as committed (closure 6)      closure 6's build         115          596
+   registers sorted by name      probe 4                   111          610       \
+   registers sorted by name      probe 5                   111          610        identical
+   registers sorted by name      probe 6, longer path      111          610       /
 
 The stage as committed repeated in two folders whose paths have the same
 length and changed with a longer path; the likely mechanism is that the

@@ -22,15 +22,14 @@ clock-arrival check) and the clock-arrival check's capture registers. The
 probes of closure 7 had shown the clock tree stage byte-identical across
 build folders of different path lengths with that order.
 
-This build's clock tree database (``build/colcal/cts.odb``, in a fresh
-clone under /work/clean17 whose build folder is /var/cache/colcal/clean17)
-is byte-identical (``cmp``) to the two databases of closure 7's probes with
-the name order, which ran the stage alone from closure 7's second build's
-scan database in two other folders: 111 SRAM delay cells and 610 hold
-buffers in each. Its synthesised netlist, scan netlist, scan chains, pin
-order and placed DEF are byte-identical to closure 7's second build's. The
-stages after the clock tree were not built twice at this commit, so their
-repeatability was not compared.
+This build's clock tree database (``build/colcal/cts.odb`` of a fresh clone
+with an empty build folder) is byte-identical (``cmp``) to the two databases
+of closure 7's probes with the name order, which ran the stage alone from
+closure 7's second build's scan database in two other folders: 111 SRAM
+delay cells and 610 hold buffers in each. Its synthesised netlist, scan
+netlist, scan chains, pin order and placed DEF are byte-identical to closure
+7's second build's. The stages after the clock tree were not built twice at
+this commit, so their repeatability was not compared.
 
 The ECO stage
 =============
@@ -156,13 +155,13 @@ after it had to move it again.
 The build from an empty build folder
 ====================================
 
-A fresh clone of 115926e under /work, with ``build`` a link to an empty
-folder, ran ``make -k -j2 signoff`` from 13:50. Synthesis to routing of
-both revisions took 81 minutes of wall time (routing ended at 14:52 for
-revision A and 15:11 for revision B), with 0 markers after detailed routing
-in both and 4 and 2 antenna nets left to the ECO stage. The ECO stage was
-then still being changed, so each revision's ECO was stopped as it began,
-and the make ended there.
+A fresh clone of 115926e, with ``build`` a link to an empty folder, ran
+``make -k -j2 signoff`` from 13:50. Synthesis to routing of both revisions
+took 81 minutes of wall time (routing ended at 14:52 for revision A and
+15:11 for revision B), with 0 markers after detailed routing in both and 4
+and 2 antenna nets left to the ECO stage. The ECO stage was then still being
+changed, so each revision's ECO was stopped as it began, and the make ended
+there.
 
 The clone was then moved on to each later commit and ``make -k -j2 signoff
 SIGNOFF_ARGS=--record`` started again in the same folder. Only the ECO

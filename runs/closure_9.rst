@@ -105,12 +105,11 @@ further.
 The build from an empty build folder
 ====================================
 
-A fresh clone of 6332b36 under /work/clean19, with ``build`` a link to an
-empty folder (/var/cache/colcal/clean19), ran ``make -k -j2 signoff
-SIGNOFF_ARGS=--record`` from 20:28. It ended at 22:47 with status 0 after
-8,363 s (2 h 19 min) of wall time, with both revisions' sign-offs and every
-one of our own checks passing. Nothing was started again or by hand in that
-folder. Milestones of that run (file times):
+A fresh clone of 6332b36, with ``build`` a link to an empty folder, ran
+``make -k -j2 signoff SIGNOFF_ARGS=--record`` from 20:28. It ended at 22:47
+with status 0 after 8,363 s (2 h 19 min) of wall time, with both revisions'
+sign-offs and every one of our own checks passing. Nothing was started again
+or by hand in that folder. Milestones of that run (file times):
 
 .. code-block:: text
 
@@ -243,16 +242,15 @@ A second fresh clone, of c83ec7c (6332b36 with the ECO antenna-report
 reader's test added to ``make ci``: its script, its two reports in
 tests/cases, its make target and a README line; the flow's scripts,
 settings, constraints, sources and sign-off configuration are unchanged),
-ran the same make from an empty build folder (/var/cache/colcal/clean20,
-a path of the same length as the first) from 22:48. It ended at 01:08 with
-status 0 after 8,445 s, with SIGNOFF PASS for both revisions (29 and 30
-passed) and every own check passing. Compared with the first build by
-``cmp``: the synthesised netlist, the placed DEF, the scan and clock tree
-databases, both revisions' routed and final databases, final netlists and
-GDS, and revision A's LEF are byte-identical; the sign-off figures that
-each run printed and the runs/signoff.csv that each wrote are identical,
-and the clock-arrival reports differ only in their first line, which names
-the database's path.
+ran the same make from an empty build folder, whose path has the same length
+as the first's, from 22:48. It ended at 01:08 with status 0 after 8,445 s,
+with SIGNOFF PASS for both revisions (29 and 30 passed) and every own check
+passing. Compared with the first build by ``cmp``: the synthesised netlist,
+the placed DEF, the scan and clock tree databases, both revisions' routed
+and final databases, final netlists and GDS, and revision A's LEF are byte-
+identical; the sign-off figures that each run printed and the
+runs/signoff.csv that each wrote are identical, and the clock-arrival
+reports differ only in their first line, which names the database's path.
 
 The layout pictures of this build are runs/routed_closure_9.png (revision
 A) and runs/routed_closure_9_revb.png (revision B).

@@ -106,9 +106,10 @@ signoff/pending is empty. Open, none of them a failed check:
   inserted clkbuf_2, whose 0.24 ns allowance came from an estimate that the
   closure 8 probe did not bear out; no step was needed in closure 9, so the
   choice was not exercised again.
-- Revision B's `design.json` in its build folder names the sources
-  relative to the checkout that ran make; a sign-off from another checkout
-  does not find them (seen in closure 7).
+- Revision B's `design.json` now names the patched sources by their real
+  location, reached from the project's root, so a sign-off from another
+  checkout finds them (it did not in closure 7). CI runs revision B's bench
+  from this file, but no whole `make signoff` has run with it yet.
 - Synthesis does not carry a constant into a unit whose parent ties its
   input, since the hierarchy stays until mapping; such nets keep their
   gates (one tie-low net on 289 input pins in revision A), and the ECO stage
@@ -123,7 +124,7 @@ signoff/pending is empty. Open, none of them a failed check:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, vector check, `signoff` on lock, design and bench, the flow through global placement with its checks, `signoff run --early` on the placed database, and the ECO stage's antenna-report reader on a good and a bad report (`make antenna-parser`) |
+| `make ci` | the test command that `.ci/run` calls: model tests, vector check, `signoff` on lock, design and bench, revision B's bench on a copy of the sources with the eco/ patches applied (`signoff` on design and bench), the flow through global placement with its checks, `signoff run --early` on the placed database, and the ECO stage's antenna-report reader on a good and a bad report (`make antenna-parser`) |
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make scan`, `make cts`, `make global_route`, `make route`, `make eco` | one flow stage each, from the stage before; a stage runs again only when the content of its inputs changes |
 | `make signoff` | the flow to GDS for both revisions, the `signoff` command on each, and our own checks: scan shift, four-state simulation, utilization, clock arrival, the floorplan check, the revision comparison and the LEF comparison, and both revisions' views (use `make -k` to run them all whatever fails; `SIGNOFF_ARGS=--record` makes both sign-off runs write runs/signoff.csv) |
 | `make views` | hand-off views of the routed database: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC and pin order |
