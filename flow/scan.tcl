@@ -119,7 +119,9 @@ foreach chain $chains clock $chain_clocks {
 }
 close $table
 
-foreach cell [lsort -unique $unused_cells] { odb::dbInst_destroy $cell }
+# Cells are destroyed in name order, because the buffers created next take over their ids. In
+# handle order, which is by memory address, those ids moved with the length of the checkout's path.
+foreach cell [by_name $unused_cells] { odb::dbInst_destroy $cell }
 foreach net [$block getNets] {
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }

@@ -108,3 +108,10 @@ set detail_padding 1
 set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
 set min_routing_layer met1
 set max_routing_layer met4
+
+# CLOCK TREE
+set clock_columns 8
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+set tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clone_min_sinks 100                    ;# gates with more sinks get a clone in each region
+set clone_min_group 16                     ;# smaller groups join the nearest clone
