@@ -295,6 +295,44 @@ foreach name $free_nets {
 }
 puts "root buffers taken out below free registers' inverters: $roots_removed"
 
+# The builder moves a gate to the centre of its tree, and a few gates of the outer rows came to
+# stand across a macro from their tap (probe 7: nine, up to 530 um away behind a macro row). Each
+# gate joins the tap of the region where it stands once legalized, since a centre inside a macro
+# moves up to 200 um.
+detailed_placement
+set gates_moved 0
+foreach inst [by_name [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne [$gate_master getName]} continue
+  set clock_pin [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  if {$driver eq "" || ![string match clock_tap_* [$driver getName]]} continue
+  set region [region_of $inst]
+  if {[$driver getName] eq "clock_tap_[join $region _]"} continue
+  set tap [$block findNet clock_tap_[join $region _]_net]
+  if {$tap eq "NULL"} {
+    lassign $region column row
+    lassign [dict get $feeds $region] feed feed_x
+    set rib [$block findNet clock_rib_${column}_${row}_net]
+    if {$rib eq "NULL"} { set rib [tree_stage $tree_inverter clock_rib_${column}_$row $feed_x [lindex $row_centres $row] $feed] }
+    set tap [tree_stage $tree_inverter clock_tap_${column}_$row [expr {$core_left + ($column + 0.5) * $column_width}] \
+      [lindex $row_centres $row] $rib]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  incr gates_moved
+}
+foreach prefix {clock_tap_ clock_rib_} {
+  foreach inst [by_name [$block getInsts]] {
+    if {![string match ${prefix}* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [clock_sinks $net]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "gates joined the tap where the builder put them: $gates_moved"
+
 # The clock gate above a clock net, or nothing on the free tree
 proc gate_above {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

@@ -1,6 +1,7 @@
 BUILD ?= build/colcal
 OPENROAD ?= openroad
 TCLSH ?= tclsh
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 PHYS_REPORTS ?= $(BUILD)/reports
 PHYS_BAD := $(PHYS_REPORTS)/bad
@@ -9,13 +10,14 @@ UTILIZATION_BAD ?= tests/cases/utilization_bad.tcl
 ARRIVAL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PHYS_RUN = $(OPENROAD) -no_init -exit
 
-.PHONY: clock-arrival clock-arrival-bad utilization utilization-bad outline outline-bad
+.PHONY: clock-arrival clock-arrival-bad utilization utilization-bad outline outline-bad clock-picture
 
 # DATABASES
 # Each check has its own database; DB= on the command line replaces it.
 clock-arrival: DB = $(BUILD)/cts.odb
 clock-arrival-bad: DB = $(BUILD)/placed.odb
 utilization utilization-bad: DB = $(BUILD)/final.odb
+clock-picture: DB = $(BUILD)/cts.odb
 
 # CLOCK ARRIVAL
 # One session for each corner, because latencies of several loaded corners mix. ARRIVAL_SPEF_DIR
@@ -40,6 +42,14 @@ clock-arrival-bad:
 	  { echo "clock_arrival failed, but not on the missing tree"; tail -5 $(PHYS_BAD)/clock_arrival.log; exit 1; }
 	@grep -E '^FAIL tree' $(PHYS_BAD)/clock_arrival.log
 	@echo "clock_arrival fails on the database with ideal clocks as it should"
+
+# CLOCK PICTURE
+clock-picture: PNG = $(BUILD)/clock_tree.png
+clock-picture:
+	@mkdir -p $(PHYS_REPORTS) $(dir $(PNG))
+	DB=$(DB) OUT=$(PHYS_REPORTS)/clock_tree.txt $(PHYS_RUN) scripts/clock_tree_dump.tcl > $(PHYS_REPORTS)/clock_tree_dump.log 2>&1 || \
+	  { tail -5 $(PHYS_REPORTS)/clock_tree_dump.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/clock_tree_image.py $(PHYS_REPORTS)/clock_tree.txt $(PNG)
 
 # UTILIZATION
 utilization:
