@@ -272,9 +272,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [$gate_master getName]} { lappend local_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
 lappend local_nets [[[$block findBTerm axi_clk] getNet] getName]
+# Cluster buffers of clkbuf_8 and no dummy loads: on probe 9's estimate with closure 9's workload
+# activity, the clock network drew 21.4 mW against 25.6 with the builder's clkbuf_16 and its 995
+# dummy loads. Its tree buffers stay clkbuf_16, since with clkbuf_8 there 2,716 register clock
+# pins went over 0.18 ns of slew at ss.
 clock_tree_synthesis -clk_nets [lsort $local_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -repair_clock_nets \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -dont_use_dummy_load
 
 # The builder puts a root buffer at the driver of each net it is given. Below a free registers'
 # inverter it only adds a stage, so it is taken out again.
