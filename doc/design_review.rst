@@ -425,3 +425,123 @@ marked open.
      - Stated in the specification as what the defect bit cannot show.
        Fixed as a statement.
      - Model test ``test_stuck_column_is_never_decided``.
+
+Clock plan review
+=================
+
+The clock tree plan of release 1.1 (specification, section "Clock tree") was
+reviewed from the requirements and the specification's clocking, memory,
+floorplan and budget sections alone, before the first full build of the
+plan. The delays in the cases are the review's own estimates. Each row says
+whether the plan changed and which check judges the case in the release
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - The capture registers of a port of ``u_coef0``, the macro farthest
+       from the trunk, fall under up to four clones or leaves on two taps,
+       whose common point is the west band feed. With 0.35 ns of lead at ss
+       about 0.15 ns is left at ff, which OCV (0.07 ns), hold uncertainty
+       (0.05 ns) and balance steps can take.
+     - serious
+     - Not changed: the macro pin still hangs on the clock input of its
+       capture registers' gate, or on their leaf net, with the 0.35 ns lead
+       set at ss, and the ECO stage judges the rule at ff on the extraction
+       and moves delay cells. Grouping each port's registers under one
+       clone was not tried.
+     - The clock-arrival script at ss, tt and ff on both ports of every
+       macro, on the sign-off extraction; the command's hold check at ff.
+   * - C2
+     - A clone's clock arrives at the tap, 0.6 to 1.0 ns before the
+       registers that launch its enable, and the enable now fans out to up
+       to 54 clones over band B, so its buffer tree costs another 1.2 to
+       1.5 ns.
+     - serious
+     - The stage repairs the enable nets right after cloning, and its setup
+       repair runs on the built tree (the worst gating check of the first
+       probes read -1.5 ns before repair, the committed probe +0.007 ns
+       after it). The enable register is not duplicated.
+     - The command's setup check at ss (clock-gating checks) on the routed
+       design.
+   * - C3
+     - The east and west port registers straddle the middle of band B, the
+       boundary between two rows, so they sit on two taps whose common point
+       is the band feed; OCV and balance steps take about 0.4 ns of the
+       0.5 ns port skew limit.
+     - serious
+     - Not changed: the port registers have no tap of their own; every
+       branch is balanced to the mean arrival of all ``core_clk``
+       registers.
+     - The command's clocks check (port skew) and its port budgets at ss.
+   * - C4
+     - Read-address and ``csb1`` registers beside a macro's right face lie
+       in an outer row, on the south or north feed, while ``clk1`` comes from
+       band B, so hold at the macro's inputs may need padding after the
+       ECO stage moves drivers.
+     - minor
+     - Not changed. The ECO stage repairs hold on the extraction after its
+       moves.
+     - The command's hold check at ss and ff on the routed design.
+   * - C5
+     - Chains stitched before cloning hop between branches whose common
+       point is the root or a spine inverter, so direct shift hops can miss
+       hold at ff; a clone with its test pin undriven would stop only its
+       own group.
+     - minor
+     - Every clone takes the gate's test-enable net. No lockup latch is
+       added; shift hold is repaired with the functional paths.
+     - Scan shift simulation through all 16 chains on the final netlist;
+       the command's shift-mode hold check; the floorplan check's clock
+       gate test pins on the routed database.
+   * - C6
+     - The split between the west and east spines runs through the middle
+       of the engine, so paths across it share only the root inverter and
+       OCV costs 0.2 to 0.25 ns of setup.
+     - minor
+     - Not changed.
+     - The command's setup and hold checks.
+   * - C7
+     - ``axi_clk`` has its own pin, so the whole insertion of both trees is
+       derated on paths between the clocks, and the skew between the two
+       pins at the boundary adds to them.
+     - minor
+     - The integration notes require the two pins' rising edges aligned;
+       the ``axi_clk`` root is delayed to ``core_clk``'s mean at ss only.
+     - The command's setup and hold checks between the clocks.
+   * - C8
+     - Balance buffers only add delay, so branches later than the mean stay
+       late, and steps of 0.2 ns leave up to 0.2 ns between neighbours.
+     - minor
+     - The step balances to the mean of all registers in rounds, a light
+       branch root with ``clkbuf_4`` steps of 0.25 ns; the spread is
+       reported (standard deviation 0.17 ns at ss in the committed probe).
+     - Clock tree 5 record; the command's hold check at ff.
+   * - C9
+     - An inferred gate behind another gate hung on a tap would bypass the
+       outer gate, and hung on the outer clone it is one gate later.
+     - minor
+     - Only gates on the root net go to a tap; the two gates behind the
+       engine's gate stay on their parent's branch and are balanced after
+       it.
+     - The command's ``equiv`` and ``gatesim`` checks.
+   * - C10
+     - The outer feeds run about 990 um, not the 680 um that the table of
+       levels gave, since their ribs start at the tap rows.
+     - minor
+     - Corrected in the specification.
+     - The clock tree stage's slew figures on estimates; the command's slew
+       check.
+   * - C11
+     - The trunk runs up the middle gap of the lower row beside about 150
+       switching nets, and sign-off does not time crosstalk.
+     - minor
+     - Open: the planned stages carry no non-default rule.
+     - Not covered.

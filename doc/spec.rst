@@ -2,7 +2,7 @@
 colcal: column calibration and correction
 ==========================================
 
-Version 1.0: revisions A and B.
+Version 1.1: revisions A and B.
 
 colcal corrects the four taps of a 2,048-column TDI sensor and keeps every
 column's gain and offset calibrated while the wafer is scanned. It sits between
@@ -743,6 +743,108 @@ Power: met1 rails, met4 straps over the standard cells, and met5 straps across
 the whole die as the block's supply pins, 3.2 um wide at a 54.4 um pitch, so
 each outer band carries three or four straps of each net. met5 crosses the macros and joins
 their met4 rings. Signals stay on met1 to met4.
+
+Clock tree
+==========
+
+``core_clk`` enters at the middle of the south edge, and its registers are
+spread over the whole core, 3.3 mm by 2.2 mm. The tree is planned in two
+parts. A fixed tree of ``clkinv_16`` inverters carries the clock from the pin
+to one tap in each of 32 regions, and the tree builder makes only the local
+trees below the taps. Six inverters stand between the pin and every tap, so
+every tap sees the clock in the pin's polarity.
+
+The regions are eight columns of 410.26 um by four rows. The rows are the
+south band with the lower macro row (core bottom to 628.40 um), the lower and
+the upper half of band B (to 1,103.23 and 1,578.06 um), and the upper macro row
+with the north band (to the core top). A region's tap row lies at 111.4,
+865.8, 1,340.6 or 2,096.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - from, to
+     - wire
+   * - root
+     - 1
+     - beside the pin, to the centre of band B (1,656.2, 1,103.2 um) through
+       the middle channel of the lower row
+     - 1,100 um on met4
+   * - spine
+     - 2
+     - centre, one to the west and one to the east channel of band B (x =
+       836.0 and 2,476.4 um)
+     - 820 um each on met3
+   * - row feed, first stage
+     - 6
+     - in each channel, one each for the south, band and north feeds
+     - local
+   * - row feed
+     - 6
+     - down the channel to the lower row's middle (420 um), at band B's
+       middle, and up to the upper row's middle (1,786 um)
+     - 683 um on met4 for the outer rows
+   * - rib
+     - one a region
+     - from the feed to the region's tap row (309 um further for the outer
+       rows, 237 um for band B), then along the row
+     - 205 or 615 um on met3 along the row
+   * - tap
+     - one a region with gates, one a quarter with free registers
+     - at the region's centre, or at the centre of the quarter's free
+       registers
+     - to the loads
+
+The chain is of inverters, since at ss a ``clkinv_16`` costs about a third of
+a ``clkbuf_16`` stage at the same load. Where a node drives several branches,
+each branch has its own inverter, so that no stage drives more than about
+0.45 pF. Vertical levels are routed on met4 and horizontal ones on met3, the
+layers that the flow gives every clock net.
+
+Each clock gate with 100 sinks or more is cloned by placement. Its sinks are
+grouped by quarter region (205 by about 240 um), a quarter with fewer than 16
+sinks joins the nearest larger quarter, and every group gets a gate of its own
+at its centre, the original gate taking the largest. Every clone has the
+original's enable and test enable, so the netlist change is equivalent, and
+the equivalence, RTL and scan-shift checks run on the result. The engine's
+gate becomes 54 gates and each lane's 9 or 10. The gates of a region hang on
+its tap directly, so gating happens at the tap. The free registers of each
+quarter have an inverter of their own on the rib, in place of a tap.
+
+The tree builder makes a tree below every gate and every free registers'
+inverter, with sinks clustered by 20 within 60 um and ``clkbuf_16`` leaves. The
+root buffer that it puts beside a free registers' inverter only adds a stage
+and is taken out. Each gate and free inverter then roots a branch, and
+buffers ahead of a branch's root bring its registers to the mean arrival of
+all ``core_clk`` registers, about 0.2 ns a buffer at ss. A macro clock pin
+hangs on the clock input of its capture registers' gate, or on their leaf net
+where they are free, through a ``clkbuf_8`` beside the registers, with delay
+cells at the pin until the read-capture rule holds (Memories). ``axi_clk``'s
+tree is delayed at its root to ``core_clk``'s mean arrival.
+
+Insertion on placement estimates, from the clock tree stage alone on
+closure 9's scan database (runs/clock_tree_5.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - ss
+     - tt
+     - ff
+   * - gate taps
+     - 1.88 to 2.40 ns
+     - 1.09 to 1.40 ns
+     - 0.74 to 0.95 ns
+   * - ``core_clk`` registers, mean (standard deviation)
+     - 3.50 (0.17) ns
+     - 2.00 (0.09) ns
+     - 1.34 (0.06) ns
+
+The sign-off figures of the routed design are in the README. Each figure at a
+register includes the macro-pin, slew and balance buffers of the stage.
 
 Budgets
 =======
