@@ -814,7 +814,8 @@ its tap directly, so gating happens at the tap. The free registers of each
 quarter have an inverter of their own on the rib, in place of a tap.
 
 The tree builder makes a tree below every gate and every free registers'
-inverter, with sinks clustered by 20 within 60 um and ``clkbuf_16`` leaves. The
+inverter, with sinks clustered by 20 within 60 um under ``clkbuf_8``
+cluster buffers, ``clkbuf_16`` at its other levels, and no dummy loads. The
 root buffer that it puts beside a free registers' inverter only adds a stage
 and is taken out. Each gate and free inverter then roots a branch, and
 buffers ahead of a branch's root bring its registers to the mean arrival of
