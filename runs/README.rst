@@ -638,3 +638,23 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.36%, 45.92%
      - closure_9.rst
+   * - clock tree 5, probe 7: planned tree, clock tree stage alone on closure 9's scan database
+     - flow/cts.tcl as committed in 4299e85, run before the commit in a folder of its own
+     - clock tree stage; core_clk mean arrival 3.50 ns at ss on estimates; 526 hold buffers
+     - +0.007
+     - 0
+     - +0.047
+     - 
+     - 
+     - 45%
+     - clock_tree_5.rst
+   * - clock tree 5, probe 9: clkbuf_8 cluster buffers, no dummy loads
+     - flow/cts.tcl of 4299e85 with the arguments of 2bb2ff7, in a folder of its own
+     - clock tree stage to the built tree; clock power 21.4 mW estimated with closure 9's activity (probe 7: 25.6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_tree_5.rst
