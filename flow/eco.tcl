@@ -296,6 +296,54 @@ proc skew_endpoints {tag} {
   puts "useful skew $tag: $delayed delay cells on [llength $endpoints] endpoints short of setup"
 }
 
+# PORT REGISTER CLOCKS
+# Port skew is judged on every register within two cells of a port (the scan ports' registers
+# within buffers of theirs), against their mean arrival at ss. In closure 10's first build the
+# last flop of scan chain 6, u_engine.wb_addr[0], stood 0.59 ns after that mean, behind a clone
+# whose tree had a level more than the others'. A port register more than 0.4 ns after the mean
+# moves its clock pin up its own branch, one buffer at a time, until it is within 0.4 ns; gates and
+# the planned tree's inverters end the climb. The hold repair that follows pads any path it
+# shortens.
+proc mend_port_skew {tag} {
+  set registers [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    set depth 0
+    foreach pattern $::port_register_ports { if {[string match $pattern [$bterm getName]]} { set depth 2 } }
+    foreach inst [registers_at_port $bterm $depth] { dict set registers [$inst getName] $inst }
+  }
+  set arrivals [dict create]
+  set sum 0.0
+  foreach name [lsort [dict keys $registers]] {
+    set late [late_arrival [get_pins "$name/CLK"]]
+    dict set arrivals $name $late
+    set sum [expr {$sum + $late}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set moved 0
+  dict for {name late} $arrivals {
+    if {$late <= $mean + 0.4} continue
+    set clock_pin [[dict get $registers $name] findITerm CLK]
+    set steps 0
+    # The new arrival is taken at the input of the buffer passed over, since the moved pin has no
+    # parasitics until the round's extraction.
+    while {$late > $mean + 0.4 && $steps < 4} {
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![string match *__clkbuf_* [[$driver getMaster] getName]]} break
+      set late [late_arrival [get_pins "[$driver getName]/A"]]
+      set upper [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      incr steps
+    }
+    puts [format "port skew: %s %.3f ns after the mean of %d port registers at ss, %d levels up, now %.3f" $name \
+      [expr {[dict get $arrivals $name] - $mean}] [dict size $arrivals] $steps [expr {$late - $mean}]]
+    incr moved
+  }
+  puts "port skew $tag: $moved registers moved up their branch"
+}
+
 # READ ADDRESS DRIVERS
 # A hold buffer that the repairs put on a read address or csb1 net drives the macro pin in place
 # of the anchored register, often from further than the 40 ps transition allows (hold12657 at
@@ -883,6 +931,7 @@ snapshot
 global_route -start_incremental
 mend_clock_slew round_1
 mend_clock_nets round_1
+mend_port_skew round_1
 pad_sram_clocks round_1
 mend_capture round_1
 buffer_sram_outputs round_1
