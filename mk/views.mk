@@ -68,7 +68,9 @@ $(1)view-sdc: $(VIEW_MODES:%=$(6)/colcal_%.sdc)
 $(1)view-pins: $(6)/colcal_pin_order.tcl
 $(1)view-lib: $(if $(filter $(VIEW_CORNERS),$(CORNER)),$(6)/colcal_$(CORNER).lib,view-lib-corner)
 
-$(5): $(4) scripts/stream_gds.py $(2)/views/.done
+# The database is named as well as the DEF: the ECO stage writes both, and make takes the DEF's
+# date from before the stage, so a rerun of that stage alone left the GDS of the run before.
+$(5): $(3) $(4) scripts/stream_gds.py $(2)/views/.done
 	@mkdir -p $$(dir $$@)
 	$(call stream,$(2)) $(4) $$@ > $$(basename $$@).stream.log 2>&1 || { tail -25 $$(basename $$@).stream.log; exit 1; }
 	@grep -E '^(note|components|vias|stream_gds)' $$(basename $$@).stream.log
