@@ -2,7 +2,7 @@
 colcal integration notes
 ========================
 
-Version 1.0: revisions A and B.
+Version 1.1: revisions A and B.
 
 colcal is the column calibration and correction block of the camera ASIC. It
 takes the four taps of the TDI sensor from the deserializer on the west edge,
@@ -107,6 +107,42 @@ with one unknown master.
 
 Notes on the views:
 
+- Every arc of a Liberty model includes the block's clock insertion, so the
+  models of release 1.1 moved with the new tree (revision A, closure 10,
+  first figure of each table, against closure 9's models of 1.0):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - arc
+       - ss, 1.0 / 1.1
+       - tt, 1.0 / 1.1
+       - ff, 1.0 / 1.1
+     * - ``core_clk`` to ``out_data``
+       - 8.74-9.16 / 3.72-4.25 ns
+       - 4.86-5.09 / 2.08-2.36 ns
+       - 3.24-3.38 / 1.40-1.57 ns
+     * - ``pix_data`` setup to ``core_clk``
+       - -6.45 / -1.31 ns
+       - -3.74 / -0.88 ns
+       - -2.50 / -0.61 ns
+     * - ``pix_data`` hold from ``core_clk``
+       - 6.53-6.55 / 1.37-1.40 ns
+       - 3.76-3.78 / 0.89-0.92 ns
+       - 2.51-2.52 / 0.61-0.63 ns
+     * - ``axi_clk`` to ``s_axi_rdata``
+       - 9.49-9.84 / 4.25-4.47 ns
+       - 
+       - 
+     * - ``s_axi_wdata`` hold from ``axi_clk``
+       - 6.04-6.10 / 1.87-1.90 ns
+       - 
+       - 
+
+  Against the edge at the clock pin, outputs now change about 5 ns earlier
+  at ss, and inputs must arrive, and may change again, about 5 ns earlier.
+  Against the edge at the port registers, to which the port budgets refer,
+  nothing changed.
 - The Liberty models are written in the functional mode, with ``test_mode``
   and ``scan_en`` held at 0, so they carry no shift-mode timing. The library
   is ``colcal_<corner>`` and the cell ``colcal``. The SDC's driving cell is
@@ -261,12 +297,37 @@ Clocks
 Both clocks are defined at their pins with no latency, and paths between them
 are timed as related clocks without an exception. The parent must therefore
 deliver the two pins with their rising edges aligned, and any skew between
-the pins adds directly to the crossing paths. Inside the block a chain of
-buffers at the ``axi_clk`` root brings its mean arrival to ``core_clk``'s,
-and a ``clkbuf_16`` beside the ``core_clk`` pin keeps the tree's first stages
-off the port. In clock tree 4 (commit 3c5d3f5, ss, estimated wires) the mean
-arrival was 4.825 ns for ``core_clk`` and 4.781 ns for ``axi_clk``. The routed
-figures are given in the README's table of results with their run.
+the pins adds directly to the crossing paths. Inside the block an inverter
+beside the ``core_clk`` pin starts a planned tree of inverters to 32
+regional taps (specification, section "Clock tree"), and a chain of buffers
+at the ``axi_clk`` root brings its mean arrival to ``core_clk``'s. The
+chip's tree must allow for the block's insertion at each corner, the mean
+arrival at the registers on the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, revision
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``, A
+     - 3.17 ns
+     - 1.82 ns
+     - 1.23 ns
+   * - ``core_clk``, B
+     - 3.18 ns
+     - 1.83 ns
+     - 1.24 ns
+   * - ``axi_clk``, A
+     - 3.34 ns
+     - 1.85 ns
+     - 1.26 ns
+
+These are the sign-off command's figures of closure 10 (a28cacf), on the
+routed designs with their extraction.
+
+Release 1.0 had 8.36, 4.69 and 3.12 ns for ``core_clk`` in revision A.
 
 The AXI4-Lite ports and ``irq`` are timed on ``axi_clk``. The parent's AXI
 master must launch and capture them on ``axi_clk`` or a clock in its phase.
@@ -555,18 +616,18 @@ Known limitations
 - The Liberty models carry no shift-mode timing.
 - The read-capture rule of the SRAMs (the capture registers take their clock
   edge before the macro's) is met at ss, tt and ff on both read ports of
-  every macro in both revisions of closure 9, with the sign-off extraction;
-  the least margin is +0.036 ns at ff (revision A, ``u_coef2`` dout0). These
-  figures are estimates from the typical-only model. Each macro clock pin
-  hangs on the clock input of its capture registers' clock gate, behind the
-  gate's balance buffers, so that the pin and its registers share every
-  buffer down to the gate.
-- The flow takes every ordered list of instances by name. Closure 9's
-  figures come from one ``make signoff`` at 6332b36 from an empty build
-  folder; a second build at c83ec7c, in another folder whose path has the
-  same length, gave byte-identical final databases and GDS. Builds in
-  folders of other path lengths were compared only up to the clock tree
-  stage (closure 8).
+  every macro in both revisions of closure 10, with the sign-off extraction;
+  the least margin is +0.036 ns at ff (revision B, ``u_coef0`` dout0), and
+  +0.060 ns in revision A. These figures are estimates from the typical-only
+  model. Each macro clock pin hangs on the clock input of its capture
+  registers' clock gate, or on their leaf net where they are free, so that
+  the pin and its registers share the tree down to that point.
+- Every ordered list of instances in the flow is taken by name, and the scan
+  stage destroys its unused cells in name order (closure 10). Revision A's
+  databases from synthesis to the final database and netlist came out
+  byte-identical in two clones at paths of different lengths. Revision B was
+  built in one clone only, and the hand-off views and GDS were compared only
+  within one build.
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.
 - The die-to-die fit makes each die's output match the previous die's output.

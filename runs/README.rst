@@ -658,3 +658,43 @@ uncertainty; before the clock tree the clocks are ideal.
      - 
      - 
      - clock_tree_5.rst
+   * - closure 10 build, make -k -j2 signoff from an empty build folder, revision A
+     - 2bb2ff7
+     - sign-off (SIGNOFF FAIL on port skew alone, 0.592 ns), 2 h 24 min for both revisions
+     - +0.392
+     - 0
+     - +0.099 (ff)
+     - 0
+     - pass (0 markers)
+     - 44.87%
+     - closure_10.rst
+   * - closure 10 build, revision B
+     - 2bb2ff7
+     - sign-off (SIGNOFF PASS, 30 passed), own checks pass
+     - +0.085
+     - 0
+     - +0.075 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.42%
+     - closure_10.rst
+   * - closure 10 second sign-off, ECO stage onward in the same build folder, revision A
+     - a28cacf (ECO step of 40d8b34)
+     - sign-off (SIGNOFF PASS, 29 passed), own checks pass; final databases identical in a clone at a longer path
+     - +0.391
+     - 0
+     - +0.099 (ff)
+     - 0
+     - pass (0 markers)
+     - 44.87%
+     - closure_10.rst
+   * - closure 10 second sign-off, revision B
+     - a28cacf (ECO step of 40d8b34)
+     - sign-off (SIGNOFF FAIL on one clock-pin slew item, 177 ps at u_core_rst.sync_q[0]); own checks pass, clock arrival run by hand
+     - +0.085
+     - 0
+     - +0.075 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.42%
+     - closure_10.rst
