@@ -119,11 +119,6 @@ Open, none of them a failed check:
   (+0.036 ns) are within their limits but worse than 1.0's (0.424 ns and
   +0.060 ns); revision A's are better (0.307 ns and +0.060 ns against 0.488
   ns and +0.036 ns).
-
-- Clock power is 20.03 mW (revision A), 26% below 1.0's,
-  against a target of a third; the tree builder's 1,260 `clkbuf_16` tree
-  buffers and the 114 `clkinv_16` of the planned tree with their wires are
-  the largest parts (runs/clock_tree_5.rst).
 - The macro clock pins still take about five `clkbuf_2` delay cells each
   (82 in revision A), since their capture registers sit below a gate and
   a local tree that the pin does not pass; grouping each port's capture
