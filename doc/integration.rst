@@ -109,7 +109,8 @@ Notes on the views:
 
 - Every arc of a Liberty model includes the block's clock insertion, so the
   models of release 1.1 moved with the new tree (revision A, closure 10,
-  first figure of each table, against closure 9's models of 1.0):
+  each table's entry at the smallest load or slew, against closure 9's
+  models of 1.0):
 
   .. list-table::
      :header-rows: 1
@@ -626,8 +627,8 @@ Known limitations
   stage destroys its unused cells in name order (closure 10). Revision A's
   databases from synthesis to the final database and netlist came out
   byte-identical in two clones at paths of different lengths. Revision B was
-  built in one clone only, and the hand-off views and GDS were compared only
-  within one build.
+  built in one clone only, and the hand-off views and GDS were not compared
+  between clones.
 - The IR-drop figure of the sign-off command feeds each rail over every met5
   pin, so it does not show the drop of a feed from the chip grid.
 - The die-to-die fit makes each die's output match the previous die's output.

@@ -156,9 +156,17 @@ passed):
          fail slew/func/tt_025C_1v80: 177.37 ps (at most 150), u_core_rst.sync_q[0]/CLK; 1 of 11992 pins over
 
 The step had moved that register's clock pin one level up its branch
-(0.408 ns after the mean of its own set), after the clock-pin slew mend of
-the same round had run, so the pin hangs at the far end of a level net with
-no buffer beside it. Its port skew is 0.492 ns and its worst read-capture
+(0.408 ns after the mean of its own set), onto the net of the tree buffer
+``clkbuf_1_1__f_clock_free_3000_net``, whose far end the pin now is. The
+round-2 clock-pin slew mend found that driver over the limit but could not
+size it up, since it is already a ``clkbuf_16``
+(``left: ... clkbuf_1_1__f_clock_free_3000_net (sky130_fd_sc_hd__clkbuf_16)``).
+Revision A's moved register, ``u_engine.wb_addr[0]``, is in the same state
+at 148.0 ps, just inside the limit. A buffer beside a moved pin, as the
+clock tree stage gives each slow clock pin, is the fix; it was not written.
+The step's own set of port registers (278) is not the command's (197 to
+200), so it moved registers that the command did not count as late and left
+revision B's worst, ``u_engine.a1_carry_q[10][18]``. Its port skew is 0.492 ns and its worst read-capture
 margin at ff +0.036 ns (``u_coef0`` dout0), both within their limits and
 both worse than 1.0's 0.424 and +0.060 ns. Make skips revision B's
 clock-arrival check when its sign-off fails, so that check was run by hand
@@ -176,8 +184,8 @@ prerequisite of the GDS, and the sign-offs above ran at a28cacf.
 What was not run or is open
 ===========================
 
-- Revision B's clock-pin slew at tt (pending row): the port-skew step must
-  run ahead of the ECO stage's clock-pin slew mend. That order was not built.
+- Revision B's clock-pin slew at tt (pending row): a moved clock pin needs a
+  buffer beside it. Not written or built.
 - Clock power is 26% below 1.0's in revision A, against a target of a third
   (pending row, runs/clock_tree_5.rst).
 - Revision B's clock-arrival check on its sign-off extraction was run by hand

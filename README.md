@@ -41,7 +41,7 @@ paths are estimates from the macro's typical-only model.
 | own checks | pass | pass / pass (revision B clock arrival run by hand after the make) | pass | yes |
 | LEF abstract | closure 9's | byte-identical to closure 9's (`cmp`), and B's to A's (`make lef-compare`) | byte-identical to 1.0's | yes |
 
-Clock power fell by a quarter, not by the third that was asked for: three attempts at the clock tree stage, judged with closure 9's workload activity, are in runs/clock_tree_5.rst and the miss stands in signoff/pending. Revision B's sign-off fails one item: the ECO step that mends port skew moved the clock pin of `u_core_rst.sync_q[0]` onto a long level net after the clock-pin slew mend had run, so the pin reads 177.37 ps at tt against 150 ps (runs/closure_10.rst).
+Clock power fell by a quarter, not by the third that was asked for: three attempts at the clock tree stage, judged with closure 9's workload activity, are in runs/clock_tree_5.rst and the miss stands in signoff/pending. Revision B's sign-off fails one item: the ECO step that mends port skew moved the clock pin of `u_core_rst.sync_q[0]` onto a long net of a `clkbuf_16` tree buffer, which the ECO stage's clock-pin slew mend cannot size up further, so the pin reads 177.37 ps at tt against 150 ps (runs/closure_10.rst).
 
 ## Targets and measured results
 
@@ -110,11 +110,20 @@ lengths.
 
 signoff/pending lists what is open against the sign-off or our own scripts:
 
-- `colcal_revb:clocks:slew/*/tt_025C_1v80`: closure 10 (a28cacf): 177.37 ps at u_core_rst.sync_q[0]/CLK against 150 ps, 1 of 11,992 clock pins. The ECO stage's port-skew step moved that register's clock pin one level up its branch after the clock-pin slew mend of the same round had run, so the pin, now on a long level net, got no buffer beside it. The step must run ahead of that mend; not yet built (runs/closure_10.rst)
+- `colcal_revb:clocks:slew/*/tt_025C_1v80`: closure 10 (a28cacf): 177.37 ps at u_core_rst.sync_q[0]/CLK against 150 ps, 1 of 11,992 clock pins. The ECO stage's port-skew step moved that register's clock pin one level up its branch, onto the net of a clkbuf_16 tree buffer (clkbuf_1_1__f_clock_free_3000_net) whose far end it now is. The stage's clock-pin slew mend only sizes drivers up, and this one is already the largest: its round-2 log lists it as left. The fix is a buffer beside a moved pin, as the clock tree stage gives each slow clock pin; not written or built (runs/closure_10.rst)
 - `clock_power`: release 1.1's target of a clock network a third below 1.0's at the workload (18.08 mW revision A, 19.3 mW revision B) is missed: closure 10 gives 20.03 mW and 21.40 mW, 26% and 26% lower. Three attempts at the clock tree stage, judged with closure 9's workload activity on placement estimates: the planned tree with the builder's clkbuf_16 and dummy loads (25.6 mW), clkbuf_8 for every buffer of the builder (stopped: 2,716 clock pins over 0.18 ns of slew), and clusters of 40 (21.6 mW); the release has clkbuf_8 cluster buffers without dummy loads (21.4 mW). The builder's 1,260 clkbuf_16 tree buffers and the planned tree's 114 clkinv_16 with their wires are the largest parts (runs/clock_tree_5.rst)
 
 Open, none of them a failed check:
 
+- The ECO stage's port-skew step judges its own set of 278 registers (all
+  registers within two cells of a port of the floorplan's list, and within
+  buffers of the others), while the command judges 197 to 200. It therefore
+  moved registers that the command did not count as late, and left revision
+  B's worst (`u_engine.a1_carry_q[10][18]`, 0.492 ns after the command's
+  mean). The same set is collected in four places (global placement, the
+  floorplan check, the clock-arrival script and this step), each with its
+  own loop; a shared procedure would change every stage's inputs and was
+  left for the next build.
 - Revision B's port skew (0.492 ns) and worst read-capture margin at ff
   (+0.036 ns) are within their limits but worse than 1.0's (0.424 ns and
   +0.060 ns); revision A's are better (0.307 ns and +0.060 ns against 0.488
