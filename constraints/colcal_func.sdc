@@ -19,13 +19,12 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # DESIGN RULES
+# The SRAM's address and write-mask pins carry a 40 ps limit in the kit's Liberty, which no cell
+# meets, and its constraint tables stop at 40 ps. They are held to 0.5 ns, the Liberty's default
+# for the macro's other inputs. This STA takes set_max_transition on ports and designs only, not on
+# pins, so the 0.5 ns stands in the flow's run-time copy of the Liberty in place of the 40 ps, and
+# the project's SRAM pin slew check reads it on the final extraction.
 set_max_transition 1.0 [current_design]
-# The SRAM's address and write-mask pins have a 40 ps limit in the kit's Liberty, which no cell
-# meets, and its constraint tables stop at 40 ps; every other macro input has the Liberty's default
-# of 0.5 ns. These pins are held to that 0.5 ns, so that their setup and hold are read no further
-# outside the tables than the other inputs'. The flow's run-time copy of the Liberty drops the
-# kit's 40 ps.
-set_max_transition 0.5 [get_pins {u_coef*.u_macro/addr0* u_coef*.u_macro/addr1* u_coef*.u_macro/wmask0* u_cov*.u_macro/addr0* u_cov*.u_macro/addr1* u_cov*.u_macro/wmask0*}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

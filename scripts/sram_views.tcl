@@ -17,19 +17,18 @@ proc spill {path text} {
 
 set kit_dir $pdk/libs.ref/sky130_sram_macros
 
-# LIBERTY WITHOUT THE 40 PS PIN LIMIT
-# No standard cell drives the address and mask pins within 40 ps, so repair_design would stop on
-# them. The limit is replaced by the SDC's own max transition on these pins.
+# LIBERTY WITH 0.5 NS ON THE ADDRESS AND MASK PINS
+# No standard cell drives these pins within the kit's 40 ps, so repair_design would stop on them.
+# They are held to 0.5 ns instead, the Liberty's default for the macro's other inputs.
 set lines {}
-set dropped 0
+set replaced 0
 foreach line [split [slurp $kit_dir/lib/[file tail $sram_lib]] "\n"] {
-  if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-    incr dropped
-    continue
+  if {[regsub {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $line {\10.5\2} line]} {
+    incr replaced
   }
   lappend lines $line
 }
-if {$dropped != 3} { error "expected 3 pin limits of 0.04 ns in the SRAM Liberty, found $dropped" }
+if {$replaced != 3} { error "expected 3 pin limits of 0.04 ns in the SRAM Liberty, found $replaced" }
 spill $sram_lib [join $lines "\n"]
 
 # LEF WITH GATE AREAS ON THE INPUTS
