@@ -1,5 +1,5 @@
 diff --git a/rtl/colcal.sv b/rtl/colcal.sv
-index 7a62052..33b7402 100644
+index bbf5c2f..c97b150 100644
 --- a/rtl/colcal.sv
 +++ b/rtl/colcal.sv
 @@ -92,6 +92,8 @@ module colcal #(
@@ -29,7 +29,7 @@ index 7a62052..33b7402 100644
  
    // MEMORY ACCESS AND FILL
    logic [3:0]   acc_valid;
-@@ -371,6 +377,7 @@ module colcal #(
+@@ -376,6 +382,7 @@ module colcal #(
      .wb_addr           (wb_addr),
      .wb_coef           (wb_coef),
      .wb_cov            (wb_cov),
@@ -37,7 +37,7 @@ index 7a62052..33b7402 100644
      .acc_valid         (acc_valid[0]),
      .acc_write         (acc_write),
      .acc_cov           (acc_cov),
-@@ -410,6 +417,7 @@ module colcal #(
+@@ -420,6 +427,7 @@ module colcal #(
      .wb_addr           (wb_addr),
      .wb_coef           (wb_coef),
      .wb_cov            (wb_cov),
@@ -45,7 +45,7 @@ index 7a62052..33b7402 100644
      .acc_valid         (acc_valid[1]),
      .acc_write         (acc_write),
      .acc_cov           (acc_cov),
-@@ -449,6 +457,7 @@ module colcal #(
+@@ -464,6 +472,7 @@ module colcal #(
      .wb_addr           (wb_addr),
      .wb_coef           (wb_coef),
      .wb_cov            (wb_cov),
@@ -53,7 +53,7 @@ index 7a62052..33b7402 100644
      .acc_valid         (acc_valid[2]),
      .acc_write         (acc_write),
      .acc_cov           (acc_cov),
-@@ -488,6 +497,7 @@ module colcal #(
+@@ -508,6 +517,7 @@ module colcal #(
      .wb_addr           (wb_addr),
      .wb_coef           (wb_coef),
      .wb_cov            (wb_cov),
@@ -61,7 +61,7 @@ index 7a62052..33b7402 100644
      .acc_valid         (acc_valid[3]),
      .acc_write         (acc_write),
      .acc_cov           (acc_cov),
-@@ -692,10 +702,13 @@ module colcal #(
+@@ -733,10 +743,13 @@ module colcal #(
      .mu                (mu),
      .ceil_p11          (ceil_p11),
      .ceil_p22          (ceil_p22),
@@ -75,7 +75,7 @@ index 7a62052..33b7402 100644
      .wb_any            (wb_any),
      .engine_busy       (engine_busy),
      .served_lane       (served_lane),
-@@ -705,7 +718,10 @@ module colcal #(
+@@ -746,7 +759,10 @@ module colcal #(
      .inc_ceil          (inc_ceil),
      .inc_hold          (inc_hold),
      .inc_gsat          (inc_gsat),
@@ -87,7 +87,7 @@ index 7a62052..33b7402 100644
    );
  
    // SETTINGS, STATUS AND FILL
-@@ -737,6 +753,8 @@ module colcal #(
+@@ -778,6 +794,8 @@ module colcal #(
      .mu             (mu),
      .ceil_p11       (ceil_p11),
      .ceil_p22       (ceil_p22),
@@ -96,7 +96,7 @@ index 7a62052..33b7402 100644
      .win_col_lo     (win_col_lo),
      .win_col_hi     (win_col_hi),
      .win_line_lo    (win_line_lo),
-@@ -755,6 +773,9 @@ module colcal #(
+@@ -796,6 +814,9 @@ module colcal #(
      .inc_hold       (inc_hold),
      .inc_gsat       (inc_gsat),
      .inc_osat       (inc_osat),
@@ -426,7 +426,7 @@ index dd56026..9a840d7 100644
          end
      end
 diff --git a/rtl/colcal_memport.sv b/rtl/colcal_memport.sv
-index f415cd9..70acebc 100644
+index 0fee949..b94f60f 100644
 --- a/rtl/colcal_memport.sv
 +++ b/rtl/colcal_memport.sv
 @@ -8,6 +8,7 @@ module colcal_memport (
@@ -437,43 +437,22 @@ index f415cd9..70acebc 100644
  
    // REGISTER ACCESS
    input  logic        acc_valid,
-@@ -57,11 +58,13 @@ module colcal_memport (
-   logic [8:0]  held_addr;
-   logic [31:0] held_coef;
-   logic [31:0] held_cov;
-+  logic        held_cov_write;
+@@ -139,7 +140,7 @@ module colcal_memport (
+   assign cov_rd_keep_next = acc_issue & acc_write & acc_cov & acc_meets;
+   assign coef_rd_forward_next = (wb_issue & meets(coef_rd_en_next, coef_rd_addr_next, wb_addr))
+                               | (fill_issue & fill_coef & meets(coef_rd_en_next, coef_rd_addr_next, fill_addr));
+-  assign cov_rd_forward_next = (wb_issue & meets(cov_rd_en_next, cov_rd_addr_next, wb_addr))
++  assign cov_rd_forward_next = (wb_issue & wb_cov_write & meets(cov_rd_en_next, cov_rd_addr_next, wb_addr))
+                              | (fill_issue & meets(cov_rd_en_next, cov_rd_addr_next, fill_addr));
  
-   logic        wb_pending;
-   logic [8:0]  wb_next_addr;
-   logic [31:0] wb_next_coef;
-   logic [31:0] wb_next_cov;
-+  logic        wb_next_cov_write;
-   logic        wb_collides;
-   logic        wb_force;
-   logic        wb_issue;
-@@ -71,6 +74,7 @@ module colcal_memport (
-   assign wb_next_addr = held_valid ? held_addr : wb_addr;
-   assign wb_next_coef = held_valid ? held_coef : wb_coef;
-   assign wb_next_cov = held_valid ? held_cov : wb_cov;
-+  assign wb_next_cov_write = held_valid ? held_cov_write : wb_cov_write;
- 
-   assign wb_collides = (coef_rd_en_next & (coef_rd_addr_next == wb_next_addr))
-                      | (cov_rd_en_next & (cov_rd_addr_next == wb_next_addr));
-@@ -95,6 +99,7 @@ module colcal_memport (
-       held_addr <= wb_addr;
-       held_coef <= wb_coef;
-       held_cov <= wb_cov;
-+      held_cov_write <= wb_cov_write;
-     end
-   end
- 
-@@ -160,7 +165,8 @@ module colcal_memport (
+   always_ff @(posedge clk) begin
+@@ -179,7 +180,8 @@ module colcal_memport (
    logic cov_select;
  
    assign coef_select = wb_issue | (fill_issue & fill_coef) | (acc_issue & ~acc_cov);
 -  assign cov_select = wb_issue | fill_issue | (acc_issue & acc_cov);
 +  // A skipped update writes only its coefficient word, so its covariance macro stays deselected.
-+  assign cov_select = (wb_issue & wb_next_cov_write) | fill_issue | (acc_issue & acc_cov);
++  assign cov_select = (wb_issue & wb_cov_write) | fill_issue | (acc_issue & acc_cov);
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -191,9 +191,12 @@ proc split_long_nets {tag} {
 # and on closure 6's sign-off of revision A 19 register clock pins were at up to 169.5 ps of slew
 # at tt against 150 (u_memport3.coef_rdata_q[3], 10 registers over 175 um on capture_delay_110995).
 # The clock buffer driving a register clock pin over 0.19 ns at ss (about 0.13 ns at tt) takes the
-# next size, up to clkbuf_16.
+# next size, up to clkbuf_16. A pin whose driver can't grow gets a clkbuf_4 beside it: in closure
+# 10's revision B the port-skew step had moved u_core_rst.sync_q[0] onto the far end of a clkbuf_16
+# tree net, and sign-off read 177 ps there at tt.
 proc mend_clock_slew {tag} {
   set drivers [dict create]
+  set slow_pins [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     # The macros' clock pins are left to their Liberty limit (0.5 ns): the sign-off command's
     # clock-pin slew bar counts the registers' pins only (11,579 of 11,595 clock pins in closure 7).
@@ -202,23 +205,39 @@ proc mend_clock_slew {tag} {
     if {![string is double -strict $slew] || $slew <= 0.19} continue
     set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        dict lappend slow_pins [[$iterm getInst] getName] [get_full_name $pin]
+      }
     }
   }
   set sized 0
+  set buffered 0
   set left {}
   set next_size {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
-    if {![dict exists $next_size $master]} {
+    if {[dict exists $next_size $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      incr sized
+      continue
+    }
+    if {![string match *__clkbuf_* $master]} {
       lappend left "$name ($master)"
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
-    incr sized
+    foreach pin_name [lsort [dict get $slow_pins $name]] {
+      set pin [get_pins $pin_name]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set buffer eco_clock_slew_${tag}_$buffered
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+      incr buffered
+    }
   }
-  puts "clock pin slew $tag: [dict size $drivers] drivers of clock pins over 0.19 ns at ss, $sized sized up; left: [lrange $left 0 5]"
+  puts "clock pin slew $tag: [dict size $drivers] drivers of clock pins over 0.19 ns at ss, $sized sized up,\
+    $buffered pins buffered; left: [lrange $left 0 5]"
 }
 
 # SRAM OUTPUT LOADS

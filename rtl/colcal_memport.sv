@@ -18,6 +18,7 @@ module colcal_memport (
   input  logic [3:0]  acc_wstrb,
   output logic        acc_done,
   output logic [31:0] acc_rdata,
+  output logic        acc_starved,
 
   // FILL
   input  logic        fill_valid,
@@ -32,6 +33,10 @@ module colcal_memport (
   input  logic [8:0]  coef_rd_addr_next,
   input  logic        cov_rd_en_next,
   input  logic [8:0]  cov_rd_addr_next,
+  output logic        coef_rd_keep_next,
+  output logic        coef_rd_forward_next,
+  output logic        cov_rd_keep_next,
+  output logic        cov_rd_forward_next,
 
   // COEFFICIENT MACRO, PORT 0
   output logic        coef_csb,
@@ -50,61 +55,45 @@ module colcal_memport (
   input  logic [31:0] cov_dout
 );
 
-  // HELD WRITE-BACK
-  // A write-back that meets a port-1 read of its address waits one cycle in the held entry.
-  // Write-backs can arrive every cycle, so the entry then drains one per cycle behind them.
-  logic        held_valid;
-  logic [8:0]  held_addr;
-  logic [31:0] held_coef;
-  logic [31:0] held_cov;
+  // PORT-1 MEETINGS
+  // A port-0 write never shares a cycle with a port-1 read of its address at the macro. A write
+  // of a whole word (write-back, fill) goes at once, and the wrapper returns the written word for
+  // that read without reading the macro. An AXI write may carry strobes, so it waits while port 1
+  // reads its word, and if the read repeats in the next cycle it goes and the wrapper returns the
+  // word read in the cycle before.
+  logic       coef_rd_en_last;
+  logic [8:0] coef_rd_addr_last;
+  logic       cov_rd_en_last;
+  logic [8:0] cov_rd_addr_last;
 
-  logic        wb_pending;
-  logic [8:0]  wb_next_addr;
-  logic [31:0] wb_next_coef;
-  logic [31:0] wb_next_cov;
-  logic        wb_collides;
-  logic        wb_force;
-  logic        wb_issue;
-  logic        held_push;
-
-  assign wb_pending = held_valid | wb_valid;
-  assign wb_next_addr = held_valid ? held_addr : wb_addr;
-  assign wb_next_coef = held_valid ? held_coef : wb_coef;
-  assign wb_next_cov = held_valid ? held_cov : wb_cov;
-
-  assign wb_collides = (coef_rd_en_next & (coef_rd_addr_next == wb_next_addr))
-                     | (cov_rd_en_next & (cov_rd_addr_next == wb_next_addr));
-
-  // The held write meets the read again only when one address is read in two cycles in a row,
-  // which takes a one-pixel line. If a new write-back arrives then, the held one is written
-  // anyway so that no update is lost, and the read of that cycle is undefined.
-  assign wb_force = held_valid & wb_valid;
-  assign wb_issue = wb_pending & (~wb_collides | wb_force);
-  assign held_push = wb_valid & (held_valid | ~wb_issue);
+  function automatic logic meets(input logic en, input logic [8:0] read, input logic [8:0] write);
+    return en & (read == write);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      coef_rd_en_last <= 1'b0;
+      cov_rd_en_last <= 1'b0;
     end else begin
-      held_valid <= held_push | (held_valid & ~wb_issue);
+      coef_rd_en_last <= coef_rd_en_next & ~coef_rd_keep_next;
+      cov_rd_en_last <= cov_rd_en_next & ~cov_rd_keep_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_push) begin
-      held_addr <= wb_addr;
-      held_coef <= wb_coef;
-      held_cov <= wb_cov;
-    end
+    coef_rd_addr_last <= coef_rd_addr_next;
+    cov_rd_addr_last <= cov_rd_addr_next;
   end
 
+  // WRITE-BACK
+  logic wb_issue;
+
+  assign wb_issue = wb_valid;
+
   // FILL
-  logic fill_collides;
   logic fill_issue;
 
-  assign fill_collides = (fill_coef & coef_rd_en_next & (coef_rd_addr_next == fill_addr))
-                       | (cov_rd_en_next & (cov_rd_addr_next == fill_addr));
-  assign fill_hold = fill_valid & (wb_pending | fill_collides);
+  assign fill_hold = fill_valid & wb_valid;
   assign fill_issue = fill_valid & ~fill_hold;
 
   // REGISTER ACCESS
@@ -118,10 +107,40 @@ module colcal_memport (
   logic [31:0] coef_rdata_q;
   logic [31:0] cov_rdata_q;
 
-  assign acc_collides = acc_write & (acc_cov ? (cov_rd_en_next & (cov_rd_addr_next == acc_addr))
-                                             : (coef_rd_en_next & (coef_rd_addr_next == acc_addr)));
+  logic acc_meets;
+  logic acc_repeats;
+  logic acc_waiting;
+  logic [10:0] acc_wait;
+
+  assign acc_meets = acc_cov ? meets(cov_rd_en_next, cov_rd_addr_next, acc_addr)
+                             : meets(coef_rd_en_next, coef_rd_addr_next, acc_addr);
+  assign acc_repeats = acc_cov ? meets(cov_rd_en_last, cov_rd_addr_last, acc_addr)
+                               : meets(coef_rd_en_last, coef_rd_addr_last, acc_addr);
+  assign acc_collides = acc_write & acc_meets & ~acc_repeats;
   assign acc_busy = acc_issued | acc_taken | acc_done;
-  assign acc_issue = acc_valid & ~acc_busy & ~wb_pending & ~fill_valid & ~acc_collides;
+  assign acc_issue = acc_valid & ~acc_busy & ~wb_valid & ~fill_valid & ~acc_collides;
+  assign acc_waiting = acc_valid & ~acc_busy & ~acc_issue;
+
+  // Write-backs can fill every cycle for as long as the lane is served and streams. An access that
+  // has waited 1,024 cycles stops the lane's pixels from being taken for updates, so the write-backs
+  // in flight drain and the access is taken within the engine's length after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_wait <= '0;
+      acc_starved <= 1'b0;
+    end else begin
+      acc_wait <= acc_waiting ? acc_wait + {10'd0, ~acc_wait[10]} : '0;
+      acc_starved <= acc_waiting & acc_wait[10];
+    end
+  end
+
+  // READ KEPT OR FORWARDED
+  assign coef_rd_keep_next = acc_issue & acc_write & ~acc_cov & acc_meets;
+  assign cov_rd_keep_next = acc_issue & acc_write & acc_cov & acc_meets;
+  assign coef_rd_forward_next = (wb_issue & meets(coef_rd_en_next, coef_rd_addr_next, wb_addr))
+                              | (fill_issue & fill_coef & meets(coef_rd_en_next, coef_rd_addr_next, fill_addr));
+  assign cov_rd_forward_next = (wb_issue & meets(cov_rd_en_next, cov_rd_addr_next, wb_addr))
+                             | (fill_issue & meets(cov_rd_en_next, cov_rd_addr_next, fill_addr));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,8 +195,8 @@ module colcal_memport (
     if (wb_issue) begin
       coef_web <= 1'b0;
       coef_wmask <= 4'hF;
-      coef_addr <= wb_next_addr;
-      coef_din <= wb_next_coef;
+      coef_addr <= wb_addr;
+      coef_din <= wb_coef;
     end else if (fill_issue && fill_coef) begin
       coef_web <= 1'b0;
       coef_wmask <= 4'hF;
@@ -195,8 +214,8 @@ module colcal_memport (
     if (wb_issue) begin
       cov_web <= 1'b0;
       cov_wmask <= 4'hF;
-      cov_addr <= wb_next_addr;
-      cov_din <= wb_next_cov;
+      cov_addr <= wb_addr;
+      cov_din <= wb_cov;
     end else if (fill_issue) begin
       cov_web <= 1'b0;
       cov_wmask <= 4'hF;

@@ -7,6 +7,8 @@ module colcal_sram (
   // PORT 1, READ ONLY
   input  logic        rd_en_next,
   input  logic [8:0]  rd_addr_next,
+  input  logic        rd_keep_next,
+  input  logic        rd_forward_next,
   output logic [31:0] rd_data,
 
   // PORT 0, FROM THE STAGING REGISTERS
@@ -19,19 +21,39 @@ module colcal_sram (
 );
 
   logic        rd_en_q;                  // beside the macro's csb1 pin
+  logic        rd_skip_q;
+  logic        rd_forward_q;
   logic [8:0]  rd_addr_q;                // beside the macro's addr1 pins
   logic        rd_taken_q;
+  logic        forward_taken_q;
+  logic [31:0] forward_word_q;
   logic [31:0] rd_data_q;                // at the dout1 face
   logic [31:0] dout1;
 
   // READ ADDRESS
+  // A read that meets a port-0 write of its address is not made at the macro. For a forwarded
+  // read the capture register takes the written word, and for a kept one it keeps the word it
+  // holds, which the arbiter has seen is the same address read in the cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en_q <= 1'b0;
+      rd_skip_q <= 1'b0;
+      rd_forward_q <= 1'b0;
       rd_taken_q <= 1'b0;
+      forward_taken_q <= 1'b0;
     end else begin
       rd_en_q <= rd_en_next;
-      rd_taken_q <= rd_en_q;
+      rd_skip_q <= rd_keep_next | rd_forward_next;
+      rd_forward_q <= rd_forward_next;
+      rd_taken_q <= rd_en_q & ~rd_skip_q;
+      forward_taken_q <= rd_forward_q;
+    end
+  end
+
+  // The staging register holds the written word only until the edge on which the macro takes it.
+  always_ff @(posedge clk) begin
+    if (rd_forward_q) begin
+      forward_word_q <= p0_din;
     end
   end
 
@@ -52,7 +74,7 @@ module colcal_sram (
     .din0   (p0_din),
     .dout0  (p0_dout),
     .clk1   (clk),
-    .csb1   (~rd_en_q | test_mode),
+    .csb1   (~rd_en_q | rd_skip_q | test_mode),
     .addr1  (rd_addr_q),
     .dout1  (dout1)
   );
@@ -61,7 +83,9 @@ module colcal_sram (
   // Read data is valid from the falling edge after the macro takes the address until just
   // after the next rising edge, so the capture register loads on exactly that rising edge.
   always_ff @(posedge clk) begin
-    if (rd_taken_q) begin
+    if (forward_taken_q) begin
+      rd_data_q <= forward_word_q;
+    end else if (rd_taken_q) begin
       rd_data_q <= dout1;
     end
   end
