@@ -605,8 +605,6 @@ Known limitations
 
 - Every SRAM figure and every Liberty model of the block is an estimate from
   the macro's typical-only model, derated by 10%.
-- ``make views`` writes the functional mode's SDC only. The shift mode is
-  given by its constraint file.
 - Revision B's views are written by ``make revb-views`` with the same rules
   as revision A's; only its LEF abstract is compared with revision A's
   (``make lef-compare``), and the contents of the other views were not read.

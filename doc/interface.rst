@@ -164,7 +164,8 @@ Pixel ports
 
 A lane takes one pixel per cycle when ``pix_valid[k]`` is high and returns it
 corrected on ``out_*`` exactly 8 cycles later, with the same
-``line_start`` and ``die_start`` flags. ``ref_data[12k+11:12k]`` and
+``line_start`` and ``die_start`` flags. A die start without a line start
+leaves with ``out_die_start`` at 0. ``ref_data[12k+11:12k]`` and
 ``ref_valid[k]`` in that same output cycle carry the reference pixel of the
 same position. A lane outputs nothing until ``CTRL.RUN[k]`` is set and a valid
 line start has arrived; malformed lines are handled as in the specification
@@ -175,7 +176,9 @@ AXI4-Lite
 
 One transaction at a time: the slave takes a write (address and data, in
 either order or together) or a read, answers it, and only then takes the next.
-When a write and a read are both offered while idle, the write goes first.
+While idle, the slave takes a read only when neither ``AWVALID`` nor
+``WVALID`` is high and it holds no half of a write, so a write offered in the
+same cycle as a read, or earlier, goes first.
 Byte strobes apply to registers and memories. Addresses are byte addresses;
 bits 1:0 are ignored.
 
@@ -187,9 +190,10 @@ bits 1:0 are ignored.
    * - OKAY (0)
      - normal
    * - SLVERR (2)
-     - core register or memory access while the core is in reset; a refused
-       memory access, fill or ``CTRL`` write (specification, section
-       "Memories")
+     - access to a core register, a memory or a reserved address inside a
+       register block while the core is in reset (only ``ID`` is served
+       then); a refused memory access, fill or ``CTRL`` write
+       (specification, section "Memories")
    * - DECERR (3)
      - address that maps to nothing
 
@@ -241,7 +245,9 @@ a core reset.
      - 0
      - same bits, each an ordinary read-write bit (bit 2 holds a written 1
        although ``DEFECT`` stays 0); ``irq`` is high while any bit is set
-       in both ``IRQ_STATUS`` and ``IRQ_ENABLE``
+       in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows them 2 or 3
+       ``core_clk`` cycles later because the level is registered once on
+       each clock
    * - 0x0014
      - ``FILL``
      - RW
@@ -443,6 +449,10 @@ Outcomes where requests meet
        whole register, whatever its strobes
    * - interrupt event in the cycle of its W1C write
      - the event wins and the bit stays set
+   * - ``XC``, ``QC``, a window, ``GLIM``, ``OLIM``, ``LAMBDA``, ``MU`` or
+       ``CEIL`` written while pixels or updates are in flight
+     - a pixel or update in flight may take the old or the new value at each
+       stage that reads it (``XC`` is read at L3 and again at E0)
    * - ``CYCLES`` and ``WB_COUNT`` at 2^32 - 1
      - they wrap
    * - ``axi_rst_n`` while the core executes a bridge access

@@ -35,7 +35,8 @@ After power-up software does the following:
 4. Issues a fill of the ``cov`` memories with the initial covariance P0.
 5. Sets ``CTRL.RUN`` for every lane. Each lane starts correcting at its next
    line start.
-6. Sets ``CTRL.UPD_EN``. Updates begin at the next die start.
+6. Sets ``CTRL.UPD_EN``. Each lane's updates begin once it is armed (section
+   "Update conditions"), at once if it already is.
 
 While the wafer is scanned the lanes correct every pixel with a fixed latency
 of 8 cycles, and the engine updates one column of the served lane per cycle
@@ -77,9 +78,9 @@ Malformed input is handled as follows.
      - dropped, no count
 
 A lane runs once ``CTRL.RUN[k]`` is set and a valid line start arrives; that
-pixel is the first one corrected. A short line is not counted on the first line
-after a lane starts. A die start arms the lane, and the die-start pixel itself
-can already update its column. Clearing ``CTRL.RUN[k]`` stops the lane at
+pixel is the first one corrected. The line start that starts a lane is never
+counted as a short line. A die start arms the lane, and the die-start pixel
+itself can already update its column. Clearing ``CTRL.RUN[k]`` stops the lane at
 once for new input, and pixels already inside the pipeline leave normally.
 ``core_rst_n`` clears ``CTRL.RUN``, so after a core reset no lane produces
 output until software has restored the settings and set the bit again.
@@ -332,6 +333,9 @@ Guards
      - no update (see above)
      - ``GUARD0.CLIP``
 
+In ``GLIM`` and ``OLIM``, ``MIN`` must not exceed ``MAX``. Otherwise the
+limited value is free.
+
 The covariance hold keeps offset tracking alive over flat windows. With x equal
 to the pivot nothing excites p11, which winds up past the ceiling; without the
 hold, p22 would then fall like 1/n and offset drift would be corrected ever
@@ -404,7 +408,10 @@ The format holds only while P is not close to singular. The correlation
 p12 / sqrt(p11 p22) must stay within about +/-0.7, so the lane's pivot must
 lie within about one standard deviation of the spread of x from its mean.
 Beyond that the quantised P can become indefinite, the s clamp starts to act
-and the fit fails (see "Model runs").
+and the fit fails (see "Model runs"). For the same reason, and whatever the
+pivot, the diagonal elements of a fill's covariance must not exceed 64 (code
+0x680). From a wider P0 the first update of a column leaves P nearly
+singular, and its packed word can turn indefinite for good.
 
 Engine pipeline
 ---------------
@@ -423,8 +430,9 @@ reference registers (E0 at t+9 for a pixel presented in cycle t):
    * - intake (t+8)
      - the served lane's L7 data selected and registered
    * - E0
-     - ``ref_*`` registers near the east pins, with no logic ahead; x - XC;
-       the served lane's ``cov`` word
+     - ``ref_*`` registers near the east pins, with no logic ahead; the
+       offset-mode bit from ``CTRL.OFS_ONLY`` of the lane; x - XC, or 0 in
+       offset-only mode; the served lane's ``cov`` word
    * - E1
      - integer residual 32 y - S32, clip rule, u1, covariance unpack, ceiling
        compare
@@ -515,7 +523,8 @@ Port 0 is shared by three users, each macro through its lane's
 
 A fill writes ``FILL_COV`` to every column of every ``cov`` macro and, when
 ``FILL.COEF`` is set, ``FILL_COEF`` to every ``coef`` macro, at one column per
-cycle in all lanes at once, so it takes 512 cycles plus any held cycles. It
+cycle in all lanes at once, from column 0 upward, so it takes 512 cycles plus
+any held cycles. It
 sets ``IRQ_STATUS.FILL`` when done.
 
 Memories keep their contents through either reset, and are deselected in test
@@ -1238,7 +1247,8 @@ a column's residual close to its noise only if the fill's covariance is in
 proportion to the error of the fill's coefficients. With a small covariance a
 column that starts 100 DN off keeps most of that error after two updates and
 can still be marked later. Software should therefore fill with a covariance
-that matches how well it knows the coefficients, or leave ``SKIP_MULT.EN``
+that matches how well it knows the coefficients, within the bound of 64 on
+each diagonal element (section "Covariance word"), or leave ``SKIP_MULT.EN``
 clear until ``MEAN_ABS`` and the columns have settled.
 
 Skip field
