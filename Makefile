@@ -206,8 +206,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_REVB_OUT ?= build/signoff/colcal_revb
 BUILD_REVB ?= build/revb
 
-REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival-final check-floorplan-final views
-REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utilization revb-clock-arrival-final \
+REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival-final sram-pin-slew-final check-floorplan-final views
+REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utilization revb-clock-arrival-final revb-sram-pin-slew-final \
   revb-check-floorplan-final revb-views revb-compare lef-compare
 
 signoff: $(REVA_SIGNOFF) $(REVB_SIGNOFF)
@@ -221,6 +221,8 @@ scan-shift: $(BUILD)/final.v
 utilization: $(BUILD)/final.odb
 clock-arrival-final: $(BUILD)/final.odb signoff-command
 revb-clock-arrival-final: $(BUILD_REVB)/final.odb revb-signoff-command
+sram-pin-slew-final: $(BUILD)/final.odb signoff-command
+revb-sram-pin-slew-final: $(BUILD_REVB)/final.odb revb-signoff-command
 endif
 
 signoff-command: $(BUILD)/final.odb $(BUILD)/final.gds
@@ -264,9 +266,15 @@ revb-clock-arrival-final:
 revb-check-floorplan-final: $(BUILD_REVB)/final.odb
 	$(call check_floorplan_final,$(BUILD_REVB))
 
+# SRAM address and mask pin slew on the sign-off command's extraction, so it runs after that command.
+sram-pin-slew-final:
+	$(MAKE) sram-pin-slew DB=$(BUILD)/final.odb SLEW_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/parasitics
+revb-sram-pin-slew-final:
+	$(MAKE) sram-pin-slew DB=$(BUILD_REVB)/final.odb SLEW_SPEF_DIR=$(abspath $(SIGNOFF_REVB_OUT))/parasitics PHYS_REPORTS=$(BUILD_REVB)/reports
+
 revb-compare: $(BUILD)/final.odb $(BUILD_REVB)/final.odb
 	$(MAKE) compare-revisions REVB_DB=$(BUILD_REVB)/final.odb
 
-.PHONY: signoff signoff-command clock-arrival-final check-floorplan-final check-chains-bad $(REVB_SIGNOFF)
+.PHONY: signoff signoff-command clock-arrival-final sram-pin-slew-final check-floorplan-final check-chains-bad $(REVB_SIGNOFF)
 
 include mk/views.mk mk/physical.mk mk/verify.mk mk/eco.mk mk/revb.mk

@@ -595,10 +595,14 @@ the register's hold time. ``make clock-arrival`` checks this at every corner
 on the block's own tree, and the parent's timing cannot see it.
 
 The kit's Liberty limits the SRAM address and mask pins to a 40 ps
-transition, which no sky130hd cell meets. The flow's run-time copy of that
-Liberty drops the limit, and the pins are held to the SDC's 1.0 ns maximum
-transition, with the read-address registers placed beside ``addr1``. This is
-a written exception of the sign-off configuration.
+transition, which no sky130hd cell meets, and its constraint tables for those
+pins end at 40 ps. The block holds them to 0.5 ns, the Liberty's default for
+the macro's other inputs. The flow's run-time copy of the Liberty carries
+0.5 ns in place of 40 ps, and ``make sram-pin-slew`` reads these pins on the
+sign-off extraction at every corner. The STA takes no pin-level
+``set_max_transition``, so the SDC of the views holds them only to the
+design's 1.0 ns, and the sign-off configuration lists the 40 ps as a written
+exception.
 
 Known limitations
 =================
@@ -638,8 +642,9 @@ Known limitations
   standard deviation of the spread of its raw levels (specification, section
   "Covariance word").
 - The model's results match the hardware only for lines of at least 64
-  pixels. A line of one pixel can make a port-1 read undefined (interface
-  description, section "Outcomes where requests meet").
+  pixels, and only while no AXI read of a lane's memories waits 1,024 cycles,
+  after which the hardware takes none of that lane's pixels for updates
+  until the read is taken (specification, section "Memories").
 
 Revisions A and B
 =================

@@ -462,14 +462,18 @@ Outcomes where requests meet
    * - ``core_rst_n`` while an access waits for the core
      - the slave answers SLVERR; a memory write that had already reached its
        port-0 arbiter may still be written
-   * - AXI write to a ``coef`` word in the cycle that the lane reads it
-     - the lane's read returns the old word; the new word is used from the
-       next read of that column
-   * - engine write-back held by a same-address port-1 read, and a second
-       write-back to that lane in the next cycle
-     - the held write-back is written first and the read in that cycle is
-       undefined; this needs a line of one pixel, and the model claims exact
-       results only for lines of 64 pixels or more
+   * - AXI write to a ``coef`` or ``cov`` word in the cycle that port 1
+       reads it
+     - the write waits one cycle, and goes in the next even if port 1 reads
+       the word again; both reads return the old word, later reads the new
+       one, and the write is answered as any other
+   * - engine write-back or fill in the cycle that port 1 reads its word
+     - the read returns the written word
+   * - AXI read of a memory while the engine writes back to that lane on
+       every cycle
+     - the read waits for a cycle without a write-back; after 1,024 cycles
+       of waiting the lane's pixels make no updates until it is taken, so
+       it is taken within 1,060 ``core_clk`` cycles
 
 Revision B
 ==========
@@ -604,9 +608,6 @@ Outcomes where requests meet
        engine holds an update
      - refused with SLVERR, memory unchanged, as in revision A; an AXI write
        and an engine write-back of one word therefore never meet
-   * - AXI write of a coefficient word accepted while a held write-back of
-       that word waits at port 0
-     - the write-back is written first and the AXI word stands
    * - ``SKIP_MULT`` written while updates run
      - the new value acts on every update decided at E2 after the write takes
        effect; updates past E2 keep their decision
@@ -621,5 +622,5 @@ Outcomes where requests meet
      - the event wins and the bit stays set
    * - the lane's port-1 read of a coefficient word in the cycle of its
        write-back
-     - as in revision A: the write-back waits one cycle and the lane reads
-       the old word; a skipped update's write-back waits the same way
+     - as in revision A, the lane reads the written word with its new skip
+       field, for a skipped update too

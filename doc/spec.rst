@@ -203,6 +203,8 @@ hold:
 - the pixel is qualified;
 - ``ref_valid[k]`` is high in cycle t+8, with the reference pixel y on
   ``ref_data[12k+11:12k]``;
+- no AXI read of lane k's memories has waited 1,024 cycles for port 0
+  (section "Memories");
 - the sum was not clipped, x is neither 0 nor 4,095, and y is neither 0 nor
   4,095 (design review L5).
 
@@ -456,9 +458,12 @@ reference registers (E0 at t+9 for a pixel presented in cycle t):
 ``fmul`` takes two stages, ``fadd`` three and ``frecip`` five. The write-back
 register is loaded at t+39 for every update, so the engine runs 30 stages
 behind E0. The engine's clock gate is enabled while any stage holds an update.
-A column of a lane is updated at most once in four lines (2,048 cycles), far
-more than the pipeline length, so write-back needs no bypass. An update made in
-line L is used by the lane from line L+1 on.
+A write-back reaches its macro in the cycle in which the lane reads the column
+of the pixel presented 38 cycles after the update's own, and a read in the
+cycle of the write-back returns the written word (section "Memories"). In
+lines of 38 pixels or more an update made in line L is therefore used by the
+lane from line L+1 on, and in shorter lines from the first read of its column
+at or after its write-back.
 
 Memories
 ========
@@ -506,10 +511,17 @@ Port 0 is shared by three users, each macro through its lane's
    * - meeting
      - outcome
    * - engine write-back and an AXI read in the same cycle
-     - the write-back goes first; the AXI read waits for the first free cycle
-       (at most one line, 512 cycles)
-   * - port-0 write and port-1 read of the same address in the same cycle
-     - the write is held one cycle; the read returns the old word
+     - the write-back goes first and the AXI read waits for a cycle without
+       one; once it has waited 1,024 cycles the lane's pixels are not taken
+       for updates until it is taken, so it is taken within 1,060 cycles
+   * - write-back or fill and a port-1 read of the same address in the same
+       cycle
+     - the write goes; the macro's read is not made and the read returns the
+       written word
+   * - AXI write and a port-1 read of the same address in the same cycle
+     - the write waits one cycle and the read returns the old word; if port 1
+       reads that address again in the next cycle, the write goes and that
+       read also returns the old word, without reading the macro
    * - AXI write to a memory while ``CTRL.UPD_EN`` is set, the engine holds
        an update, or a fill runs
      - refused with SLVERR, memory unchanged
@@ -523,8 +535,7 @@ Port 0 is shared by three users, each macro through its lane's
 
 A fill writes ``FILL_COV`` to every column of every ``cov`` macro and, when
 ``FILL.COEF`` is set, ``FILL_COEF`` to every ``coef`` macro, at one column per
-cycle in all lanes at once, from column 0 upward, so it takes 512 cycles plus
-any held cycles. It
+cycle in all lanes at once, from column 0 upward, so it takes 512 cycles. It
 sets ``IRQ_STATUS.FILL`` when done.
 
 Memories keep their contents through either reset, and are deselected in test
@@ -1412,9 +1423,11 @@ coefficient macro, and the covariance word stays as it is. The coefficient
 macro is written at every write-back, as before. Both enables leave the engine
 from registers loaded at t+39 from a bit decided at E3, so the only logic
 added between the engine and the eight macros is one AND gate in each arbiter,
-ahead of the covariance chip-select staging register. A held write-back keeps
-its covariance enable. A write-back still waits one cycle for a same-address
-port-1 read of either macro, whether or not it writes the covariance macro.
+ahead of the covariance chip-select staging register, and one on its
+forwarding of the covariance read. A write-back returns its written word to a
+same-address port-1 read of each macro that it writes. A skipped update leaves
+the covariance macro alone, so a covariance read of that column in the same
+cycle reads the macro.
 
 The rule adds no latency. The decision's inputs are taken at t+11 and the
 skip bit is registered at t+12. The words are written from the write-back

@@ -10,7 +10,7 @@ UTILIZATION_BAD ?= tests/cases/utilization_bad.tcl
 ARRIVAL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PHYS_RUN = $(OPENROAD) -no_init -exit
 
-.PHONY: clock-arrival clock-arrival-bad utilization utilization-bad outline outline-bad clock-picture
+.PHONY: clock-arrival clock-arrival-bad sram-pin-slew sram-pin-slew-bad crossing-skew utilization utilization-bad outline outline-bad clock-picture
 
 # DATABASES
 # Each check has its own database; DB= on the command line replaces it.
@@ -42,6 +42,45 @@ clock-arrival-bad:
 	  { echo "clock_arrival failed, but not on the missing tree"; tail -5 $(PHYS_BAD)/clock_arrival.log; exit 1; }
 	@grep -E '^FAIL tree' $(PHYS_BAD)/clock_arrival.log
 	@echo "clock_arrival fails on the database with ideal clocks as it should"
+
+# SRAM ADDRESS AND MASK PIN SLEW
+# The bound of 0.5 ns on these pins is the flow's, from its run-time Liberty copy, and this STA can't
+# state it in the constraints, so each corner's extraction is read here. SLEW_SPEF_DIR names the
+# sign-off command's folder of SPEF by corner.
+sram-pin-slew sram-pin-slew-bad: DB = $(BUILD)/final.odb
+SLEW_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/parasitics
+sram-pin-slew:
+	@test -f $(DB) || { echo "sram-pin-slew: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_REPORTS)
+	@failed=0; for corner in $(ARRIVAL_CORNERS); do \
+	  log=$(PHYS_REPORTS)/sram_pin_slew_$$corner.log; \
+	  DB=$(DB) CORNER=$$corner SPEF_DIR=$(SLEW_SPEF_DIR) REPORTS=$(PHYS_REPORTS) $(PHYS_RUN) scripts/sram_pin_slew.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(pins|SRAM PIN SLEW)' $$log || { tail -5 $$log; failed=1; }; \
+	done; exit $$failed
+
+# The check must fail on the same pins held to 50 ps.
+sram-pin-slew-bad:
+	@test -f $(DB) || { echo "sram-pin-slew-bad: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_BAD)
+	@if SLEW_LIMIT=0.05 DB=$(DB) CORNER=ss_100C_1v60 SPEF_DIR=$(SLEW_SPEF_DIR) REPORTS=$(PHYS_BAD) $(PHYS_RUN) scripts/sram_pin_slew.tcl \
+	  > $(PHYS_BAD)/sram_pin_slew.log 2>&1; then echo "sram_pin_slew passed pins held to 50 ps"; exit 1; fi
+	@grep -q '^SRAM PIN SLEW FAIL' $(PHYS_BAD)/sram_pin_slew.log || \
+	  { echo "sram_pin_slew failed, but not on the pins"; tail -5 $(PHYS_BAD)/sram_pin_slew.log; exit 1; }
+	@grep -E '^(pins|SRAM PIN SLEW)' $(PHYS_BAD)/sram_pin_slew.log
+	@echo "sram_pin_slew fails on pins held to 50 ps as it should"
+
+# CLOCK PIN SKEW OF THE CROSSINGS
+# How far the two clock pins may move apart, each way, before a path between the clocks fails, on
+# the sign-off command's extraction. The integration notes give these figures.
+crossing-skew: DB = $(BUILD)/final.odb
+crossing-skew:
+	@test -f $(DB) || { echo "crossing-skew: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_REPORTS)
+	@failed=0; for corner in $(ARRIVAL_CORNERS); do \
+	  log=$(PHYS_REPORTS)/crossing_skew_$$corner.log; \
+	  DB=$(DB) CORNER=$$corner SPEF_DIR=$(SLEW_SPEF_DIR) REPORTS=$(PHYS_REPORTS) $(PHYS_RUN) scripts/crossing_skew.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^axi_clk may' $$log || { tail -5 $$log; failed=1; }; \
+	done; exit $$failed
 
 # CLOCK PICTURE
 clock-picture: PNG = $(BUILD)/clock_tree.png

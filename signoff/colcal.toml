@@ -28,7 +28,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 [[timing.macro_pin]]
 name = ["u_coef*.u_macro/addr0*", "u_coef*.u_macro/addr1*", "u_coef*.u_macro/wmask0*",
         "u_cov*.u_macro/addr0*", "u_cov*.u_macro/addr1*", "u_cov*.u_macro/wmask0*"]
-reason = "the SRAM Liberty limits its address and mask pins to a 40 ps transition, which no sky130hd cell meets; the pins are held to the SDC's max transition, with the read-address registers placed beside addr1"
+reason = "the SRAM Liberty limits its address and mask pins to a 40 ps transition, which no sky130hd cell meets"
 
 [[inserted]]
 hold = { scan_en = 0 }
