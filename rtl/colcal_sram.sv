@@ -26,14 +26,16 @@ module colcal_sram (
   logic [8:0]  rd_addr_q;                // beside the macro's addr1 pins
   logic        rd_taken_q;
   logic        forward_taken_q;
+  logic        forward_select_q;
   logic [31:0] forward_word_q;
+  logic [31:0] forward_data_q;
   logic [31:0] rd_data_q;                // at the dout1 face
   logic [31:0] dout1;
 
   // READ ADDRESS
-  // A read that meets a port-0 write of its address is not made at the macro. For a forwarded
-  // read the capture register takes the written word, and for a kept one it keeps the word it
-  // holds, which the arbiter has seen is the same address read in the cycle before.
+  // A read that meets a port-0 write of its address is not made at the macro. A forwarded read
+  // returns the written word, and a kept one returns the word of the read before, which the
+  // arbiter has seen is the same address.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en_q <= 1'b0;
@@ -41,19 +43,25 @@ module colcal_sram (
       rd_forward_q <= 1'b0;
       rd_taken_q <= 1'b0;
       forward_taken_q <= 1'b0;
+      forward_select_q <= 1'b0;
     end else begin
       rd_en_q <= rd_en_next;
       rd_skip_q <= rd_keep_next | rd_forward_next;
       rd_forward_q <= rd_forward_next;
       rd_taken_q <= rd_en_q & ~rd_skip_q;
       forward_taken_q <= rd_forward_q;
+      forward_select_q <= forward_taken_q | (forward_select_q & ~rd_taken_q);
     end
   end
 
+  // FORWARDED WORD
   // The staging register holds the written word only until the edge on which the macro takes it.
   always_ff @(posedge clk) begin
     if (rd_forward_q) begin
       forward_word_q <= p0_din;
+    end
+    if (forward_taken_q) begin
+      forward_data_q <= forward_word_q;
     end
   end
 
@@ -83,13 +91,11 @@ module colcal_sram (
   // Read data is valid from the falling edge after the macro takes the address until just
   // after the next rising edge, so the capture register loads on exactly that rising edge.
   always_ff @(posedge clk) begin
-    if (forward_taken_q) begin
-      rd_data_q <= forward_word_q;
-    end else if (rd_taken_q) begin
+    if (rd_taken_q) begin
       rd_data_q <= dout1;
     end
   end
 
-  assign rd_data = rd_data_q;
+  assign rd_data = forward_select_q ? forward_data_q : rd_data_q;
 
 endmodule
