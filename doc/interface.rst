@@ -458,7 +458,9 @@ Outcomes where requests meet
    * - ``axi_rst_n`` while the core executes a bridge access
      - the access completes inside the core (a write takes effect) and its
        response is dropped; the slave starts no new access until the core
-       has dropped its acknowledge
+       has dropped its acknowledge, so the first access after the reset can
+       wait as long as a memory read still in the core (up to 1,070
+       ``core_clk`` cycles)
    * - ``core_rst_n`` while an access waits for the core
      - the slave answers SLVERR; a memory write that had already reached its
        port-0 arbiter may still be written
@@ -473,7 +475,8 @@ Outcomes where requests meet
        every cycle
      - the read waits for a cycle without a write-back; after 1,024 cycles
        of waiting the lane's pixels make no updates until it is taken, so
-       it is taken within 1,060 ``core_clk`` cycles
+       ``RVALID`` comes within 1,070 ``core_clk`` cycles of the address
+       handshake, against 12 with no write-back
 
 Revision B
 ==========
@@ -598,8 +601,8 @@ Outcomes where requests meet
      - outcome
    * - AXI read of a coefficient word and the engine's write-back of that
        word at port 0 in the same cycle
-     - the write-back goes first and the read returns the written word, with
-       its new skip field
+     - the write-back goes first and the read returns the word as last
+       written before the read is taken, with its skip field
    * - AXI read that the macro has taken before the engine's write-back of
        that word
      - the read returns the word before the write-back; a read never returns

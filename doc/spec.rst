@@ -203,8 +203,8 @@ hold:
 - the pixel is qualified;
 - ``ref_valid[k]`` is high in cycle t+8, with the reference pixel y on
   ``ref_data[12k+11:12k]``;
-- no AXI read of lane k's memories has waited 1,024 cycles for port 0
-  (section "Memories");
+- no AXI read of lane k's memories had waited 1,024 cycles for port 0 when
+  the pixel reached the engine's intake at t+8 (section "Memories");
 - the sum was not clipped, x is neither 0 nor 4,095, and y is neither 0 nor
   4,095 (design review L5).
 
@@ -458,12 +458,15 @@ reference registers (E0 at t+9 for a pixel presented in cycle t):
 ``fmul`` takes two stages, ``fadd`` three and ``frecip`` five. The write-back
 register is loaded at t+39 for every update, so the engine runs 30 stages
 behind E0. The engine's clock gate is enabled while any stage holds an update.
-A write-back reaches its macro in the cycle in which the lane reads the column
-of the pixel presented 38 cycles after the update's own, and a read in the
-cycle of the write-back returns the written word (section "Memories"). In
-lines of 38 pixels or more an update made in line L is therefore used by the
-lane from line L+1 on, and in shorter lines from the first read of its column
-at or after its write-back.
+A write-back reaches its macros at t+41. The lane's coefficient read of a
+pixel presented at t+38 and the engine's covariance read of one presented at
+t+34 reach them in the same cycle, and a read in the cycle of the write-back
+returns the written word (section "Memories"). In lines of 38 pixels or more
+an update made in line L is therefore used from line L+1 on. In lines of 34
+to 37 pixels the next update of the column takes the new covariance word with
+the old coefficients, and in shorter lines both words are old, so an update
+of the line before is lost from its step. The model claims exact results
+only for lines of 64 pixels or more.
 
 Memories
 ========
@@ -513,7 +516,7 @@ Port 0 is shared by three users, each macro through its lane's
    * - engine write-back and an AXI read in the same cycle
      - the write-back goes first and the AXI read waits for a cycle without
        one; once it has waited 1,024 cycles the lane's pixels are not taken
-       for updates until it is taken, so it is taken within 1,060 cycles
+       for updates until it is taken, so it waits at most 1,060 cycles
    * - write-back or fill and a port-1 read of the same address in the same
        cycle
      - the write goes; the macro's read is not made and the read returns the
@@ -1313,7 +1316,7 @@ skipped and never marked. It shows in ``GUARD0.CLIP`` of its lane instead.
 
 Each decided update reads the skip field of the word that the lane read when
 the pixel arrived (t), and its own field is written from the write-back
-register loaded at t+39. A lane whose lines are 38 pixels or shorter can
+register loaded at t+39. A lane whose lines are 37 pixels or shorter can
 decide the same column again in one line of lane 0 that serves it, before
 that write, and the second update then starts from the old count and defect
 bit. The rule is exact only for longer lines, which the model's limit of 64

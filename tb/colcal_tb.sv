@@ -2458,6 +2458,494 @@ module colcal_tb;
     reg_write(A_CEIL, 32'h05FF_05FF);
   endtask
 
+  // RUN: COLLISIONS, PORT-0 WAITS
+
+  localparam logic [31:0] UNIT_P_WORD = 32'h7828_0500;     // P = diag(1, 1)
+
+  // Core cycles from the AR handshake to the R handshake: 1,100 for the core to take the read
+  // and the 12 that an idle read takes through the slave and the bridge.
+  localparam int READ_WAIT_BOUND = 1112;
+  localparam int WRITE_WAIT_BOUND = 64;                     // from the later of AW and W to B
+  localparam int FILL_WAIT_BOUND = COLUMNS + 32;            // from the FILL write's handshakes to irq
+  localparam int SERVED_GAP = 3000;                         // lane 0 idle after its second line
+
+  // The references lie within 20 DN of the pixel and x within 851 DN of the pivot, so a fit that
+  // follows them keeps g within 20 / 851 (2.4%) of unity and o within 20 DN of zero. The dither
+  // moves a step by less than one LSB, so ten updates add less than 0.2% and 0.4 DN. Gains are
+  // held to 246 Q1.13 steps (3%) and offsets to 768 steps of 1/32 DN (24 DN), and a corrected
+  // pixel to 0.03 * 851 + 24 + 0.5 < 51 DN of its input.
+  localparam int GAIN_TOLERANCE = 246;
+  localparam int OFFSET_TOLERANCE = 768;
+  localparam int PIXEL_TOLERANCE = 51;
+
+  // HANDSHAKE TIMES
+
+  longint ar_edge;                              // core edge of the latest AR handshake
+  longint aw_edge;
+  longint w_edge;
+  int read_wait;                                // core cycles from AR to R of the latest read
+  int write_wait;                               // from the later of AW and W to B of the latest write
+
+  // Each sample is taken ahead of core edge cycle + 1, which is the edge of the handshake.
+  initial begin
+    ar_edge = 0;
+    aw_edge = 0;
+    w_edge = 0;
+    read_wait = -1;
+    write_wait = -1;
+    forever begin
+      axi_sample();
+      if (s_axi_arvalid && s_axi_arready)
+        ar_edge = cycle + 1;
+      if (s_axi_awvalid && s_axi_awready)
+        aw_edge = cycle + 1;
+      if (s_axi_wvalid && s_axi_wready)
+        w_edge = cycle + 1;
+      if (s_axi_rvalid && s_axi_rready)
+        read_wait = int'(cycle + 1 - ar_edge);
+      if (s_axi_bvalid && s_axi_bready)
+        write_wait = int'(cycle + 1 - ((aw_edge > w_edge) ? aw_edge : w_edge));
+    end
+  end
+
+  // LANE 0 AND IRQ WATCHES
+
+  bit order_watch;                              // lane 0 goes once from order_before to order_after
+  logic [11:0] order_before;
+  logic [11:0] order_after;
+  int order_old;
+  int order_new;
+  bit fill_irq_watch;
+  longint fill_irq_cycle;                       // first core edge with irq high while watched
+  bit near_watch;                               // lane 0's outputs against its inputs
+  int near_inputs [$];
+  int near_misses;
+  int near_worst;
+
+  initial begin
+    order_watch = 0;
+    fill_irq_watch = 0;
+    near_watch = 0;
+  end
+
+  always @(negedge core_clk) begin
+    int x;
+    int distance;
+    if (order_watch && out_valid[0] === 1'b1) begin
+      if (out_data[11:0] === order_after) begin
+        order_new++;
+      end else if (out_data[11:0] === order_before) begin
+        order_old++;
+        if (order_new > 0)
+          fail($sformatf("lane 0 column 0 went back to the old coefficient word (out_data %0d) after %0d pixels of the new one", out_data[11:0], order_new));
+      end
+    end
+    if (fill_irq_watch && fill_irq_cycle < 0 && irq === 1'b1)
+      fill_irq_cycle = cycle;
+    if (near_watch && out_valid[0] === 1'b1 && near_inputs.size() > 0) begin
+      x = near_inputs.pop_front();
+      distance = int'(out_data[11:0]) - x;
+      if (distance < 0)
+        distance = -distance;
+      if (distance > near_worst)
+        near_worst = distance;
+      if (distance > PIXEL_TOLERANCE) begin
+        near_misses++;
+        if (near_misses <= 8)
+          $display("BENCH FAIL cycle %0d: lane 0 corrected %0d to %0d, %0d DN away", cycle, x, out_data[11:0], distance);
+      end
+    end
+  end
+
+  // TIMED ACCESSES
+
+  function automatic string memory_name(int macro);
+    return (macro < 4) ? $sformatf("coef_%0d", macro) : $sformatf("cov_%0d", macro - 4);
+  endfunction
+
+  task automatic timed_read(int macro, int column, output logic [31:0] data);
+    read_wait = -1;
+    reg_read(mem_addr(macro, column), data);
+    $display("collisions: read of %s column %0d answered %0d core cycles after its AR handshake (bound %0d)",
+             memory_name(macro), column, read_wait, READ_WAIT_BOUND);
+    if (read_wait < 0 || read_wait > READ_WAIT_BOUND)
+      fail($sformatf("read of %s column %0d answered %0d core cycles after its AR handshake, bound %0d",
+                     memory_name(macro), column, read_wait, READ_WAIT_BOUND));
+  endtask
+
+  task automatic timed_write(int macro, int column, logic [31:0] data);
+    write_wait = -1;
+    mem_write(macro, column, data);
+    $display("collisions: write of %s column %0d answered %0d core cycles after its AW and W handshakes (bound %0d)",
+             memory_name(macro), column, write_wait, WRITE_WAIT_BOUND);
+    if (write_wait < 0 || write_wait > WRITE_WAIT_BOUND)
+      fail($sformatf("write of %s column %0d answered %0d core cycles after its AW and W handshakes, bound %0d",
+                     memory_name(macro), column, write_wait, WRITE_WAIT_BOUND));
+  endtask
+
+  // A fill timed by irq, with IRQ_ENABLE.FILL set. A fill that misses the bound is still waited for.
+  task automatic timed_fill(logic [31:0] fill_value, logic [31:0] cov_word, logic [31:0] coef_word, string what);
+    longint start;
+    int took;
+    reg_write(A_FILL_COV, cov_word);
+    reg_write(A_FILL_COEF, coef_word);
+    reg_write(A_IRQ_STATUS, 32'h1);
+    fill_irq_cycle = -1;
+    fill_irq_watch = 1;
+    fill_pend_on = 1;
+    fill_pend_coef = fill_value[1];
+    reg_write(A_FILL, fill_value);
+    start = (aw_edge > w_edge) ? aw_edge : w_edge;
+    while (fill_irq_cycle < 0 && cycle <= start + FILL_WAIT_BOUND)
+      core_edge();
+    fill_irq_watch = 0;
+    took = int'(fill_irq_cycle - start);
+    if (fill_irq_cycle < 0) begin
+      fail($sformatf("%s: irq not raised within %0d core cycles of the FILL write", what, FILL_WAIT_BOUND));
+      wait_status(32'h2, 32'h0, 3000, {what, ": fill never finished"});
+    end else begin
+      $display("collisions: %s raised irq %0d core cycles after the FILL write's handshakes (bound %0d)", what, took, FILL_WAIT_BOUND);
+      if (took < COLUMNS)
+        fail($sformatf("%s: irq raised %0d core cycles after the FILL write, in less than one cycle per column", what, took));
+      reg_check(A_STATUS, 32'h0, 32'h2);
+    end
+    reg_check(A_IRQ_STATUS, 32'h1, 32'h1);
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++) begin
+        sh_cov[k][c] = cov_word;
+        sh_cov_known[k][c] = 1;
+        if (fill_value[1]) begin
+          sh_coef[k][c] = coef_word;
+          sh_coef_known[k][c] = 1;
+        end
+      end
+    fill_pend_on = 0;
+  endtask
+
+  // Stops the lanes and brings the generator back to its defaults, with window 0 alone enabled.
+  task automatic quiet_lanes();
+    stop_all_lanes();
+    while (script[0].size() > 0)
+      core_edge();
+    wait_drain();
+    reg_write(A_CTRL, 32'h0);
+    wait_engine_idle();
+    for (int k = 0; k < LANES; k++) begin
+      lane_data_unknown[k] = 0;
+      gen_pixel_mode[k] = 0;
+      gen_ref_on[k] = 1;
+      for (int c = 0; c < COLUMNS; c++) begin
+        x_force[k][c] = -1;
+        ref_force[k][c] = -1;
+      end
+      reg_write(lane_addr(k, L_UPDATES), 32'h0);
+    end
+    for (int w = 1; w < NUM_WINDOWS; w++)
+      reg_write(win_addr(w, W_EN), 32'h0);
+  endtask
+
+  task automatic window_everywhere();
+    reg_write(win_addr(0, W_COL), {5'h0, 11'd2047, 5'h0, 11'd0});
+    reg_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+    reg_write(win_addr(0, W_EN), 32'h1);
+  endtask
+
+  // RUN: COLLISIONS, AXI READS WHILE ONE LANE STAYS SERVED
+
+  // References within 2 DN of the pixel keep every updated word near unity gain and zero offset.
+  task automatic check_updated_coef(int k, int column, logic [31:0] data);
+    int gain;
+    int offset;
+    gain = int'(data[13:0]);
+    offset = int'($signed(data[26:14]));
+    if (data[31:27] != 5'h0 || gain < 8192 - 410 || gain > 8192 + 410 || offset < -256 || offset > 256)
+      fail($sformatf("coef_%0d column %0d reads %h, far from unity gain and zero offset", k, column, data));
+  endtask
+
+  task automatic check_updates_go_on(int k, string what);
+    logic [31:0] first;
+    logic [31:0] later;
+    reg_read(lane_addr(k, L_UPDATES), first);
+    wait_cycles(64);
+    reg_read(lane_addr(k, L_UPDATES), later);
+    if (later[15:0] <= first[15:0])
+      fail($sformatf("%s: UPDATES of lane %0d stays at %0d", what, k, later[15:0]));
+  endtask
+
+  task automatic test_served_reads();
+    logic [31:0] data;
+    int column;
+    longint stop_at;
+
+    quiet_lanes();
+    for (int k = 0; k < LANES; k++)
+      set_lane_settings(k, 12'd2048, 12'h0);
+    window_everywhere();
+    do_fill(1, UNIT_P_WORD, 32'h0000_2000);
+
+    // an idle read waits for the slave and the bridge alone
+    timed_read(1, 0, data);
+    if (data !== sh_coef[1][0])
+      fail($sformatf("coef_1 column 0 reads %h after the fill, expected %h", data, sh_coef[1][0]));
+    reg_write(A_CTRL, 32'h13);
+    lane_data_unknown[0] = 1;
+    lane_data_unknown[1] = 1;
+
+    // lane 0: a die line, a line that makes lane 1 the served lane, a long gap and one more line
+    core_edge();
+    for (int i = 0; i < 2 * COLUMNS; i++)
+      script[0].push_back(pixel_word(i % COLUMNS == 0, i == 0, 12'(urange(1, 4094))));
+    repeat (SERVED_GAP)
+      script[0].push_back(16'h0);
+    for (int c = 0; c < COLUMNS; c++)
+      script[0].push_back(pixel_word(c == 0, 1'b0, 12'(urange(1, 4094))));
+
+    // lane 1: a die start on every second line, every pixel updated while served
+    gen_column[1] = 0;
+    gen_line[1] = 0;
+    gen_lines_per_die[1] = 2;
+    gen_on[1] = 1;
+    while (script[0].size() > COLUMNS - 100 + SERVED_GAP + COLUMNS)
+      core_edge();
+    column = (gen_column[1] + COLUMNS - 40) % COLUMNS;
+    timed_read(1, column, data);
+    check_updated_coef(1, column, data);
+    check_updates_go_on(1, "after the read of coef_1");
+    timed_read(5, column, data);
+    check_updates_go_on(1, "after the read of cov_1");
+    while (script[0].size() > 0)
+      core_edge();
+    gen_on[1] = 0;
+
+    // lane 0 stays served: a die start on every line and every pixel updated
+    stop_at = cycle + 600 + 2 * (READ_WAIT_BOUND + 300);
+    gen_column[0] = 0;
+    gen_line[0] = 0;
+    gen_lines_per_die[0] = 1;
+    gen_on[0] = 1;
+    fork
+      begin
+        while (cycle < stop_at)
+          core_edge();
+        gen_on[0] = 0;
+      end
+    join_none
+    wait_cycles(600);
+    column = (gen_column[0] + COLUMNS - 40) % COLUMNS;
+    timed_read(0, column, data);
+    check_updated_coef(0, column, data);
+    check_updates_go_on(0, "after the read of coef_0");
+    timed_read(4, column, data);
+    check_updates_go_on(0, "after the read of cov_0");
+    while (gen_on[0])
+      core_edge();
+    wait_drain();
+    wait_engine_idle();
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < COLUMNS; c++) begin
+        sh_coef_known[k][c] = 0;
+        sh_cov_known[k][c] = 0;
+      end
+  endtask
+
+  // RUN: COLLISIONS, PORT-0 WRITES AGAINST A READ OF THE SAME COLUMN IN EVERY CYCLE
+
+  localparam logic [11:0] STEADY_PIXEL = 12'd3000;
+
+  // Lane 0 reads column 0 in every cycle: a line start on every pixel, and with die a die start
+  // too, so that lane 0 stays served and the engine reads cov_0 column 0 in every cycle as well.
+  task automatic stream_column_zero(int length, bit die);
+    core_edge();
+    for (int i = 0; i < length; i++)
+      script[0].push_back(pixel_word(1'b1, die, STEADY_PIXEL));
+  endtask
+
+  function automatic logic [11:0] steady_output(logic [31:0] coef);
+    logic [12:0] result;
+    result = correct_pixel(STEADY_PIXEL, coef, sh_xc[0], sh_qc[0]);
+    return result[11:0];
+  endfunction
+
+  task automatic watch_order(logic [31:0] old_word, logic [31:0] new_word);
+    order_before = steady_output(old_word);
+    order_after = steady_output(new_word);
+    order_old = 0;
+    order_new = 0;
+    order_watch = 1;
+  endtask
+
+  task automatic finish_stream(bit ordered, string what);
+    while (script[0].size() > 0)
+      core_edge();
+    wait_drain();
+    if (ordered) begin
+      order_watch = 0;
+      if (order_old == 0 || order_new == 0)
+        fail($sformatf("%s: lane 0 gave %0d pixels from the old word and %0d from the new one", what, order_old, order_new));
+    end
+  endtask
+
+  task automatic test_same_column_writes();
+    logic [31:0] new_word;
+    logic [31:0] fill_word;
+
+    quiet_lanes();
+    set_lane_settings(0, 12'd1000, 12'h0);
+    reg_write(win_addr(0, W_COL), {5'h0, 11'd0, 5'h0, 11'd0});
+    reg_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+    reg_write(win_addr(0, W_EN), 32'h1);
+    do_fill(1, P0_WORD, 32'h0000_2000);
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    reg_write(A_CTRL, 32'h1);
+
+    // coef_0 column 0 written while the lane reads it
+    new_word = {5'h0, 13'(40 * 32), 14'd6144};
+    stream_column_zero(400, 1'b0);
+    wait_cycles(100);
+    watch_order(sh_coef[0][0], new_word);
+    timed_write(0, 0, new_word);
+    mem_check(0, 0);
+    finish_stream(1, "AXI write of coef_0 column 0");
+
+    // fill of both memories while the lane reads column 0
+    fill_word = {5'h0, 13'(-40 * 32), 14'd10240};
+    stream_column_zero(1000, 1'b0);
+    wait_cycles(100);
+    watch_order(sh_coef[0][0], fill_word);
+    timed_fill(32'h3, urand(), fill_word, "fill of coef and cov");
+    finish_stream(1, "fill of coef and cov");
+    for (int macro = 0; macro < 2 * LANES; macro++) begin
+      mem_check(macro, 0);
+      mem_check(macro, 1);
+      mem_check(macro, urange(2, 510));
+      mem_check(macro, 511);
+    end
+
+    // cov_0 column 0 written, and cov filled, while the engine reads that column
+    stream_column_zero(400, 1'b1);
+    wait_cycles(100);
+    timed_write(4, 0, urand());
+    mem_check(4, 0);
+    finish_stream(0, "");
+    stream_column_zero(1000, 1'b1);
+    wait_cycles(100);
+    timed_fill(32'h1, urand(), sh_reg[A_FILL_COEF], "fill of cov");
+    finish_stream(0, "");
+    for (int macro = 0; macro < 2 * LANES; macro++) begin
+      mem_check(macro, 0);
+      mem_check(macro, urange(1, 511));
+    end
+
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    reg_write(A_IRQ_STATUS, 32'h3);
+    reg_write(A_CTRL, 32'h0);
+  endtask
+
+  // RUN: COLLISIONS, SERVED LINES OF 38 TO 64 PIXELS WITH UPDATES
+
+  task automatic test_short_served_lines();
+    int lengths [10];
+    int columns [$];
+    int references [$];
+    int x;
+    int misses;
+    int gain;
+    int offset;
+    int gain_low;
+    int gain_high;
+    int offset_low;
+    int offset_high;
+    logic [31:0] word;
+
+    quiet_lanes();
+    set_lane_settings(0, 12'd2048, 12'h0);
+    window_everywhere();
+    do_fill(1, UNIT_P_WORD, 32'h0000_2000);
+    reg_write(A_CTRL, 32'h11);
+    lane_data_unknown[0] = 1;
+
+    // every line a die line of lane 0, with a reference within 20 DN of each pixel
+    lengths = '{64, 38, 39, 39, 39, 64, 38, 39, 40, 64};
+    near_inputs.delete();
+    foreach (lengths[i])
+      for (int c = 0; c < lengths[i]; c++) begin
+        x = urange(1200, 2899);
+        near_inputs.push_back(x);
+        columns.push_back(c);
+        references.push_back(x + urange(-20, 20));
+      end
+    near_misses = 0;
+    near_worst = 0;
+    near_watch = 1;
+
+    // The driver takes a pixel's reference from ref_force when it presents the pixel, so each
+    // reference is set in the cycle ahead.
+    core_edge();
+    foreach (near_inputs[i])
+      script[0].push_back(pixel_word(columns[i] == 0, columns[i] == 0, 12'(near_inputs[i])));
+    foreach (references[i]) begin
+      ref_force[0][columns[i]] = references[i];
+      core_edge();
+    end
+    wait_drain();
+    near_watch = 0;
+    wait_engine_idle();
+    if (near_misses > 0)
+      fail($sformatf("%0d corrected pixels of lane 0 lie more than %0d DN from their input", near_misses, PIXEL_TOLERANCE));
+    reg_check(lane_addr(0, L_UPDATES), 32'(references.size()));
+
+    // coefficients of the touched columns
+    misses = 0;
+    gain_low = 1 << 14;
+    gain_high = 0;
+    offset_low = 1 << 13;
+    offset_high = -(1 << 13);
+    for (int c = 0; c < 64; c++) begin
+      reg_read(mem_addr(0, c), word);
+      gain = int'(word[13:0]);
+      offset = int'($signed(word[26:14]));
+      gain_low = (gain < gain_low) ? gain : gain_low;
+      gain_high = (gain > gain_high) ? gain : gain_high;
+      offset_low = (offset < offset_low) ? offset : offset_low;
+      offset_high = (offset > offset_high) ? offset : offset_high;
+      if (gain < 8192 - GAIN_TOLERANCE || gain > 8192 + GAIN_TOLERANCE || offset < -OFFSET_TOLERANCE || offset > OFFSET_TOLERANCE) begin
+        misses++;
+        if (misses <= 8)
+          $display("BENCH FAIL coef_0 column %0d reads %h: gain %0.4f, offset %0.2f DN", c, word, real'(gain) / 8192.0, real'(offset) / 32.0);
+      end
+    end
+    $display("collisions: short served lines, gains %0.4f to %0.4f, offsets %0.2f to %0.2f DN, corrected pixels within %0d DN of their input",
+             real'(gain_low) / 8192.0, real'(gain_high) / 8192.0, real'(offset_low) / 32.0, real'(offset_high) / 32.0, near_worst);
+    if (misses > 0)
+      fail($sformatf("%0d columns of coef_0 lie beyond %0d Q1.13 steps of unity gain or %0d steps of zero offset",
+                     misses, GAIN_TOLERANCE, OFFSET_TOLERANCE));
+    for (int c = 0; c < 64; c++) begin
+      sh_coef_known[0][c] = 0;
+      sh_cov_known[0][c] = 0;
+    end
+    reg_write(A_CTRL, 32'h0);
+  endtask
+
+  // The simulator copies a task into every place that calls it, and its conversion to C++ slows
+  // down steeply as one thread grows, so the three tasks above run in a thread of their own.
+  bit port0_start;
+  bit port0_done;
+
+  initial begin
+    port0_start = 0;
+    port0_done = 0;
+    wait (port0_start);
+    test_served_reads();
+    test_same_column_writes();
+    test_short_served_lines();
+    port0_done = 1;
+  end
+
+  task automatic test_port0_waits();
+    port0_start = 1;
+    wait (port0_done);
+  endtask
+
   // RUN: RESET_CORE
 
   task automatic test_reset_core();
@@ -3046,7 +3534,10 @@ module colcal_tb;
       end
       "qualifier", "gaps", "malformed", "clip": run_case(test_name, 0);
       "regs": test_regs();
-      "collisions": test_collisions();
+      "collisions": begin
+        test_collisions();
+        test_port0_waits();
+      end
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
