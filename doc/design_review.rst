@@ -545,3 +545,81 @@ build.
      - minor
      - Open: the planned stages carry no non-default rule.
      - Not covered.
+
+Port-0 review
+=============
+
+The sharing of port 0 between write-backs, AXI accesses and fills
+(specification, sections "Memories", "Update conditions" and "Engine
+pipeline", and the interface's outcomes where requests meet) was reviewed
+from the requirements, the specification and the interface alone after the
+held write-back entry was replaced. The timings in the cases are the
+review's own, taken from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - The bound on an AXI read was not derived, and the documents did not
+       say at which stage the wait flag stops a pixel. Read at the pixel's
+       arrival, the last write-back leaves the read past the stated bound.
+     - medium
+     - The flag is sampled at the engine's intake (t+8). The bound is
+       measured from the address handshake to ``RVALID`` and stated in
+       the interface.
+     - Bench run ``collisions`` (reads while one lane stays served,
+       answered in 1,068 core cycles against a bound of 1,112).
+   * - P2
+     - An ``axi_rst_n`` of minimum length while a read waits in the core:
+       the core finishes the read first, so the first access after the
+       reset can wait about 1,060 cycles.
+     - medium
+     - Not changed: the interface states the wait and its bound.
+     - Not covered by a test.
+   * - P3
+     - Revision B, lines of 37 pixels or fewer: a second update of a column
+       reads the coefficient word before the first one's write-back, so it
+       can write a defect bit back clear, or count a defect twice.
+     - medium
+     - Not changed: the specification limits the skip rule's exactness to
+       longer lines, and the model to lines of 64 pixels or more.
+     - Not covered by a test.
+   * - P4
+     - Lines of 34 to 37 pixels: the covariance read meets or follows the
+       write-back but the coefficient read comes before it, so the next
+       update takes a new P with old coefficients. Revision B's text put
+       the boundary at 38.
+     - low
+     - The specification states both boundaries and the mixed outcome,
+       and revision B's boundary is 37.
+     - Bench run ``collisions`` (served lines of 38 and 39 pixels).
+   * - P5
+     - With column 0 written back every cycle, an AXI read of it returns
+       the word last written before it is taken, not the word of the
+       write-back that it first met, as revision B's row said.
+     - low
+     - Corrected in the interface.
+     - Bench run ``collisions`` (reads while one lane stays served).
+   * - P6
+     - The served lane returns to lane 0 at a die start, and stays put
+       while lane 0 sends nothing, so a column can be updated in
+       consecutive lines. The requirements' update of a column at most
+       once in four lines then does not hold.
+     - low
+     - Not changed: the service order is the specification's. Write-back
+       no longer depends on the spacing, since a read of the column in the
+       cycle of its write-back returns the written word.
+     - Not covered by a test.
+   * - P7
+     - A ``PERF_CLEAR`` in the cycle of a write-back, ``FILL_COV`` written
+       while the fill's column is staged, and a core reset during a fill
+       have no stated outcome.
+     - low
+     - Open: outside the port-0 change.
+     - Not covered.
