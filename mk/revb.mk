@@ -27,8 +27,10 @@ revb-final: $(BUILD_REVB)/final.odb $(BUILD_REVB)/final.gds
 # taps and grid it takes over.
 $(BUILD_REVB)/stamps/views: FORCE
 	$(call stamp,scripts/sram_views.tcl $(SRAM_KIT_VIEWS),echo views)
+# Synthesis hashes the patched RTL itself, read when the recipe runs, so that a change to the bench or
+# the documents of the copy rebuilds nothing.
 $(BUILD_REVB)/stamps/synth: $(BUILD_REVB)/design.json FORCE
-	$(call stamp,$(BUILD_REVB)/stamps/src $(BUILD_REVB)/design.json flow/synth.tcl flow/abc_delay.script $(SETTINGS),$(YOSYS) -V)
+	$(call stamp,$(REVB_SRC)/rtl/*.sv $(BUILD_REVB)/design.json flow/synth.tcl flow/abc_delay.script $(SETTINGS),$(YOSYS) -V)
 $(BUILD_REVB)/stamps/floorplan: $(BUILD_REVB)/synth.v $(REVA_PDN) FORCE
 	$(call stamp,$(BUILD_REVB)/synth.v $(REVA_PDN) flow/revb_floorplan.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/global_place: $(BUILD_REVB)/pdn.odb FORCE
