@@ -316,31 +316,49 @@ proc skew_endpoints {tag} {
 }
 
 # PORT REGISTER CLOCKS
-# Port skew is judged on every register within two cells of a port (the scan ports' registers
-# within buffers of theirs), against their mean arrival at ss. In closure 10's first build the
+# Port skew is judged on the registers that the functional mode times from an input port or into an
+# output port, through any logic, against the mean arrival at ss of their clock's port registers. In closure 10's first build the
 # last flop of scan chain 6, u_engine.wb_addr[0], stood 0.59 ns after that mean, behind a clone
 # whose tree had a level more than the others'. A port register more than 0.4 ns after the mean
 # moves its clock pin up its own branch, one buffer at a time, until it is within 0.4 ns; gates and
 # the planned tree's inverters end the climb. The hold repair that follows pads any path it
-# shortens.
-proc mend_port_skew {tag} {
+# shortens. In closure 11 the step still judged registers within two cells of a port, 280 of both
+# clocks against one mean, and sign-off found u_engine.e_q[6][3] 0.510 ns after the mean of its 200
+# core_clk port registers.
+proc timed_port_registers {} {
   set registers [dict create]
-  foreach bterm [$::block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
-    set depth 0
-    foreach pattern $::port_register_ports { if {[string match $pattern [$bterm getName]]} { set depth 2 } }
-    foreach inst [registers_at_port $bterm $depth] { dict set registers [$inst getName] $inst }
+  set_case_analysis 0 [get_ports scan_en]
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_path_delay] || !([$end is_check] || [$end is_latch_check])} continue
+    set inst [sta::sta_to_db_inst [[[$end target_clk_path] pin] instance]]
+    if {[is_register $inst]} { dict set registers [$inst getName] $inst }
   }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_register $inst]} { dict set registers [$inst getName] $inst }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $registers
+}
+
+proc mend_port_skew {tag} {
+  set registers [timed_port_registers]
   set arrivals [dict create]
-  set sum 0.0
+  set sums [dict create]
+  set counts [dict create]
   foreach name [lsort [dict keys $registers]] {
-    set late [late_arrival [get_pins "$name/CLK"]]
-    dict set arrivals $name $late
-    set sum [expr {$sum + $late}]
+    set clock_pin [get_pins "$name/CLK"]
+    set clock [join [lmap item [get_property $clock_pin clocks] { get_name $item }] ,]
+    set late [late_arrival $clock_pin]
+    dict set arrivals $name [list $clock $late]
+    dict incr counts $clock
+    dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $late}]
   }
-  set mean [expr {$sum / [dict size $arrivals]}]
   set moved 0
-  dict for {name late} $arrivals {
+  dict for {name item} $arrivals {
+    lassign $item clock late
+    set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
     if {$late <= $mean + 0.4} continue
     set clock_pin [[dict get $registers $name] findITerm CLK]
     set steps 0
@@ -356,8 +374,8 @@ proc mend_port_skew {tag} {
       $clock_pin connect $upper
       incr steps
     }
-    puts [format "port skew: %s %.3f ns after the mean of %d port registers at ss, %d levels up, now %.3f" $name \
-      [expr {[dict get $arrivals $name] - $mean}] [dict size $arrivals] $steps [expr {$late - $mean}]]
+    puts [format "port skew: %s %.3f ns after the mean of %d %s port registers at ss, %d levels up, now %.3f" $name \
+      [expr {[lindex [dict get $arrivals $name] 1] - $mean}] [dict get $counts $clock] $clock $steps [expr {$late - $mean}]]
     incr moved
   }
   puts "port skew $tag: $moved registers moved up their branch"
