@@ -156,6 +156,30 @@ proc mend_slew {tag} {
 # Long nets that no drive strength clears (a wire buffer or flop at its largest size, 1.2 to 1.6 ns
 # at ss on closure 6's first ECO) get a buffer halfway between the driver and the centre of their
 # loads, which quarters the wire's RC on each side. The resizer does not buffer routed nets.
+# A macro load counts at its pin. A halfway point inside a macro goes to the nearer of its side
+# faces when driver and loads lie beyond opposite faces, since the wire runs round the macro: in
+# closure 11's revision B the buffers of u_cov3's din0 nets, whose drivers sat north of the macro
+# and whose pins face south, were legalized onto the north face and each still drove about 1 mm
+# round the macro (1.12 ns of slew at ss, against 1.0).
+proc detour_point {x y from_y to_y} {
+  set halo [expr {$::macro_halo + 2.0}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[microns [$box xMin]] - $halo}]
+    set x1 [expr {[microns [$box xMax]] + $halo}]
+    set y0 [expr {[microns [$box yMin]] - $halo}]
+    set y1 [expr {[microns [$box yMax]] + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    if {min($from_y, $to_y) <= $y0 + 2 * $halo && max($from_y, $to_y) >= $y1 - 2 * $halo} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+    } else {
+      lassign [outside_macros $x $y] x y
+    }
+  }
+  return [list $x $y]
+}
+
 proc split_long_nets {tag} {
   set split 0
   dict for {name db_net} [limit_violator_nets] {
@@ -166,6 +190,11 @@ proc split_long_nets {tag} {
     set y 0.0
     foreach iterm [$db_net getITerms] {
       lassign [[$iterm getInst] getLocation] inst_x inst_y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set inst_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set inst_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
       if {[$iterm isOutputSignal]} {
         set driver [list $inst_x $inst_y]
         set output [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -177,8 +206,12 @@ proc split_long_nets {tag} {
       }
     }
     if {$driver eq "" || ![llength $loads]} continue
+    set load_y [expr {$y / [llength $loads]}]
     set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2}]
-    set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2}]
+    set y [expr {([lindex $driver 1] + $load_y) / 2}]
+    lassign [detour_point [microns $x] [microns $y] [microns [lindex $driver 1]] [microns $load_y]] x y
+    set x [dbu $x]
+    set y [dbu $y]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] -load_pins [get_pins $loads] \
       -location [list [microns $x] [microns $y]] -buffer_name ${tag}_split_$split -net_name ${tag}_split_$split
     incr split
