@@ -2926,8 +2926,839 @@ module colcal_tb;
     reg_write(A_CTRL, 32'h0);
   endtask
 
+  // ACCESSES OF THE PORT-0 TASKS BELOW
+  // Each call of reg_write or reg_read copies the AXI master into its caller, so the tasks below
+  // hand their accesses to one thread and only wait for it.
+  typedef enum int {BUS_WRITE, BUS_READ, BUS_CHECK} bus_op_t;
+
+  bit bus_request;
+  bus_op_t bus_op;
+  logic [15:0] bus_address;
+  logic [31:0] bus_data;
+
+  initial begin
+    bus_request = 0;
+    forever begin
+      wait (bus_request);
+      case (bus_op)
+        BUS_WRITE: reg_write(bus_address, bus_data);
+        BUS_READ: reg_read(bus_address, bus_data);
+        default: reg_check(bus_address, bus_data);
+      endcase
+      bus_request = 0;
+    end
+  end
+
+  task automatic bus_access(bus_op_t op, logic [15:0] address, logic [31:0] data);
+    bus_op = op;
+    bus_address = address;
+    bus_data = data;
+    bus_request = 1;
+    wait (!bus_request);
+  endtask
+
+  task automatic bus_write(logic [15:0] address, logic [31:0] data);
+    bus_access(BUS_WRITE, address, data);
+  endtask
+
+  task automatic bus_read(logic [15:0] address, output logic [31:0] data);
+    bus_access(BUS_READ, address, 32'h0);
+    data = bus_data;
+  endtask
+
+  task automatic bus_check(logic [15:0] address, logic [31:0] expected);
+    bus_access(BUS_CHECK, address, expected);
+  endtask
+
+  task automatic bus_mem_write(int macro, int column, logic [31:0] data);
+    bus_write(mem_addr(macro, column), data);
+    if (macro < 4)
+      sh_coef_known[macro][column] = 1;
+    else
+      sh_cov_known[macro - 4][column] = 1;
+  endtask
+
+  task automatic bus_mem_check(int macro, int column);
+    if (macro < 4 && sh_coef_known[macro][column])
+      bus_check(mem_addr(macro, column), sh_coef[macro][column]);
+    if (macro >= 4 && sh_cov_known[macro - 4][column])
+      bus_check(mem_addr(macro, column), sh_cov[macro - 4][column]);
+  endtask
+
+  task automatic bus_wait_status(logic [31:0] mask, int limit_cycles, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      bus_read(A_STATUS, data);
+      if ((data & mask) == 32'h0)
+        break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS %h after %0d cycles", what, data, cycle - start));
+        break;
+      end
+    end
+  endtask
+
+  task automatic bus_fill(logic [31:0] cov_word, logic [31:0] coef_word);
+    bus_write(A_FILL_COV, cov_word);
+    bus_write(A_FILL_COEF, coef_word);
+    fill_pend_on = 1;
+    fill_pend_coef = 1;
+    bus_write(A_FILL, 32'h3);
+    bus_wait_status(32'h2, 3000, "fill never finished");
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++) begin
+        sh_cov[k][c] = cov_word;
+        sh_coef[k][c] = coef_word;
+        sh_cov_known[k][c] = 1;
+        sh_coef_known[k][c] = 1;
+      end
+    fill_pend_on = 0;
+  endtask
+
+  // Stops every lane and script, with the generator at its defaults and CTRL at 0.
+  task automatic stop_streams();
+    stop_all_lanes();
+    while (script[0].size() > 0 || script[1].size() > 0 || script[2].size() > 0 || script[3].size() > 0)
+      core_edge();
+    wait_drain();
+    bus_write(A_CTRL, 32'h0);
+    wait_cycles(64);
+    bus_wait_status(32'h1, 4000, "engine never idle");
+    for (int k = 0; k < LANES; k++) begin
+      lane_data_unknown[k] = 0;
+      gen_pixel_mode[k] = 0;
+      gen_ref_on[k] = 1;
+      gen_gap_pm[k] = 0;
+      gen_short_pm[k] = 0;
+      gen_long_pm[k] = 0;
+      gen_die_pm[k] = 0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        x_force[k][c] = -1;
+        ref_force[k][c] = -1;
+      end
+    end
+  endtask
+
+  // Lane 0 makes lane k the served lane: a die start, then k more line starts, then nothing.
+  task automatic serve_lane(int k);
+    for (int i = 0; i <= k; i++)
+      script[0].push_back(pixel_word(1'b1, i == 0, 12'(urange(1, 4094))));
+  endtask
+
+  task automatic stream_lane(int k, int lines_per_die);
+    gen_column[k] = 0;
+    gen_line[k] = 0;
+    gen_lines_per_die[k] = lines_per_die;
+    gen_on[k] = 1;
+  endtask
+
+  // RUN: COLLISIONS, AXI WRITES AGAINST THE READ OF THEIR COLUMN IN EVERY LANE
+
+  // The write is issued at the axi edge after the one at which the pixel of its column has been
+  // in the lane for `offset` cycles (negative before it enters), as in the first collisions test.
+  // A write ahead of the lane's read gives that pixel the new word and a later one the old word;
+  // the first later one meets the read and waits. The sweep spans four offsets either side of the
+  // one that meets (-7) and must see both outcomes. The column before the target holds another
+  // word, so a read wrongly kept from that column shows. Writes of cov are shifted by the engine's
+  // later read, so that they straddle it in the same way.
+  localparam int SWEEP_FIRST = -11;
+  localparam int SWEEP_LAST = -3;
+  localparam int COV_READ_DELAY = 4;            // the engine reads cov from L5, the lane reads coef from L1
+  localparam int TARGET_AHEAD = 80;             // columns from the lane to the target at set-up
+
+  int output_column [LANES];
+  int watch_first [LANES];                      // first of two watched columns, -1 for none
+  logic [11:0] watch_data [LANES][2];
+  bit watch_seen [LANES][2];
+  int sweep_worst_wait;
+
+  initial
+    for (int k = 0; k < LANES; k++) begin
+      output_column[k] = 0;
+      watch_first[k] = -1;
+    end
+
+  always @(negedge core_clk)
+    for (int k = 0; k < LANES; k++)
+      if (out_valid[k] === 1'b1) begin
+        output_column[k] = (out_line_start[k] === 1'b1) ? 0 : output_column[k] + 1;
+        if (watch_first[k] >= 0 && output_column[k] >= watch_first[k] && output_column[k] <= watch_first[k] + 1) begin
+          watch_data[k][output_column[k] - watch_first[k]] = out_data[12*k +: 12];
+          watch_seen[k][output_column[k] - watch_first[k]] = 1;
+        end
+      end
+
+  function automatic logic [11:0] lane_output(int k, logic [11:0] x, logic [31:0] coef);
+    logic [12:0] result;
+    result = correct_pixel(x, coef, sh_xc[k], sh_qc[k]);
+    return result[11:0];
+  endfunction
+
+  // Writes the column of lane k that is `offset` cycles in the lane at an axi edge, the first such
+  // column at or past `target`.
+  task automatic write_at_offset(int macro, int k, int target, int offset, logic [31:0] data, output int column);
+    column = -1;
+    while (column < target) begin
+      axi_edge();
+      column = gen_column[k] - 1 - offset;
+    end
+    write_wait = -1;
+    bus_mem_write(macro, column, data);
+    if (write_wait > sweep_worst_wait)
+      sweep_worst_wait = write_wait;
+    if (write_wait < 0 || write_wait > WRITE_WAIT_BOUND)
+      fail($sformatf("write of %s column %0d answered %0d core cycles after its AW and W handshakes, bound %0d",
+                     memory_name(macro), column, write_wait, WRITE_WAIT_BOUND));
+  endtask
+
+  // Returns 1 for the new word, 0 for the old word and -1 for neither.
+  task automatic coef_write_once(int k, int offset, output int outcome);
+    int target;
+    int column;
+    int waited;
+    logic [11:0] x;
+    logic [31:0] neighbour_word;
+    logic [31:0] target_word;
+    logic [31:0] written;
+    logic [31:0] old_word;
+    logic [11:0] outputs [4];
+    bit distinct;
+
+    while (gen_column[k] < 8 || gen_column[k] > COLUMNS - TARGET_AHEAD - 40)
+      core_edge();
+    target = gen_column[k] + TARGET_AHEAD;
+    do begin
+      x = 12'(urange(300, 3800));
+      neighbour_word = random_coef();
+      target_word = random_coef();
+      written = random_coef();
+      outputs[0] = lane_output(k, x, sh_coef[k][target + 1]);
+      outputs[1] = lane_output(k, x, neighbour_word);
+      outputs[2] = lane_output(k, x, target_word);
+      outputs[3] = lane_output(k, x, written);
+      distinct = 1;
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++)
+          if (outputs[i] == outputs[j])
+            distinct = 0;
+    end while (!distinct);
+    x_force[k][target] = int'(x);
+    x_force[k][target + 1] = int'(x);
+    watch_seen[k][0] = 0;
+    watch_seen[k][1] = 0;
+    watch_first[k] = target;
+    bus_mem_write(k, target - 1, neighbour_word);
+    bus_mem_write(k, target, target_word);
+    if (gen_column[k] >= target - 1)
+      fail($sformatf("lane %0d reached column %0d before its set-up writes ended", k, gen_column[k]));
+
+    old_word = sh_coef[k][target + 1];
+    write_at_offset(k, k, target, offset, written, column);
+    if (column == target)
+      old_word = target_word;
+    waited = 0;
+    while (!watch_seen[k][column - target] && waited < 2 * COLUMNS) begin
+      core_edge();
+      waited++;
+    end
+    watch_first[k] = -1;
+    x_force[k][target] = -1;
+    x_force[k][target + 1] = -1;
+    outcome = -1;
+    if (!watch_seen[k][column - target])
+      fail($sformatf("lane %0d column %0d never left the lane", k, column));
+    else if (watch_data[k][column - target] == lane_output(k, x, written))
+      outcome = 1;
+    else if (watch_data[k][column - target] == lane_output(k, x, old_word))
+      outcome = 0;
+    else
+      fail($sformatf("lane %0d column %0d (write at offset %0d): out_data %0d, expected %0d from the old word or %0d from the new one",
+                     k, column, offset, watch_data[k][column - target], lane_output(k, x, old_word), lane_output(k, x, written)));
+  endtask
+
+  task automatic test_lane_writes();
+    int outcome;
+    int meeting;
+    int column;
+    logic [31:0] data;
+
+    stop_streams();
+    for (int k = 0; k < LANES; k++) begin
+      bus_write(lane_addr(k, L_XC), 32'(urange(0, 4095)));
+      bus_write(lane_addr(k, L_QC), 32'(urange(-200, 200)) & 32'hFFF);
+    end
+    bus_write(win_addr(0, W_COL), {5'h0, 11'd2047, 5'h0, 11'd0});
+    bus_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+    bus_write(win_addr(0, W_EN), 32'h1);
+    for (int w = 1; w < NUM_WINDOWS; w++)
+      bus_write(win_addr(w, W_EN), 32'h0);
+    bus_fill(P0_WORD, random_coef());
+
+    for (int k = 0; k < LANES; k++) begin
+      stop_streams();
+      sweep_worst_wait = 0;
+
+      // lane k served while it streams: lane 0 with a die start on every line, or lane 0 idle
+      if (k == 0) begin
+        bus_write(A_CTRL, 32'hF);
+        core_edge();
+        stream_lane(0, 1);
+      end else begin
+        bus_write(A_CTRL, 32'hE);
+        core_edge();
+        serve_lane(k);
+      end
+      for (int j = 1; j < LANES; j++)
+        stream_lane(j, 1000);
+      wait_cycles(COLUMNS / 2);
+      bus_read(A_STATUS, data);
+      if (data[13:12] != 2'(k))
+        fail($sformatf("STATUS %h: served lane %0d, expected %0d", data, data[13:12], k));
+
+      // coef_k: the outcome turns once from the new word to the old word
+      meeting = SWEEP_LAST + 1;
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        coef_write_once(k, offset, outcome);
+        if (outcome == 0 && meeting > SWEEP_LAST)
+          meeting = offset;
+        if (outcome == 1 && meeting <= SWEEP_LAST)
+          fail($sformatf("write of coef_%0d at offset %0d gave the new word after the old one at offset %0d", k, offset, meeting));
+      end
+      if (meeting == SWEEP_FIRST || meeting > SWEEP_LAST)
+        fail($sformatf("writes of coef_%0d at offsets %0d to %0d never met the lane's read", k, SWEEP_FIRST, SWEEP_LAST));
+
+      // cov_k against the engine's read of the served lane
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        while (gen_column[k] < 8 || gen_column[k] > COLUMNS - TARGET_AHEAD - 40)
+          core_edge();
+        write_at_offset(4 + k, k, gen_column[k] + TARGET_AHEAD / 2, offset + COV_READ_DELAY, urand(), column);
+        bus_mem_check(4 + k, column - 1);
+        bus_mem_check(4 + k, column);
+        bus_mem_check(4 + k, column + 1);
+      end
+      $display("collisions: AXI writes against the reads of lane %0d, coef_%0d met at offset %0d, every write answered within %0d core cycles",
+               k, k, meeting, sweep_worst_wait);
+    end
+    stop_streams();
+  endtask
+
+  // RUN: COLLISIONS, A FILL WHILE EVERY LANE STREAMS
+
+  // A pixel that enters in cycle t at column c reads its coefficient word one cycle later, and the
+  // fill writes column c in every lane at once, in the cycle after that of column c - 1. So there
+  // is one T such that every pixel with t - c below T reads the old word and every other one the
+  // new word, and one with t - c = T meets the write of its column. Each lane runs one line at
+  // half rate across T, which takes every value of t - c there, between lines that start at
+  // random columns.
+  localparam int FILL_LEAD = 240;               // cycles from the first pixel to the FILL write
+  localparam int HALF_RATE_PIXELS = 400;
+  localparam int STREAM_CYCLES = 1200;
+
+  typedef struct {
+    longint entered;
+    longint distance;                           // t - c
+    logic [11:0] old_data;
+    logic [11:0] new_data;
+  } fill_pixel_t;
+
+  bit fill_input_watch;
+  int fill_column [LANES];
+  logic [31:0] fill_before [LANES][COLUMNS];
+  logic [31:0] fill_after;
+  fill_pixel_t fill_pixels [LANES][$];
+  longint fill_old_last [LANES];
+  longint fill_new_first [LANES];
+  int fill_strays;
+
+  initial
+    fill_input_watch = 0;
+
+  always @(negedge core_clk) begin
+    fill_pixel_t pixel;
+    logic [11:0] x;
+    logic [11:0] got;
+    for (int k = 0; k < LANES; k++) begin
+      if (fill_input_watch && pix_valid[k] === 1'b1) begin
+        x = pix_data[12*k +: 12];
+        fill_column[k] = (pix_line_start[k] === 1'b1) ? 0 : fill_column[k] + 1;
+        pixel.entered = cycle;
+        pixel.distance = cycle - longint'(fill_column[k]);
+        pixel.old_data = lane_output(k, x, fill_before[k][fill_column[k]]);
+        pixel.new_data = lane_output(k, x, fill_after);
+        fill_pixels[k].push_back(pixel);
+      end
+      if (out_valid[k] === 1'b1 && fill_pixels[k].size() > 0) begin
+        pixel = fill_pixels[k].pop_front();
+        got = out_data[12*k +: 12];
+        if (pixel.entered + LATENCY != cycle) begin
+          fill_strays++;
+          $display("BENCH FAIL cycle %0d: lane %0d output of the pixel of cycle %0d", cycle, k, pixel.entered);
+        end else if (got == pixel.new_data && got != pixel.old_data) begin
+          if (pixel.distance < fill_new_first[k])
+            fill_new_first[k] = pixel.distance;
+        end else if (got == pixel.old_data && got != pixel.new_data) begin
+          if (pixel.distance > fill_old_last[k])
+            fill_old_last[k] = pixel.distance;
+        end else if (got != pixel.old_data) begin
+          fill_strays++;
+          if (fill_strays <= 8)
+            $display("BENCH FAIL cycle %0d: lane %0d out_data %0d during the fill, expected %0d from the old word or %0d from the fill word",
+                     cycle, k, got, pixel.old_data, pixel.new_data);
+        end
+      end
+    end
+  end
+
+  // Lines of 8 to 160 pixels at full rate around one half-rate line that starts at `half`.
+  function automatic void fill_stream(int k, int half);
+    int left;                                   // pixels left in the full-rate line
+    int column;
+    bit start;
+    logic [11:0] x;
+    left = 0;
+    column = 0;
+    for (int i = 0; i < STREAM_CYCLES; i++) begin
+      if (i >= half && i < half + 2 * HALF_RATE_PIXELS) begin
+        if ((i - half) % 2 == 1) begin
+          script[k].push_back(16'h0);
+          continue;
+        end
+        start = (i == half);
+        left = 0;
+      end else begin
+        start = (left == 0);
+        if (start)
+          left = urange(8, 160);
+        left--;
+      end
+      column = start ? 0 : column + 1;
+      x = 12'(urange(1, 4094));
+      for (int tries = 0; tries < 64 && lane_output(k, x, fill_before[k][column]) == lane_output(k, x, fill_after); tries++)
+        x = 12'(urange(1, 4094));
+      script[k].push_back(pixel_word(start, 1'b0, x));
+    end
+  endfunction
+
+  task automatic test_fill_streams();
+    longint accepted;
+    longint threshold;
+    int took;
+
+    stop_streams();
+    for (int k = 0; k < LANES; k++) begin
+      bus_write(lane_addr(k, L_XC), 32'(urange(0, 4095)));
+      bus_write(lane_addr(k, L_QC), 32'(urange(-64, 64)) & 32'hFFF);
+    end
+    bus_fill(urand(), random_coef());
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 6; i++)
+        bus_mem_write(k, urange(0, COLUMNS - 1), (i % 3 == 0) ? urand() : random_coef());
+    do
+      fill_after = random_coef();
+    while (fill_after[26:0] == sh_coef[0][0][26:0]);
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++)
+        fill_before[k][c] = sh_coef[k][c];
+    bus_write(A_FILL_COV, urand());
+    bus_write(A_FILL_COEF, fill_after);
+    bus_write(A_IRQ_STATUS, 32'h3);
+    bus_write(A_IRQ_ENABLE, 32'h1);
+    bus_write(A_CTRL, 32'hF);
+
+    for (int k = 0; k < LANES; k++) begin
+      fill_old_last[k] = -1;
+      fill_new_first[k] = longint'(1) << 40;
+      fill_pixels[k].delete();
+    end
+    fill_strays = 0;
+    core_edge();
+    for (int k = 0; k < LANES; k++)
+      fill_stream(k, urange(40, FILL_LEAD - 40));
+    fill_input_watch = 1;
+    wait_cycles(FILL_LEAD);
+
+    fill_irq_cycle = -1;
+    fill_irq_watch = 1;
+    fill_pend_on = 1;
+    fill_pend_coef = 1;
+    bus_write(A_FILL, 32'h3);
+    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+    while (fill_irq_cycle < 0 && cycle <= accepted + FILL_WAIT_BOUND)
+      core_edge();
+    fill_irq_watch = 0;
+    took = int'(fill_irq_cycle - accepted);
+    if (fill_irq_cycle < 0) begin
+      fail($sformatf("fill while every lane streams: irq not raised within %0d core cycles of the FILL write", FILL_WAIT_BOUND));
+      took = FILL_WAIT_BOUND;
+      fill_irq_cycle = cycle;
+    end else if (took < COLUMNS) begin
+      fail($sformatf("fill while every lane streams: irq raised %0d core cycles after the FILL write", took));
+    end
+    bus_wait_status(32'h2, 3000, "fill never finished");
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++) begin
+        sh_coef[k][c] = fill_after;
+        sh_cov[k][c] = sh_reg[A_FILL_COV];
+        sh_coef_known[k][c] = 1;
+        sh_cov_known[k][c] = 1;
+      end
+    fill_pend_on = 0;
+    while (script[0].size() > 0 || script[1].size() > 0 || script[2].size() > 0 || script[3].size() > 0)
+      core_edge();
+    fill_input_watch = 0;
+    wait_drain();
+
+    // one switch from the old word to the new word, at the same t - c in every lane
+    if (fill_strays > 0)
+      fail($sformatf("%0d pixels during the fill came from neither the old word nor the fill word", fill_strays));
+    threshold = fill_new_first[0];
+    for (int k = 0; k < LANES; k++) begin
+      if (fill_old_last[k] >= fill_new_first[k])
+        fail($sformatf("fill: lane %0d read the old word up to t - c = %0d, after the new word from %0d (cycles after the FILL write's handshakes)",
+                       k, fill_old_last[k] - accepted, fill_new_first[k] - accepted));
+      if (fill_new_first[k] != threshold)
+        fail($sformatf("fill: lane %0d read the new word from t - c = %0d and lane 0 from %0d (cycles after the FILL write's handshakes)",
+                       k, fill_new_first[k] - accepted, threshold - accepted));
+    end
+    if (threshold < accepted || threshold > fill_irq_cycle - COLUMNS)
+      fail($sformatf("fill: the lanes read the new word from t - c = %0d cycles after the FILL write's handshakes, which its irq follows after %0d",
+                     threshold - accepted, took));
+    $display("collisions: fill while every lane streams, new words from t - c = %0d cycles after the FILL write's handshakes, irq after %0d",
+             threshold - accepted, took);
+
+    bus_write(A_IRQ_ENABLE, 32'h0);
+    bus_write(A_IRQ_STATUS, 32'h3);
+    stop_streams();
+  endtask
+
+  // RUN: COLLISIONS, SERVED SHORT LINES WITH UPDATES IN EVERY LANE
+
+  // Each column has a gain and offset of its own (offsets repeat every nine columns and gains every
+  // seven), and its references lie within 2 DN of the response that they give. With x within
+  // 851 DN of the pivot, a fit that follows the references keeps g within 2 / 851 (0.24%) of the
+  // column's gain and o within 2 DN of its offset, and the dither adds less than one LSB in each
+  // of at most nine updates (0.11% and 0.3 DN). Gains are held to 41 Q1.13 steps (0.5%), offsets
+  // to 128 steps of 1/32 DN (4 DN) and corrected pixels to 0.005 * 851 + 4 + 0.5 < 9 DN of the
+  // column's response, so a word of another column shows.
+  //
+  // The bench follows each column's covariance from P0 = I through its updates in real
+  // arithmetic. The packed word rounds each diagonal element to six fraction bits with dither, an
+  // error below 1/64 that each of at most nine updates can add, so the diagonal elements are held
+  // to 20% of the reference and p12 to 20% of sqrt(p11 p22).
+  localparam int LINE_GAIN_TOLERANCE = 41;
+  localparam int LINE_OFFSET_TOLERANCE = 128;
+  localparam int LINE_PIXEL_TOLERANCE = 9;
+  localparam real COV_TOLERANCE = 0.2;
+
+  bit truth_watch;
+  int truth_lane;
+  int truth_expected [$];
+  int truth_misses;
+  int truth_worst;
+
+  initial
+    truth_watch = 0;
+
+  always @(negedge core_clk) begin
+    int distance;
+    if (truth_watch && out_valid[truth_lane] === 1'b1 && truth_expected.size() > 0) begin
+      distance = int'(out_data[12*truth_lane +: 12]) - truth_expected.pop_front();
+      if (distance < 0)
+        distance = -distance;
+      if (distance > truth_worst)
+        truth_worst = distance;
+      if (distance > LINE_PIXEL_TOLERANCE) begin
+        truth_misses++;
+        if (truth_misses <= 8)
+          $display("BENCH FAIL cycle %0d: lane %0d corrected pixel %0d DN from the column's response", cycle, truth_lane, distance);
+      end
+    end
+  end
+
+  function automatic logic [31:0] column_truth(int k, int c);
+    return {5'h0, 13'(32 * 24 * ((7 * c + 2 * k) % 9 - 4)), 14'(8192 + 120 * ((5 * c + k) % 7 - 3))};
+  endfunction
+
+  function automatic real cov_diagonal(logic [10:0] code);
+    return real'(64 + int'(code[5:0])) / 64.0 * 2.0 ** real'(int'(code[10:6]) - 20);
+  endfunction
+
+  function automatic real cov_cross(logic [31:0] word);
+    int reference;
+    real value;
+    if (word[30:27] == 4'd15)
+      return 0.0;
+    reference = ((int'(word[10:6]) + int'(word[21:17])) >> 1) + 1;
+    value = real'(32 + int'(word[26:22])) / 32.0 * 2.0 ** real'(reference - int'(word[30:27]) - 20);
+    return word[31] ? -value : value;
+  endfunction
+
+  function automatic void covariance_step(real u1, real lambda, real mu, inout real p11, inout real p12, inout real p22);
+    real a1;
+    real a2;
+    real d;
+    real k1;
+    real k2;
+    a1 = p11 * u1 + p12;
+    a2 = p12 * u1 + p22;
+    d = lambda + u1 * a1 + a2;
+    k1 = a1 / d;
+    k2 = a2 / d;
+    p11 = (p11 - k1 * a1) * mu;
+    p12 = (p12 - k1 * a2) * mu;
+    p22 = (p22 - k2 * a2) * mu;
+  endfunction
+
+  task automatic test_short_lines_every_lane();
+    int lengths [9];
+    int pixel_x [9][48];
+    logic [15:0] words [$];
+    int columns [$];
+    int references [$];
+    int x;
+    int total;
+    int misses;
+    int gain_worst;
+    int offset_worst;
+    int gain_difference;
+    int offset_difference;
+    real lambda;
+    real mu;
+    real p11;
+    real p22;
+    real p12;
+    real q11;
+    real q12;
+    real q22;
+    real deviation;
+    real cov_worst;
+    real cross_worst;
+    logic [31:0] word;
+    logic [31:0] truth;
+
+    lengths = '{48, 34, 35, 36, 37, 34, 38, 39, 48};
+    stop_streams();
+    for (int k = 0; k < LANES; k++) begin
+      bus_write(lane_addr(k, L_XC), 32'd2048);
+      bus_write(lane_addr(k, L_QC), 32'h0);
+    end
+    bus_write(win_addr(0, W_COL), {5'h0, 11'd2047, 5'h0, 11'd0});
+    bus_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+    bus_write(win_addr(0, W_EN), 32'h1);
+    bus_fill(UNIT_P_WORD, 32'h0000_2000);
+    lambda = real'(sh_reg[A_LAMBDA]) / 65536.0;
+    mu = real'(sh_reg[A_MU]) / 65536.0;
+
+    for (int k = 0; k < LANES; k++) begin
+      for (int c = 0; c < 48; c++)
+        bus_mem_write(k, c, column_truth(k, c));
+      for (int j = 0; j < LANES; j++)
+        bus_write(lane_addr(j, L_UPDATES), 32'h0);
+      bus_write(A_CTRL, (k == 0) ? 32'h11 : 32'(1 << k) | 32'h10);
+      lane_data_unknown[k] = 1;
+
+      // lane 0 serves lane k, which then sends the lines with a reference near each pixel
+      words.delete();
+      columns.delete();
+      references.delete();
+      truth_expected.delete();
+      foreach (lengths[i])
+        for (int c = 0; c < lengths[i]; c++) begin
+          x = urange(1200, 2899);
+          pixel_x[i][c] = x;
+          words.push_back(pixel_word(c == 0, c == 0 && (k == 0 || i == 0), 12'(x)));
+          columns.push_back(c);
+          references.push_back(int'(lane_output(k, 12'(x), column_truth(k, c))) + urange(-2, 2));
+          truth_expected.push_back(int'(lane_output(k, 12'(x), column_truth(k, c))));
+        end
+      truth_lane = k;
+      truth_misses = 0;
+      truth_worst = 0;
+      truth_watch = 1;
+
+      // The driver takes a pixel's reference from ref_force when it presents the pixel, so each
+      // reference is set in the cycle ahead.
+      core_edge();
+      if (k > 0) begin
+        serve_lane(k);
+        for (int i = 0; i <= k; i++)
+          for (int j = 1; j < LANES; j++)
+            script[j].push_back(16'h0);
+        repeat (k + 1)
+          core_edge();
+      end
+      foreach (words[i])
+        for (int j = 0; j < LANES; j++)
+          script[j].push_back((j == k) ? words[i] : 16'h0);
+      foreach (references[i]) begin
+        ref_force[k][columns[i]] = references[i];
+        core_edge();
+      end
+      wait_drain();
+      truth_watch = 0;
+      wait_cycles(64);
+      bus_wait_status(32'h1, 4000, "engine never idle");
+      if (truth_misses > 0)
+        fail($sformatf("%0d corrected pixels of lane %0d lie more than %0d DN from their column's response", truth_misses, k, LINE_PIXEL_TOLERANCE));
+      total = 0;
+      foreach (lengths[i])
+        total += lengths[i];
+      bus_check(lane_addr(k, L_UPDATES), 32'(total));
+
+      // coefficients and covariances of the touched columns
+      misses = 0;
+      gain_worst = 0;
+      offset_worst = 0;
+      cov_worst = 0.0;
+      cross_worst = 0.0;
+      for (int c = 0; c < 48; c++) begin
+        truth = column_truth(k, c);
+        bus_read(mem_addr(k, c), word);
+        gain_difference = int'(word[13:0]) - int'(truth[13:0]);
+        gain_difference = (gain_difference < 0) ? -gain_difference : gain_difference;
+        offset_difference = int'($signed(word[26:14])) - int'($signed(truth[26:14]));
+        offset_difference = (offset_difference < 0) ? -offset_difference : offset_difference;
+        gain_worst = (gain_difference > gain_worst) ? gain_difference : gain_worst;
+        offset_worst = (offset_difference > offset_worst) ? offset_difference : offset_worst;
+        if (gain_difference > LINE_GAIN_TOLERANCE || offset_difference > LINE_OFFSET_TOLERANCE || word[31:27] != 5'h0) begin
+          misses++;
+          if (misses <= 8)
+            $display("BENCH FAIL coef_%0d column %0d reads %h, the column's word is %h", k, c, word, truth);
+        end
+
+        bus_read(mem_addr(4 + k, c), word);
+        p11 = cov_diagonal(word[10:0]);
+        p22 = cov_diagonal(word[21:11]);
+        p12 = cov_cross(word);
+        q11 = 1.0;
+        q12 = 0.0;
+        q22 = 1.0;
+        foreach (lengths[i])
+          if (c < lengths[i])
+            covariance_step(real'(pixel_x[i][c] - 2048) / 4096.0, lambda, mu, q11, q12, q22);
+        deviation = (p11 - q11) / q11;
+        deviation = (deviation < 0.0) ? -deviation : deviation;
+        cov_worst = (deviation > cov_worst) ? deviation : cov_worst;
+        deviation = (p22 - q22) / q22;
+        deviation = (deviation < 0.0) ? -deviation : deviation;
+        cov_worst = (deviation > cov_worst) ? deviation : cov_worst;
+        if (p11 < (1.0 - COV_TOLERANCE) * q11 || p11 > (1.0 + COV_TOLERANCE) * q11
+            || p22 < (1.0 - COV_TOLERANCE) * q22 || p22 > (1.0 + COV_TOLERANCE) * q22
+            || (p12 - q12) * (p12 - q12) > COV_TOLERANCE * COV_TOLERANCE * q11 * q22) begin
+          misses++;
+          if (misses <= 8)
+            $display("BENCH FAIL cov_%0d column %0d reads %h: p11 %f, p12 %f, p22 %f, expected %f, %f, %f",
+                     k, c, word, p11, p12, p22, q11, q12, q22);
+        end
+        deviation = (p12 - q12) / $sqrt(q11 * q22);
+        deviation = (deviation < 0.0) ? -deviation : deviation;
+        cross_worst = (deviation > cross_worst) ? deviation : cross_worst;
+        sh_coef_known[k][c] = 0;
+        sh_cov_known[k][c] = 0;
+      end
+      $display("collisions: served short lines of lane %0d, gains within %0d and offsets within %0d steps of their columns' words, pixels within %0d DN, covariances within %0.1f%% and %0.1f%%",
+               k, gain_worst, offset_worst, truth_worst, 100.0 * cov_worst, 100.0 * cross_worst);
+      if (misses > 0)
+        fail($sformatf("%0d words of coef_%0d and cov_%0d lie outside their bounds", misses, k, k));
+
+      // columns that no line reaches keep their words
+      bus_mem_check(k, 48);
+      bus_mem_check(4 + k, 48);
+      x = urange(49, COLUMNS - 1);
+      bus_mem_check(k, x);
+      bus_mem_check(4 + k, x);
+      for (int c = 0; c < 48; c++)
+        ref_force[k][c] = -1;
+      lane_data_unknown[k] = 0;
+      bus_write(A_CTRL, 32'h0);
+    end
+  endtask
+
+  // RUN: COLLISIONS, STARVED READS OF EVERY LANE
+
+  // With a write-back in every cycle, a read stops the updates of its lane once it has waited
+  // 1,024 cycles, at the engine's intake (t+8), and the write-backs taken before reach port 0 up
+  // to 33 cycles later (t+41). So it is taken 1,057 cycles later than an idle read. One cycle is
+  // allowed for the sampling of the wait and one for the half-rate axi_clk that times both reads.
+  // The specification bounds the wait at 1,060 cycles.
+  localparam int STARVED_LOW = 1024 + 33 - 2;
+  localparam int STARVED_HIGH = 1060 + 1;
+
+  task automatic starved_read(int macro, int idle_wait, output logic [31:0] data);
+    int column;
+    int k;
+    k = macro % 4;
+    column = (gen_column[k] + COLUMNS - 40) % COLUMNS;
+    read_wait = -1;
+    bus_read(mem_addr(macro, column), data);
+    if (read_wait < 0) begin
+      fail($sformatf("starved read of %s column %0d not answered", memory_name(macro), column));
+      return;
+    end
+    $display("collisions: starved read of %s answered %0d core cycles after its AR handshake, %0d more than an idle read (bounds %0d to %0d)",
+             memory_name(macro), read_wait, read_wait - idle_wait, STARVED_LOW, STARVED_HIGH);
+    if (read_wait - idle_wait < STARVED_LOW || read_wait - idle_wait > STARVED_HIGH)
+      fail($sformatf("starved read of %s column %0d answered %0d core cycles later than an idle read, expected %0d to %0d",
+                     memory_name(macro), column, read_wait - idle_wait, STARVED_LOW, STARVED_HIGH));
+    if (macro < 4)
+      check_updated_coef(k, column, data);
+  endtask
+
+  task automatic updates_go_on(int k);
+    logic [31:0] first;
+    logic [31:0] later;
+    bus_read(lane_addr(k, L_UPDATES), first);
+    wait_cycles(64);
+    bus_read(lane_addr(k, L_UPDATES), later);
+    if (later[15:0] <= first[15:0])
+      fail($sformatf("UPDATES of lane %0d stays at %0d after a starved read", k, later[15:0]));
+  endtask
+
+  task automatic test_starved_reads();
+    int idle_wait;
+    logic [31:0] data;
+
+    stop_streams();
+    for (int k = 0; k < LANES; k++) begin
+      bus_write(lane_addr(k, L_XC), 32'd2048);
+      bus_write(lane_addr(k, L_QC), 32'h0);
+    end
+    bus_write(win_addr(0, W_COL), {5'h0, 11'd2047, 5'h0, 11'd0});
+    bus_write(win_addr(0, W_LINE), {16'hFFFF, 16'h0});
+    bus_write(win_addr(0, W_EN), 32'h1);
+    bus_fill(UNIT_P_WORD, 32'h0000_2000);
+    read_wait = -1;
+    bus_read(mem_addr(0, 0), data);
+    idle_wait = read_wait;
+    $display("collisions: idle read of coef_0 answered %0d core cycles after its AR handshake", idle_wait);
+
+    for (int k = 0; k < LANES; k++) begin
+      bus_write(A_CTRL, (k == 0) ? 32'h11 : 32'(1 << k) | 32'h10);
+      lane_data_unknown[k] = 1;
+      core_edge();
+      if (k == 0) begin
+        stream_lane(0, 1);
+      end else begin
+        serve_lane(k);
+        stream_lane(k, 1000);
+      end
+      wait_cycles(200);
+      starved_read(k, idle_wait, data);
+      updates_go_on(k);
+      starved_read(4 + k, idle_wait, data);
+      updates_go_on(k);
+      stop_streams();
+      for (int c = 0; c < COLUMNS; c++) begin
+        sh_coef_known[k][c] = 0;
+        sh_cov_known[k][c] = 0;
+      end
+    end
+  endtask
+
   // The simulator copies a task into every place that calls it, and its conversion to C++ slows
-  // down steeply as one thread grows, so the three tasks above run in a thread of their own.
+  // down steeply as one thread grows, so the port-0 tasks above run in a thread of their own.
   bit port0_start;
   bit port0_done;
 
@@ -2938,6 +3769,10 @@ module colcal_tb;
     test_served_reads();
     test_same_column_writes();
     test_short_served_lines();
+    test_lane_writes();
+    test_fill_streams();
+    test_short_lines_every_lane();
+    test_starved_reads();
     port0_done = 1;
   end
 
