@@ -1087,8 +1087,15 @@ for {set round 2} {$round <= 5} {incr round} {
   resizer_step round_$round {repair_design_all_nets -slew_margin 5 -cap_margin 5}
   # The setup margin covers the change from this round's estimates to the extraction of its nets:
   # with 0.02 ns, revision B of closure 5 went from +0.022 ns in this session to -0.069 ns.
-  resizer_step round_$round {repair_timing -setup -setup_margin 0.10}
-  resizer_step round_$round {repair_timing -hold -hold_margin 0.05}
+  # Round 4, the last, repairs setup and hold only where the extraction before it misses them: in
+  # closure 11's first ECO of revision B its setup repair crashed (signal 11 in an unbuffer move)
+  # with setup met at +0.194 ns and only one pin of slew left.
+  if {$round < 4 || "setup" in $misses} {
+    resizer_step round_$round {repair_timing -setup -setup_margin 0.10}
+  }
+  if {$round < 4 || "hold" in $misses} {
+    resizer_step round_$round {repair_timing -hold -hold_margin 0.05}
+  }
   mend_hold round_$round
   move_address_drivers
   reroute_changed round_$round [place_changed]
