@@ -298,7 +298,38 @@ Clocks
 Both clocks are defined at their pins with no latency, and paths between them
 are timed as related clocks without an exception. The parent must therefore
 deliver the two pins with their rising edges aligned, and any skew between
-the pins adds directly to the crossing paths. Inside the block an inverter
+the pins adds directly to the crossing paths. The Liberty models carry none
+of these paths, so the parent's timing cannot see them. The skew that they
+tolerate is the worst setup or hold slack of the paths between the clocks on
+the sign-off extraction (``make crossing-skew``), and hold sets it at every
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_clk`` pin against ``core_clk`` pin, revision
+     - ss
+     - tt
+     - ff
+   * - later, A
+     - 0.646 ns
+     - 0.267 ns
+     - 0.114 ns
+   * - earlier, A
+     - 0.667 ns
+     - 0.258 ns
+     - 0.133 ns
+   * - later, B
+     - 0.609 ns
+     - 0.253 ns
+     - 0.108 ns
+   * - earlier, B
+     - 0.627 ns
+     - 0.216 ns
+     - 0.109 ns
+
+The parent must keep the skew between the two pins within the smaller figure
+of each row at the corner it times. Inside the block an inverter
 beside the ``core_clk`` pin starts a planned tree of inverters to 32
 regional taps (specification, section "Clock tree"), and a chain of buffers
 at the ``axi_clk`` root brings its mean arrival to ``core_clk``'s. The
@@ -313,20 +344,20 @@ arrival at the registers on the sign-off extraction:
      - tt
      - ff
    * - ``core_clk``, A
-     - 3.17 ns
+     - 3.19 ns
      - 1.82 ns
-     - 1.23 ns
-   * - ``core_clk``, B
-     - 3.18 ns
-     - 1.83 ns
      - 1.24 ns
-   * - ``axi_clk``, A
-     - 3.34 ns
-     - 1.85 ns
+   * - ``core_clk``, B
+     - 3.24 ns
+     - 1.86 ns
      - 1.26 ns
+   * - ``axi_clk``, A
+     - 3.37 ns
+     - 1.87 ns
+     - 1.27 ns
 
-These are the sign-off command's figures of closure 10 (a28cacf), on the
-routed designs with their extraction.
+These are the sign-off command's figures of closure 11, on the routed
+designs with their extraction.
 
 Release 1.0 had 8.36, 4.69 and 3.12 ns for ``core_clk`` in revision A.
 
@@ -619,10 +650,10 @@ Known limitations
 - The Liberty models carry no shift-mode timing.
 - The read-capture rule of the SRAMs (the capture registers take their clock
   edge before the macro's) is met at ss, tt and ff on both read ports of
-  every macro in both revisions of closure 10, with the sign-off extraction;
-  the least margin is +0.036 ns at ff (revision B, ``u_coef0`` dout0), and
-  +0.060 ns in revision A. These figures are estimates from the typical-only
-  model. Each macro clock pin hangs on the clock input of its capture
+  every macro in both revisions of closure 11, with the sign-off extraction;
+  the least margin at ff is +0.055 ns in revision A (``u_coef2`` dout1) and
+  +0.033 ns (``u_coef3`` dout0) in revision B. These figures are estimates from the
+  typical-only model. Each macro clock pin hangs on the clock input of its capture
   registers' clock gate, or on their leaf net where they are free, so that
   the pin and its registers share the tree down to that point.
 - Every ordered list of instances in the flow is taken by name, and the scan

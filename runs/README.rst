@@ -698,3 +698,53 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.42%
      - closure_10.rst
+   * - closure 11 first build, empty build folder
+     - d258485
+     - clock tree stage (stopped: u_coef0 dout1 reaches no capture register behind the forwarding mux)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure_11.rst
+   * - closure 11 first build, revision A
+     - 7808d9f
+     - sign-off (SIGNOFF FAIL on port skew, 0.510 ns at u_engine.e_q[6][3], and mutants, control 65%)
+     - 
+     - 
+     - 
+     - 0
+     - pass (0 markers)
+     - 
+     - closure_11.rst
+   * - closure 11 first build, revision B
+     - 7808d9f
+     - sign-off killed for memory after electrical failed (u_cov3 din0 at 1.116 ns at ss)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - closure_11.rst
+   * - closure 11, ECO again, revision A
+     - 91d50e3 (sign-off at 065e427)
+     - sign-off (SIGNOFF PASS, 29 passed), own checks pass
+     - +0.137
+     - 0
+     - +0.088 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.04%
+     - closure_11.rst
+   * - closure 11, ECO again, revision B
+     - 065e427
+     - sign-off (SIGNOFF PASS, 30 passed; the first run failed only on closure 10's stale pending row), own checks pass
+     - +0.193
+     - 0
+     - +0.097 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.61%
+     - closure_11.rst

@@ -9,62 +9,79 @@ die-to-die differencing block returns. It is one flat level in sky130hd at
 80 MHz with eight 512x32 SRAM macros, built with our own Yosys and OpenROAD Tcl
 flow.
 
-Release 1.1: revision A and revision B with a planned clock tree, from
-`make signoff` at a28cacf (closure 10): revision A SIGNOFF PASS with every one of our own checks passing; revision B SIGNOFF FAIL on one clock-pin slew item, listed in signoff/pending with its cause; the clock power target is missed. Release 1.0
-is the tag `v1.0` (7a47675), which builds as it was.
+The layout is closure 11 (runs/closure_11.rst): both revisions with the
+port-0 mend of the SRAM wrappers, laid out from an empty build folder at
+7808d9f, with the ECO stage run again at 91d50e3 (revision A) and 065e427
+(revision B). Revision A gives SIGNOFF PASS and passes all of our own checks.
+Revision B gives SIGNOFF PASS (30 passed) and passes all of our own checks.
+Release 1.0 is the tag `v1.0` (7a47675), which
+builds as it was.
 
-![clock tree of revision A, closure 10: the planned inverter tree in red over the local trees](runs/clock_tree_closure_10.png)
+![routed layout of revision A, closure 11](runs/routed_closure_11.png)
 
-## Release 1.1 against 1.0
+## Results
 
-Closure 10 (runs/closure_10.rst) ran `make -k -j2 signoff
-SIGNOFF_ARGS=--record` from an empty build folder at 2bb2ff7. Revision A then
-failed the port-skew item alone, so an ECO step was added (40d8b34) and
-a28cacf fixed the GDS rule, and `make -k -j2 signoff
-SIGNOFF_ARGS=--record` ran again in the same build folder at a28cacf,
-where only the ECO stage onward had new inputs (runs/closure_10.rst). Release
-1.0's figures are closure 9's (6332b36, the flow of 7a47675). Figures on SRAM
-paths are estimates from the macro's typical-only model.
-
-| figure | release 1.0, A / B | release 1.1, A / B | target | met |
-| --- | --- | --- | --- | --- |
-| `core_clk` mean register arrival at ss, the command's figure on the sign-off extraction | 8.36 / 8.93 ns | 3.17 / 3.18 ns | at most 4.0 ns | yes |
-| the same at tt and at ff | 4.69 / 5.00 and 3.12 / 3.33 ns | 1.82 / 1.83 and 1.23 / 1.24 ns | reported | |
-| register arrival at ss, tt and ff, least to most (own clock-arrival script, all flip-flops) | not measured | A: ss 2.858 to 4.127 ns, tt 1.623 to 2.314 ns, ff 1.101 to 1.546 ns; B: ss 2.844 to 3.822 ns, tt 1.616 to 2.168 ns, ff 1.099 to 1.457 ns | reported | |
-| clock power, the command's `clock_power_mw` at the workload | 27.12 / 28.9 mW | 20.03 / 21.40 mW | at least a third lower: 18.08 / 19.3 mW | no, 26% / 26% lower |
-| total power, the command's `power_mw` | 99.18 / 101.95 mW | 91.84 / 94.13 mW | lower | yes |
-| hold buffers in the final database (`hold*` instances) | 3,079 / 3,219 (revision A's clock tree stage alone had 2,422) | 963 / 1,153 | at most half of 2,422: 1,211 | yes |
-| SRAM delay cells on the macro clock pins, final database | 76 / 79 | 82 / 81 | as few as the read-capture rule allows | reported |
-| port skew at ss, the command's clocks check | 0.488 / 0.424 ns | 0.307 / 0.492 ns | at most 0.5 ns, no worse than 1.0's | A yes; B within the limit, worse than 1.0 |
-| worst read-capture margin at ff (own clock-arrival script) | +0.036 / +0.060 ns | +0.060 / +0.036 ns | at least 0, no worse than 1.0's | A yes; B worse than 1.0 |
-| `signoff` verdict | SIGNOFF PASS, 29 / 30 passed | SIGNOFF PASS, 29 passed / SIGNOFF FAIL, 29 passed | SIGNOFF PASS both | A yes; B no (one clock-pin slew item) |
-| own checks | pass | pass / pass (revision B clock arrival run by hand after the make) | pass | yes |
-| LEF abstract | closure 9's | byte-identical to closure 9's (`cmp`), and B's to A's (`make lef-compare`) | byte-identical to 1.0's | yes |
-
-Clock power fell by a quarter, not by the third that was asked for: three attempts at the clock tree stage, judged with closure 9's workload activity, are in runs/clock_tree_5.rst and the miss stands in signoff/pending. Revision B's sign-off fails one item: the ECO step that mends port skew moved the clock pin of `u_core_rst.sync_q[0]` onto a long net of a `clkbuf_16` tree buffer, which the ECO stage's clock-pin slew mend cannot size up further, so the pin reads 177.37 ps at tt against 150 ps (runs/closure_10.rst).
-
-## Targets and measured results
-
-Every figure comes from closure 10's second sign-off at a28cacf unless
-its row names another.
+Figures come from closure 11's sign-off runs (runs/closure_11.rst) unless a
+row names another source. Figures on SRAM paths are estimates from the
+macro's typical-only model.
 
 | target | limit | revision A | revision B |
 | --- | --- | --- | --- |
-| bench runs on RTL, coverage, mutants | 12 runs; 90% of lines and branches; 85% of 30, 70% of 20 | pass (16 of 16 items, 8 of 8, 2 of 2) | pass (16 of 16, 8 of 8, 2 of 2) |
-| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | met, +0.391 ns | met, +0.085 ns |
-| hold at ss, tt and ff | >= 0 | met, +0.136 ns at tt, +0.099 ns at ff | met, +0.146 ns at tt, +0.075 ns at ff |
-| clocks (`signoff`): port skew, clock-pin slew at tt | 0.5 ns, 150 ps | pass; port skew 0.307 ns, clock-pin slew 148.0 ps | fail; port skew 0.492 ns, clock-pin slew 177.4 ps |
-| SRAM clock pins (own script, second review's case 3) | after their capture registers, by 0 to 0.5 ns, at every corner | pass at ss, tt and ff; worst read-capture margin +0.060 ns at ff (u_coef0/dout0) | pass at ss, tt and ff, run by hand after the make; worst +0.036 ns at ff (u_coef0/dout0) |
-| scan shift, four-state simulation, utilization (own) | pass | scan shift 16 of 16 chains, four-state pass; 44.87% | scan shift 16 of 16 chains, four-state pass; 45.42% |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| bench runs on RTL, coverage, mutants | 12 runs; 90% of lines and branches; 85% of 30, 70% of 20 | pass: 16 of 16 items, 100% of lines and branches, all 93.3%, control 75% | pass: 16 of 16 items, 100% of lines and branches, all 93.3%, control 70% |
+| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | met, +0.137 ns | met, +0.193 ns |
+| hold at ss, tt and ff | >= 0 | met, +0.142 ns at tt, +0.088 ns at ff | met, +0.161 ns at tt, +0.097 ns at ff |
+| port skew at ss (`signoff` clocks) | 0.5 ns (`core_clk`), 0.75 ns (`axi_clk`) | 0.240 ns, 0.259 ns | 0.219 ns, 0.231 ns |
+| clock-pin slew at tt (`signoff` clocks) | 150 ps | 119.05 ps | 114.4 ps |
+| SRAM address and mask pin slew, ss / tt / ff (own `make sram-pin-slew`, sign-off extraction) | 0.5 ns | 0.344 / 0.211 / 0.154 ns, `u_coef2` addr1[5]; closure 9 had 0.866 ns at `u_coef1` addr0[0] | 0.361 / 0.224 / 0.160 ns, `u_cov3` addr1[5] at ss |
+| slew, capacitance, fanout (`signoff` electrical) | Liberty and SDC | pass | pass |
+| SRAM clock pins and read capture (own clock-arrival script) | after their capture registers, by 0 to 0.5 ns, at every corner | pass at ss, tt and ff; worst read-capture margin +0.055 ns at ff (`u_coef2` dout1) | pass at ss, tt and ff; worst read-capture margin +0.033 ns at ff (`u_coef3` dout0) |
+| `core_clk` mean register arrival at ss, tt and ff (`signoff`) | at most 4.0 ns at ss | 3.19, 1.82 and 1.24 ns | 3.24, 1.86 and 1.26 ns |
+| clock power at the workload (`clock_power_mw`) | 18.08 mW (A), 19.3 mW (B): a third below release 1.0 | 21.04 mW, missed | 22.06 mW, missed |
+| total power at the workload (`power_mw`) | reported | 93.25 mW | 95.20 mW |
+| hold buffers in the final database (`hold*` instances) | at most 1,211 | 860 | 935 |
+| SRAM delay cells on the macro clock pins, final database | as few as the read-capture rule allows | 76 | 79 |
+| scan shift, four-state simulation, utilization (own) | pass | 16 of 16 chains, pass, 45.04% | 16 of 16 chains, pass, 45.61% |
 | floorplan check on the routed database (own) | pass | pass | pass |
-| global routing, detailed routing, DRC, LVS, antennas (`signoff`) | clean | no overflow, 0 markers; pass, pass, pass | no overflow, 0 markers; pass, pass, pass |
+| routing, DRC, LVS, antennas (`signoff`) | clean | pass, 0 DRC markers, pass, pass | pass, 0 DRC markers, pass, pass |
 | equiv, rtl, gatesim (`signoff`) | pass | pass, pass, pass | pass, pass, pass |
-| revision B frozen against A: pins, pin order, outline; revision compare; LEF | identical | | pass (`signoff`); revision compare passes; LEF byte-identical to revision A's |
-| static IR drop | 3% per rail | pass, 0.042% | pass, 0.042% |
+| static IR drop (`signoff`) | 3% per rail | 0.042% | 0.042% |
+| revision B frozen against A, revision compare, LEF | identical | | pass (`signoff` frozen); revision compare passes; LEF identical to revision A's (`make lef-compare`) |
 | record (`signoff`) | within 2% of runs/signoff.csv | written by the run (`--record`) | written by the run |
-| hand-off views | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pin order | built by `make views` | built by `make revb-views` |
-| instances | about 35,000 (ceiling 70,000) | 53,374 synthesised | 55,782 synthesised |
-| outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um, as in 1.0 | the same, frozen |
+| instances | about 35,000 (ceiling 70,000) | 54,093 synthesised | 56,492 synthesised |
+| outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um | the same, frozen |
+
+The crossing paths between `core_clk` and `axi_clk` tolerate the skew
+between the two clock pins that the integration notes give for each corner
+(`make crossing-skew`). Hold sets it, and at ff `axi_clk` may arrive 0.114 ns
+later or 0.133 ns earlier than `core_clk` in revision A, and 0.108 or
+0.109 ns in revision B.
+
+## How closure 11 was built
+
+`make -k -j2 signoff SIGNOFF_ARGS=--record` ran from an empty build folder at
+7808d9f. Its sign-off of revision A failed port skew (0.510 ns on
+`u_engine.e_q[6][3]`) and mutants (the bench of that commit had no port-0
+tests), and revision B's failed the slew of four `u_cov3` din0 pins (up to
+1.116 ns at ss) before the kernel killed it for memory. The ECO stage then
+ran again from the same routed databases in a copy of the build folder: at
+91d50e3 for both revisions, and at 065e427 for revision B, after its round 4
+crashed in the resizer. Revision A's final database was not built again at
+065e427, whose change acts only from round 4, which revision A's ECO did not
+reach. The makes of the ECO and sign-off held revision B's synthesis stamp
+(`-o build/revb/stamps/synth`), since only the bench patch and documents in
+its sources had changed since the routed databases were built (its patched
+RTL is the same), and revision A's ECO stamp (`-o build/colcal/stamps/eco`).
+The sign-off ran as `SIGNOFF_ARGS=--record` with the sign-off targets of
+each revision named on make's command line; the clock-arrival and SRAM pin
+slew checks, which read the sign-off extraction, ran after it by
+`make clock-arrival-final sram-pin-slew-final` and the revision B
+equivalents. Revision B's first sign-off of its final database failed only
+because closure 10's pending row for its clock-pin slew no longer had
+anything under it (closure 11's worst clock pin is at 114.4 ps); the
+row was removed and the command ran again on the same database, with its own
+output folder. A clean `make signoff` at this commit rebuilds everything,
+since every stage's content stamp then starts empty.
 
 ## Release 1.0
 
@@ -91,62 +108,69 @@ only in a checkout whose path and environment have the same lengths. Since
 ## Status
 
 Closed: the specification, interface and review tables (doc/), the bit-exact
-model, the RTL of every unit at full size (frozen since RTL freeze), the
-self-checking testbench at full coverage, both modes' constraints, and a
-flow that runs every stage from synthesis to GDS and hand-off views, with an
-ECO stage in rounds on extracted parasitics. Revision B is a patch set in
-eco/ on revision A's sources and a flow on revision A's grid database; CI
-applies the patches to a copy and runs its bench.
+model, the RTL of every unit at full size, the self-checking testbench at
+full coverage, both modes' constraints, and a flow that runs every stage
+from synthesis to GDS and hand-off views, with an ECO stage in rounds on
+extracted parasitics. Revision B is a patch set in eco/ on revision A's
+sources and a flow on revision A's grid database; CI applies the patches to
+a copy and runs its bench.
 
-Release 1.1 replaces the clock tree. Clock gates with 100 sinks or more are
-cloned by quarter region, a fixed tree of `clkinv_16` carries `core_clk` from
-the pin to 32 regional taps, the gates hang on the taps, and the tree builder
-makes only the local trees (specification, "Clock tree"; runs/clock_tree_5.rst).
-The plan was reviewed from the requirements and the specification alone
-(doc/design_review.rst, "Clock plan review"). The scan stage now destroys its
-unused cells in name order, and revision A's databases from synthesis to the
-final database came out byte-identical in two clones at paths of different
-lengths.
+The clock tree is the planned one of release 1.1: clock gates with 100 sinks
+or more are cloned by quarter region, a fixed tree of `clkinv_16` carries
+`core_clk` from the pin to 32 regional taps, and the tree builder makes only
+the local trees (specification, "Clock tree"; runs/clock_tree_5.rst).
+
+Port 0 of each lane's SRAM wrappers was mended in both revisions
+(specification, "Memories"). Write-backs and fills no longer wait for port 1,
+and a port-1 read of the word being written returns it without reading the
+macro. An AXI write waits at most one cycle, and an AXI read that has waited
+1,024 cycles stops its lane's updates until it is taken. Seven bench tasks
+in the `collisions` run cover the mend, each failing on the RTL before it
+except the write sweep of `test_lane_writes`, which the old RTL also passes.
+The change was reviewed from the requirements, specification and interface
+alone (doc/design_review.rst, "Port-0 review"). The SRAM address and mask
+pins are held to 0.5 ns by the flow's run-time Liberty and checked by
+`make sram-pin-slew`, since this STA takes no pin-level
+`set_max_transition`; the sign-off configuration still holds them to the
+SDC's 1.0 ns, under its written exception for the kit's 40 ps.
 
 signoff/pending lists what is open against the sign-off or our own scripts:
 
-- `colcal_revb:clocks:slew/*/tt_025C_1v80`: closure 10 (a28cacf): 177.37 ps at u_core_rst.sync_q[0]/CLK against 150 ps, 1 of 11,992 clock pins. The ECO stage's port-skew step moved that register's clock pin one level up its branch, onto the net of a clkbuf_16 tree buffer (clkbuf_1_1__f_clock_free_3000_net) whose far end it now is. The stage's clock-pin slew mend only sizes drivers up, and this one is already the largest: its round-2 log lists it as left. The fix is a buffer beside a moved pin, as the clock tree stage gives each slow clock pin; not written or built (runs/closure_10.rst)
-- `clock_power`: release 1.1's target of a clock network a third below 1.0's at the workload (18.08 mW revision A, 19.3 mW revision B) is missed: closure 10 gives 20.03 mW and 21.40 mW, 26% and 26% lower. Three attempts at the clock tree stage, judged with closure 9's workload activity on placement estimates: the planned tree with the builder's clkbuf_16 and dummy loads (25.6 mW), clkbuf_8 for every buffer of the builder (stopped: 2,716 clock pins over 0.18 ns of slew), and clusters of 40 (21.6 mW); the release has clkbuf_8 cluster buffers without dummy loads (21.4 mW). The builder's 1,260 clkbuf_16 tree buffers and the planned tree's 114 clkinv_16 with their wires are the largest parts (runs/clock_tree_5.rst)
+- `clock_power`: release 1.1's target of a clock network a third below 1.0's at the workload (18.08 mW revision A, 19.3 mW revision B) is missed: closure 11 gives 21.04 mW and 22.06 mW, 22% and 24% below 1.0's 27.12 and 28.9 mW (closure 10 gave 20.03 and 21.40 mW before the port-0 mend). Three attempts at the clock tree stage, judged with closure 9's workload activity on placement estimates: the planned tree with the builder's clkbuf_16 and dummy loads (25.6 mW), clkbuf_8 for every buffer of the builder (stopped: 2,716 clock pins over 0.18 ns of slew), and clusters of 40 (21.6 mW); the flow has clkbuf_8 cluster buffers without dummy loads (21.4 mW). The builder's 1,260 clkbuf_16 tree buffers and the planned tree's 114 clkinv_16 with their wires are the largest parts (runs/clock_tree_5.rst, runs/closure_11.rst)
 
 Open, none of them a failed check:
 
-- The ECO stage's port-skew step judges its own set of 278 registers (all
-  registers within two cells of a port of the floorplan's list, and within
-  buffers of the others), while the command judges 197 to 200. It therefore
-  moved registers that the command did not count as late, and left revision
-  B's worst (`u_engine.a1_carry_q[10][18]`, 0.492 ns after the command's
-  mean). The same set is collected in four places (global placement, the
-  floorplan check, the clock-arrival script and this step), each with its
-  own loop; a shared procedure would change every stage's inputs and was
-  left for the next build.
-- Revision B's port skew (0.492 ns) and worst read-capture margin at ff
-  (+0.036 ns) are within their limits but worse than 1.0's (0.424 ns and
-  +0.060 ns); revision A's are better (0.307 ns and +0.060 ns against 0.488
-  ns and +0.036 ns).
+- Port-0 review cases P2 (the first access after a short `axi_rst_n` can
+  wait for a memory read still in the core), P3 (revision B, lines of 37
+  pixels or fewer can write a defect bit back clear), P6 (the service order
+  can update a column in consecutive lines, against the requirements' once
+  in four lines) and P7 (outcomes of a few boundary meetings) are open.
+- The bench cannot see the engine's covariance read in the cycle of an AXI
+  `cov` write, since memory writes are refused while updates run, so that
+  meeting is checked only by response time and memory contents. The fill
+  test cannot tell a forwarded word from a fill one cycle later. The starved
+  read's lower bound leaves one cycle of margin (1,056 measured against
+  1,055).
+- Verilator 5.046 evaluates a function call after the first element of an
+  assignment pattern to 0, so `test_regs` checks column 0 twice in place of
+  two random middle columns. The test is left as it is.
 - The macro clock pins still take about five `clkbuf_2` delay cells each
-  (82 in revision A), since their capture registers sit below a gate and
-  a local tree that the pin does not pass; grouping each port's capture
+  (76 in revision A), since their capture registers sit below a gate and a
+  local tree that the pin does not pass; grouping each port's capture
   registers under one clone (clock plan review, C1) was not tried.
-- Clock-plan review cases C3 (port registers straddling two rows), C6 (the
-  root split through the engine) and C11 (no non-default rule on the planned
-  stages, whose trunk runs beside about 150 nets in the lower row's middle
-  gap; crosstalk is not timed) are open.
+- Clock-plan review cases C3, C6 and C11 are open.
 - The clock-arrival script's report header says that wire parasitics come
   from placement in every case; the log names the SPEF that it read from the
   sign-off run.
-- Revision B's `design.json` names the patched sources by their real
-  location, reached from the project's root; CI runs revision B's bench from
-  it and closure 10's sign-off of revision B read it.
+- The port-register set is still collected in four places (global
+  placement, the floorplan check, the clock-arrival script and the ECO
+  step); only the ECO step now takes the sign-off command's definition.
 - Synthesis does not carry a constant into a unit whose parent ties its
   input, since the hierarchy stays until mapping; such nets keep their
   gates, and the ECO stage sizes up their drivers.
 - The 32-bit covariance word needs the lane's pivot within about one standard
-  deviation of the raw spread (specification, "Covariance word").
+  deviation of the raw spread, and a fill's diagonal elements at most 64
+  (specification, "Covariance word").
 
 ## Using the repository
 
@@ -154,7 +178,9 @@ Open, none of them a failed check:
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: model tests, vector check, `signoff` on lock, design and bench, revision B's bench on a copy of the sources with the eco/ patches applied (`signoff` on design and bench), the flow through global placement with its checks, `signoff run --early` on the placed database, and the ECO stage's antenna-report reader on a good and a bad report (`make antenna-parser`) |
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make scan`, `make cts`, `make global_route`, `make route`, `make eco` | one flow stage each, from the stage before; a stage runs again only when the content of its inputs changes |
-| `make signoff` | the flow to GDS for both revisions, the `signoff` command on each, and our own checks: scan shift, four-state simulation, utilization, clock arrival, the floorplan check, the revision comparison and the LEF comparison, and both revisions' views (use `make -k` to run them all whatever fails; `SIGNOFF_ARGS=--record` makes both sign-off runs write runs/signoff.csv) |
+| `make signoff` | the flow to GDS for both revisions, the `signoff` command on each, and our own checks: scan shift, four-state simulation, utilization, clock arrival, SRAM address and mask pin slew, the floorplan check, the revision comparison and the LEF comparison, and both revisions' views (use `make -k` to run them all whatever fails; `SIGNOFF_ARGS=--record` makes both sign-off runs write runs/signoff.csv) |
+| `make sram-pin-slew`, `make sram-pin-slew-bad` | the slew of every SRAM address and mask pin on the sign-off extraction at ss, tt and ff, against 0.5 ns; the bad run holds them to 50 ps and must fail |
+| `make crossing-skew` | the skew between the `core_clk` and `axi_clk` pins that the paths between the clocks tolerate at each corner, on the sign-off extraction |
 | `make views` | hand-off views of the routed database: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC and pin order |
 | `make model` | the model's tests (`python3 -m pytest model -q`) |
 | `make vectors` | regenerate tests/cases from the model |
