@@ -18,6 +18,8 @@ KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SRAM_KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_KIT_LAYOUT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SESSION := flow/session.tcl $(SETTINGS) constraints/colcal_func.sdc constraints/colcal_shift.sdc
 
 .PHONY: synth floorplan pdn global_place place scan cts global_route global_route_repair route eco ci-flow check-floorplan check-floorplan-bad FORCE
@@ -45,6 +47,8 @@ endef
 
 $(BUILD)/stamps/views: FORCE
 	$(call stamp,scripts/sram_views.tcl $(SRAM_KIT_VIEWS),echo views)
+$(BUILD)/stamps/sram_antenna: FORCE
+	$(call stamp,scripts/sram_antenna.py $(SRAM_KIT_LAYOUT),echo sram antenna)
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(SETTINGS),$(YOSYS) -V)
 $(BUILD)/stamps/floorplan: $(BUILD)/synth.v FORCE
@@ -61,8 +65,8 @@ $(BUILD)/stamps/cts: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/global_route: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
-$(BUILD)/stamps/global_route_repair: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$(BUILD)/global_route.odb flow/global_route_repair.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD)/stamps/global_route_repair: $(BUILD)/global_route.odb $(BUILD)/views/sram_antenna.tsv FORCE
+	$(call stamp,$(BUILD)/global_route.odb $(BUILD)/views/sram_antenna.tsv flow/global_route_repair.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/route: $(BUILD)/global_route_repair.odb FORCE
 	$(call stamp,$(BUILD)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
@@ -72,6 +76,10 @@ $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 $(BUILD)/views/.done: $(BUILD)/stamps/views
 	$(TCLSH) scripts/sram_views.tcl
 	@touch $@
+
+# Gate areas of the SRAM inputs for the router, measured in the macro's layout
+$(BUILD)/views/sram_antenna.tsv: $(BUILD)/stamps/sram_antenna
+	$(KLAYOUT_PYTHON) scripts/sram_antenna.py --table $@ > $(BUILD)/sram_antenna.log 2>&1 || { cat $(BUILD)/sram_antenna.log; exit 1; }
 
 $(BUILD)/synth.v: $(BUILD)/stamps/synth $(BUILD)/views/.done
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -183,7 +191,8 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) BUILD=$(CI_BUILD) check-floorplan-bad
 	$(MAKE) antenna-parser
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) BUILD=$(CI_BUILD) antenna-model-bad
+	@echo "ci: 7 passed, 0 failed"
 
 # The ECO stage's reader of the router's antenna report, on a report in its form and on one with a
 # violation outside any net and pin, which it must refuse.
@@ -206,9 +215,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_REVB_OUT ?= build/signoff/colcal_revb
 BUILD_REVB ?= build/revb
 
-REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival-final sram-pin-slew-final check-floorplan-final views
+REVA_SIGNOFF := signoff-command scan-shift four-state utilization clock-arrival-final sram-pin-slew-final check-floorplan-final views \
+  antenna-model
 REVB_SIGNOFF := revb-signoff-command revb-scan-shift revb-four-state revb-utilization revb-clock-arrival-final revb-sram-pin-slew-final \
-  revb-check-floorplan-final revb-views revb-compare lef-compare
+  revb-check-floorplan-final revb-views revb-compare lef-compare revb-antenna-model
 
 signoff: $(REVA_SIGNOFF) $(REVB_SIGNOFF)
 
@@ -219,6 +229,7 @@ signoff: $(REVA_SIGNOFF) $(REVB_SIGNOFF)
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 scan-shift: $(BUILD)/final.v
 utilization: $(BUILD)/final.odb
+antenna-model: $(BUILD)/final.odb
 clock-arrival-final: $(BUILD)/final.odb signoff-command
 revb-clock-arrival-final: $(BUILD_REVB)/final.odb revb-signoff-command
 sram-pin-slew-final: $(BUILD)/final.odb signoff-command
@@ -252,6 +263,9 @@ revb-four-state: revb-src
 
 revb-utilization: $(BUILD_REVB)/final.odb
 	$(MAKE) utilization DB=$(BUILD_REVB)/final.odb PHYS_REPORTS=$(BUILD_REVB)/reports
+
+revb-antenna-model: $(BUILD_REVB)/final.odb $(BUILD_REVB)/views/sram_antenna.tsv
+	$(MAKE) antenna-model DB=$(BUILD_REVB)/final.odb ANTENNA_TABLE=$(BUILD_REVB)/views/sram_antenna.tsv PHYS_REPORTS=$(BUILD_REVB)/reports
 
 revb-clock-arrival: $(BUILD_REVB)/cts.odb
 	$(MAKE) clock-arrival DB=$(BUILD_REVB)/cts.odb PHYS_REPORTS=$(BUILD_REVB)/reports

@@ -7,6 +7,30 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# ANTENNA MODELS
+# The models set here hold in this database and every later one. The kit's LEF gives the diode's pin
+# a gate area as large as its diffusion, which the antenna checker adds to the gates of the net as
+# if the diode were a gate. The diode has no gate, so its pin's model is emptied, and a diode counts
+# by its diffusion alone.
+set diode_pin [[[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] findMTerm DIODE]
+$diode_pin createDefaultAntennaModel
+
+# Each SRAM input takes the gate area that scripts/sram_antenna.py measured in the macro's layout,
+# less an allowance for the macro's own metal on the pin's layer, in place of the LEF copy's
+# 0.06 um2, which is about a tenth of the real gate.
+set sram_db_master [[ord::get_db] findMaster $sram_master]
+set channel [open $build/views/sram_antenna.tsv]
+set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
+close $channel
+if {[llength $rows] != 59} { error "sram_antenna.tsv: [llength $rows] input pins, expected 59" }
+foreach row $rows {
+  lassign [split $row "\t"] pin layer side gate diffusion router_gate
+  set mterm [$sram_db_master findMTerm $pin]
+  if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} { error "sram_antenna.tsv: no input $pin on $sram_master" }
+  $mterm createDefaultAntennaModel
+  [$mterm getDefaultAntennaModel] addGateAreaEntry $router_gate
+}
+
 # GLOBAL ROUTING OF THE REPAIRED NETLIST
 # The reroutes of the repair and the antenna rounds before this stage ended with overflow, and
 # nets that detoured round it reached 3.6 ns of slew. The whole netlist, with its buffers and
@@ -25,10 +49,11 @@ report_tns -digits 3
 
 # REPAIR
 # Outside the router's incremental mode, as in the global routing stage. The repaired netlist is
-# then routed once more from scratch, and the antennas are repaired on those routes. Long nets
-# were buffered by repair, so few need diodes; the 30% margin covers the detailed router's
-# departures from the global routes, so that later rounds, each a pass of the detailed router,
-# are rarely needed.
+# then routed once more from scratch, and the antennas are repaired on those routes. A jumper
+# lifts the violating piece onto the layer above, beside the gate; met4 is the top signal layer,
+# so its pieces, and those that a jumper doesn't mend, get diodes. The 30% margin covers the
+# detailed router's departures from the global routes, so that later rounds, each a pass of the
+# detailed router, are rarely needed.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -10,7 +10,7 @@ UTILIZATION_BAD ?= tests/cases/utilization_bad.tcl
 ARRIVAL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PHYS_RUN = $(OPENROAD) -no_init -exit
 
-.PHONY: clock-arrival clock-arrival-bad sram-pin-slew sram-pin-slew-bad crossing-skew utilization utilization-bad outline outline-bad clock-picture
+.PHONY: clock-arrival clock-arrival-bad sram-pin-slew sram-pin-slew-bad antenna-model antenna-model-bad sram-antenna crossing-skew utilization utilization-bad outline outline-bad clock-picture
 
 # DATABASES
 # Each check has its own database; DB= on the command line replaces it.
@@ -68,6 +68,41 @@ sram-pin-slew-bad:
 	  { echo "sram_pin_slew failed, but not on the pins"; tail -5 $(PHYS_BAD)/sram_pin_slew.log; exit 1; }
 	@grep -E '^(pins|SRAM PIN SLEW)' $(PHYS_BAD)/sram_pin_slew.log
 	@echo "sram_pin_slew fails on pins held to 50 ps as it should"
+
+# ANTENNA MODELS
+# The flow sets the antenna models of the diode and of the SRAM inputs at the repair stage of global
+# routing, so the routed databases must state them: no gate area on the diode's pin, and on each SRAM
+# input the gate area of the table that scripts/sram_antenna.py writes. The CI database, placed
+# before that stage, still has the kit's diode and the LEF copy's 0.06 um2, and must fail.
+ANTENNA_TABLE ?= $(BUILD)/views/sram_antenna.tsv
+antenna-model: DB = $(BUILD)/final.odb
+antenna-model: $(ANTENNA_TABLE)
+	@test -f $(DB) || { echo "antenna-model: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_REPORTS)
+	@$(OPENROAD) -python -no_init -exit scripts/antenna_model.py --table $(ANTENNA_TABLE) $(DB) \
+	  > $(PHYS_REPORTS)/antenna_model.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ANTENNA MODEL|.*: (diode|[0-9]+ SRAM))' $(PHYS_REPORTS)/antenna_model.log || tail -5 $(PHYS_REPORTS)/antenna_model.log; exit $$status
+
+antenna-model-bad: DB = $(BUILD)/place_global.odb
+antenna-model-bad: $(ANTENNA_TABLE)
+	@test -f $(DB) || { echo "antenna-model-bad: no database $(DB)"; exit 1; }
+	@mkdir -p $(PHYS_BAD)
+	@if $(OPENROAD) -python -no_init -exit scripts/antenna_model.py --table $(ANTENNA_TABLE) $(DB) \
+	  > $(PHYS_BAD)/antenna_model.log 2>&1; then echo "antenna_model passed the kit's diode and the LEF copy's SRAM inputs"; exit 1; fi
+	@grep -q "^FAIL .*the diode's pin has a gate area of 0.4347" $(PHYS_BAD)/antenna_model.log && \
+	  grep -q '^FAIL .*SRAM pin din0\[0\] states \[0.06\] gate area' $(PHYS_BAD)/antenna_model.log || \
+	  { echo "antenna_model failed, but not on the diode and the SRAM inputs"; tail -5 $(PHYS_BAD)/antenna_model.log; exit 1; }
+	@grep -c '^FAIL' $(PHYS_BAD)/antenna_model.log
+	@echo "antenna_model fails on the kit's diode and the LEF copy's SRAM inputs as it should"
+
+# SRAM ANTENNA FIGURES
+# What the macro's own layout joins to each signal pin when the pin's layer is made: metal side area
+# of that layer, gate area and diffusion area. The flow's table (--table) gives each input to the
+# router as its gate area less its own side area over 400, the technology LEF's least ratio.
+sram-antenna:
+	@mkdir -p $(PHYS_REPORTS)
+	$(KLAYOUT_PYTHON) scripts/sram_antenna.py > $(PHYS_REPORTS)/sram_antenna.txt || { cat $(PHYS_REPORTS)/sram_antenna.txt; exit 1; }
+	@cat $(PHYS_REPORTS)/sram_antenna.txt
 
 # CLOCK PIN SKEW OF THE CROSSINGS
 # How far the two clock pins may move apart, each way, before a path between the clocks fails, on

@@ -27,6 +27,8 @@ revb-final: $(BUILD_REVB)/final.odb $(BUILD_REVB)/final.gds
 # taps and grid it takes over.
 $(BUILD_REVB)/stamps/views: FORCE
 	$(call stamp,scripts/sram_views.tcl $(SRAM_KIT_VIEWS),echo views)
+$(BUILD_REVB)/stamps/sram_antenna: FORCE
+	$(call stamp,scripts/sram_antenna.py $(SRAM_KIT_LAYOUT),echo sram antenna)
 # Synthesis hashes the patched RTL itself, read when the recipe runs, so that a change to the bench or
 # the documents of the copy rebuilds nothing.
 $(BUILD_REVB)/stamps/synth: $(BUILD_REVB)/design.json FORCE
@@ -43,8 +45,8 @@ $(BUILD_REVB)/stamps/cts: $(BUILD_REVB)/scan.odb FORCE
 	$(call stamp,$(BUILD_REVB)/scan.odb flow/cts.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/global_route: $(BUILD_REVB)/cts.odb FORCE
 	$(call stamp,$(BUILD_REVB)/cts.odb flow/global_route.tcl $(SESSION),$(OPENROAD) -version)
-$(BUILD_REVB)/stamps/global_route_repair: $(BUILD_REVB)/global_route.odb FORCE
-	$(call stamp,$(BUILD_REVB)/global_route.odb flow/global_route_repair.tcl $(SESSION),$(OPENROAD) -version)
+$(BUILD_REVB)/stamps/global_route_repair: $(BUILD_REVB)/global_route.odb $(BUILD_REVB)/views/sram_antenna.tsv FORCE
+	$(call stamp,$(BUILD_REVB)/global_route.odb $(BUILD_REVB)/views/sram_antenna.tsv flow/global_route_repair.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/route: $(BUILD_REVB)/global_route_repair.odb FORCE
 	$(call stamp,$(BUILD_REVB)/global_route_repair.odb flow/route.tcl $(SESSION),$(OPENROAD) -version)
 $(BUILD_REVB)/stamps/eco: $(BUILD_REVB)/route.odb FORCE
@@ -54,6 +56,9 @@ $(BUILD_REVB)/stamps/eco: $(BUILD_REVB)/route.odb FORCE
 $(BUILD_REVB)/views/.done: $(BUILD_REVB)/stamps/views
 	$(REVB_ENV) $(TCLSH) scripts/sram_views.tcl
 	@touch $@
+
+$(BUILD_REVB)/views/sram_antenna.tsv: $(BUILD_REVB)/stamps/sram_antenna
+	$(KLAYOUT_PYTHON) scripts/sram_antenna.py --table $@ > $(BUILD_REVB)/sram_antenna.log 2>&1 || { cat $(BUILD_REVB)/sram_antenna.log; exit 1; }
 
 # DESIGN FILE
 # Synthesis and sign-off both read the paths of design.json from the project's root, so the

@@ -30,7 +30,9 @@ name = "shift"
 sdc = ["constraints/colcal_shift.sdc"]
 
 # The flow uses a run-time copy of the kit's LEF with ANTENNAGATEAREA 0.06 on each input pin,
-# written by scripts/sram_views.tcl; timing uses the kit's own typical Liberty.
+# written by scripts/sram_views.tcl; timing uses the kit's own typical Liberty. From global routing
+# on, the routed database gives each input the gate area measured in the macro's layout, less an
+# allowance for the macro's own metal (scripts/sram_antenna.py), and the antenna check reads that.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$revb/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
