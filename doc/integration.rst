@@ -312,21 +312,21 @@ corner:
      - tt
      - ff
    * - later, A
-     - 0.646 ns
-     - 0.267 ns
-     - 0.114 ns
+     - 0.656 ns
+     - 0.274 ns
+     - 0.118 ns
    * - earlier, A
-     - 0.667 ns
-     - 0.258 ns
-     - 0.133 ns
+     - 0.669 ns
+     - 0.259 ns
+     - 0.135 ns
    * - later, B
-     - 0.609 ns
+     - 0.593 ns
      - 0.253 ns
-     - 0.108 ns
+     - 0.106 ns
    * - earlier, B
-     - 0.627 ns
-     - 0.216 ns
-     - 0.109 ns
+     - 0.616 ns
+     - 0.207 ns
+     - 0.100 ns
 
 The parent must keep the skew between the two pins within the smaller figure
 of each row at the corner it times. Inside the block an inverter
@@ -344,19 +344,19 @@ arrival at the registers on the sign-off extraction:
      - tt
      - ff
    * - ``core_clk``, A
-     - 3.19 ns
+     - 3.18 ns
      - 1.82 ns
-     - 1.24 ns
+     - 1.23 ns
    * - ``core_clk``, B
-     - 3.24 ns
-     - 1.86 ns
-     - 1.26 ns
+     - 3.23 ns
+     - 1.85 ns
+     - 1.25 ns
    * - ``axi_clk``, A
      - 3.37 ns
      - 1.87 ns
      - 1.27 ns
 
-These are the sign-off command's figures of closure 11, on the routed
+These are the sign-off command's figures of closure 12, on the routed
 designs with their extraction.
 
 Release 1.0 had 8.36, 4.69 and 3.12 ns for ``core_clk`` in revision A.
@@ -650,9 +650,9 @@ Known limitations
 - The Liberty models carry no shift-mode timing.
 - The read-capture rule of the SRAMs (the capture registers take their clock
   edge before the macro's) is met at ss, tt and ff on both read ports of
-  every macro in both revisions of closure 11, with the sign-off extraction;
-  the least margin at ff is +0.055 ns in revision A (``u_coef2`` dout1) and
-  +0.033 ns (``u_coef3`` dout0) in revision B. These figures are estimates from the
+  every macro in both revisions of closure 12, with the sign-off extraction;
+  the least margin at ff is +0.058 ns in revision A (``u_coef3`` dout0) and
+  +0.031 ns (``u_coef3`` dout0) in revision B. These figures are estimates from the
   typical-only model. Each macro clock pin hangs on the clock input of its capture
   registers' clock gate, or on their leaf net where they are free, so that
   the pin and its registers share the tree down to that point.

@@ -748,3 +748,43 @@ uncertainty; before the clock tree the clocks are ideal.
      - pass (0 markers)
      - 45.61%
      - closure_11.rst
+   * - closure 12 first build, revision A
+     - 76f9137 less the SRAM input models (not committed)
+     - sign-off (SIGNOFF PASS, 29 passed); 10,772 diodes, 4,043 of them on SRAM nets
+     - +0.155
+     - 0
+     - +0.081 (ff)
+     - 0
+     - pass (0 markers)
+     - 
+     - closure_12.rst
+   * - closure 12 first build, revision B
+     - 76f9137 less the SRAM input models (not committed)
+     - ECO (slew missed on four u_cov3 din0 pins, up to 1.38 ns at ss)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - closure_12.rst
+   * - closure 12, revision A
+     - 76f9137
+     - sign-off (SIGNOFF PASS, 29 passed), own checks pass
+     - +0.110
+     - 0
+     - +0.089 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.07%
+     - closure_12.rst
+   * - closure 12, revision B
+     - 76f9137
+     - sign-off (SIGNOFF PASS, 30 passed), own checks pass
+     - +0.117
+     - 0
+     - +0.097 (ff)
+     - 0
+     - pass (0 markers)
+     - 45.65%
+     - closure_12.rst

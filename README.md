@@ -9,79 +9,66 @@ die-to-die differencing block returns. It is one flat level in sky130hd at
 80 MHz with eight 512x32 SRAM macros, built with our own Yosys and OpenROAD Tcl
 flow.
 
-The layout is closure 11 (runs/closure_11.rst): both revisions with the
-port-0 mend of the SRAM wrappers, laid out from an empty build folder at
-7808d9f, with the ECO stage run again at 91d50e3 (revision A) and 065e427
-(revision B). Revision A gives SIGNOFF PASS and passes all of our own checks.
-Revision B gives SIGNOFF PASS (30 passed) and passes all of our own checks.
-Release 1.0 is the tag `v1.0` (7a47675), which
-builds as it was.
+The layout is closure 12 (runs/closure_12.rst): both revisions laid out
+again from an empty build folder at 76f9137, whose routing stages count an
+antenna diode by its diffusion alone and each SRAM input by the gate area
+measured in the macro's layout. Revision A gives SIGNOFF PASS (29 passed)
+and revision B SIGNOFF PASS (30 passed), and both pass all of our own
+checks.
+Release 1.0 is the tag `v1.0` (7a47675), which builds as it was.
 
-![routed layout of revision A, closure 11](runs/routed_closure_11.png)
+![routed layout of revision A, closure 12](runs/routed_closure_12.png)
 
 ## Results
 
-Figures come from closure 11's sign-off runs (runs/closure_11.rst) unless a
+Figures come from closure 12's sign-off runs (runs/closure_12.rst) unless a
 row names another source. Figures on SRAM paths are estimates from the
 macro's typical-only model.
 
 | target | limit | revision A | revision B |
 | --- | --- | --- | --- |
 | `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| bench runs on RTL, coverage, mutants | 12 runs; 90% of lines and branches; 85% of 30, 70% of 20 | pass: 16 of 16 items, 100% of lines and branches, all 93.3%, control 75% | pass: 16 of 16 items, 100% of lines and branches, all 93.3%, control 70% |
-| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | met, +0.137 ns | met, +0.193 ns |
-| hold at ss, tt and ff | >= 0 | met, +0.142 ns at tt, +0.088 ns at ff | met, +0.161 ns at tt, +0.097 ns at ff |
-| port skew at ss (`signoff` clocks) | 0.5 ns (`core_clk`), 0.75 ns (`axi_clk`) | 0.240 ns, 0.259 ns | 0.219 ns, 0.231 ns |
-| clock-pin slew at tt (`signoff` clocks) | 150 ps | 119.05 ps | 114.4 ps |
-| SRAM address and mask pin slew, ss / tt / ff (own `make sram-pin-slew`, sign-off extraction) | 0.5 ns | 0.344 / 0.211 / 0.154 ns, `u_coef2` addr1[5]; closure 9 had 0.866 ns at `u_coef1` addr0[0] | 0.361 / 0.224 / 0.160 ns, `u_cov3` addr1[5] at ss |
+| bench runs on RTL, coverage, mutants | 12 runs; 90% of lines and branches; 85% of 30, 70% of 20 | pass: 16 of 16 items, 100% of lines and branches, all 93.3%, control 75% | pass: 16 of 16 items, 100% of lines and branches, all 93.3%, control 80% |
+| setup at ss, 12.5 ns, OCV and 375 ps | WNS >= 0 | met, +0.110 ns | met, +0.117 ns |
+| hold at ss, tt and ff | >= 0 | met, +0.163 ns at tt, +0.089 ns at ff | met, +0.161 ns at tt, +0.097 ns at ff |
+| port skew at ss (`signoff` clocks) | 0.5 ns (`core_clk`), 0.75 ns (`axi_clk`) | 0.246 ns, 0.260 ns | 0.224 ns, 0.230 ns |
+| clock-pin slew at tt (`signoff` clocks) | 150 ps | 118.91 ps | 112.67 ps |
+| SRAM address and mask pin slew, ss / tt / ff (own `make sram-pin-slew`, sign-off extraction) | 0.5 ns | 0.343 / 0.211 / 0.154 ns, `u_coef2` addr1[5] | 0.365 / 0.224 / 0.160 ns, `u_cov2` addr1[5] at ss |
 | slew, capacitance, fanout (`signoff` electrical) | Liberty and SDC | pass | pass |
-| SRAM clock pins and read capture (own clock-arrival script) | after their capture registers, by 0 to 0.5 ns, at every corner | pass at ss, tt and ff; worst read-capture margin +0.055 ns at ff (`u_coef2` dout1) | pass at ss, tt and ff; worst read-capture margin +0.033 ns at ff (`u_coef3` dout0) |
-| `core_clk` mean register arrival at ss, tt and ff (`signoff`) | at most 4.0 ns at ss | 3.19, 1.82 and 1.24 ns | 3.24, 1.86 and 1.26 ns |
-| clock power at the workload (`clock_power_mw`) | 18.08 mW (A), 19.3 mW (B): a third below release 1.0 | 21.04 mW, missed | 22.06 mW, missed |
-| total power at the workload (`power_mw`) | reported | 93.25 mW | 95.20 mW |
-| hold buffers in the final database (`hold*` instances) | at most 1,211 | 860 | 935 |
+| SRAM clock pins and read capture (own clock-arrival script) | after their capture registers, by 0 to 0.5 ns, at every corner | pass at ss, tt and ff; worst read-capture margin +0.058 ns at ff (`u_coef3` dout0) | pass at ss, tt and ff; worst read-capture margin +0.031 ns at ff (`u_coef3` dout0) |
+| `core_clk` mean register arrival at ss, tt and ff (`signoff`) | at most 4.0 ns at ss | 3.18, 1.82 and 1.23 ns | 3.23, 1.85 and 1.25 ns |
+| clock power at the workload (`clock_power_mw`) | 18.08 mW (A), 19.3 mW (B): a third below release 1.0 | 21.04 mW, missed | 22.08 mW, missed |
+| total power at the workload (`power_mw`) | reported | 93.28 mW | 95.22 mW |
+| hold buffers in the final database (`hold*` instances) | at most 1,211 | 865 | 923 |
 | SRAM delay cells on the macro clock pins, final database | as few as the read-capture rule allows | 76 | 79 |
-| scan shift, four-state simulation, utilization (own) | pass | 16 of 16 chains, pass, 45.04% | 16 of 16 chains, pass, 45.61% |
+| scan shift, four-state simulation, utilization (own) | pass | 16 of 16 chains, pass, 45.07% | 16 of 16 chains, pass, 45.65% |
 | floorplan check on the routed database (own) | pass | pass | pass |
-| routing, DRC, LVS, antennas (`signoff`) | clean | pass, 0 DRC markers, pass, pass | pass, 0 DRC markers, pass, pass |
+| routing, DRC, LVS, antennas (`signoff`, on the routed database's antenna models) | clean | pass, 0 DRC markers, pass, pass | pass, 0 DRC markers, pass, pass |
+| antenna models of the final database (own `make antenna-model`) | no gate area on the diode, the measured gate area on each SRAM input | pass | pass |
+| antenna diodes in the final database | reported | 7,615 | 8,012 |
 | equiv, rtl, gatesim (`signoff`) | pass | pass, pass, pass | pass, pass, pass |
 | static IR drop (`signoff`) | 3% per rail | 0.042% | 0.042% |
 | revision B frozen against A, revision compare, LEF | identical | | pass (`signoff` frozen); revision compare passes; LEF identical to revision A's (`make lef-compare`) |
 | record (`signoff`) | within 2% of runs/signoff.csv | written by the run (`--record`) | written by the run |
-| instances | about 35,000 (ceiling 70,000) | 54,093 synthesised | 56,492 synthesised |
+| instances | about 35,000 (ceiling 70,000) | 54,085 synthesised | 56,484 synthesised |
 | outline | 3:2, 43% utilization at freeze | 3,312.57 x 2,208.38 um | the same, frozen |
 
 The crossing paths between `core_clk` and `axi_clk` tolerate the skew
 between the two clock pins that the integration notes give for each corner
-(`make crossing-skew`). Hold sets it, and at ff `axi_clk` may arrive 0.114 ns
-later or 0.133 ns earlier than `core_clk` in revision A, and 0.108 or
-0.109 ns in revision B.
+(`make crossing-skew`). Hold sets it, and at ff `axi_clk` may arrive 0.118 ns
+later or 0.135 ns earlier than `core_clk` in revision A, and 0.106 or
+0.100 ns in revision B.
 
-## How closure 11 was built
+## How closure 12 was built
 
-`make -k -j2 signoff SIGNOFF_ARGS=--record` ran from an empty build folder at
-7808d9f. Its sign-off of revision A failed port skew (0.510 ns on
-`u_engine.e_q[6][3]`) and mutants (the bench of that commit had no port-0
-tests), and revision B's failed the slew of four `u_cov3` din0 pins (up to
-1.116 ns at ss) before the kernel killed it for memory. The ECO stage then
-ran again from the same routed databases in a copy of the build folder: at
-91d50e3 for both revisions, and at 065e427 for revision B, after its round 4
-crashed in the resizer. Revision A's final database was not built again at
-065e427, whose change acts only from round 4, which revision A's ECO did not
-reach. The makes of the ECO and sign-off held revision B's synthesis stamp
-(`-o build/revb/stamps/synth`), since only the bench patch and documents in
-its sources had changed since the routed databases were built (its patched
-RTL is the same), and revision A's ECO stamp (`-o build/colcal/stamps/eco`).
-The sign-off ran as `SIGNOFF_ARGS=--record` with the sign-off targets of
-each revision named on make's command line; the clock-arrival and SRAM pin
-slew checks, which read the sign-off extraction, ran after it by
-`make clock-arrival-final sram-pin-slew-final` and the revision B
-equivalents. Revision B's first sign-off of its final database failed only
-because closure 10's pending row for its clock-pin slew no longer had
-anything under it (closure 11's worst clock pin is at 114.4 ps); the
-row was removed and the command ran again on the same database, with its own
-output folder. A clean `make signoff` at this commit rebuilds everything,
-since every stage's content stamp then starts empty.
+Both revisions were built at 76f9137 from an empty build folder, in one
+checkout. The global-route repair stage and every stage after it ran twice:
+first with the diode model alone, then with the SRAM inputs' models as well,
+from the same global-route databases (runs/closure_12.rst). The sign-off ran
+as `make -k -j2 signoff SIGNOFF_ARGS=--record` in the same checkout, with
+documents changed since 76f9137, and rebuilt no stage. A clean
+`make signoff` at this commit rebuilds everything, since every stage's
+content stamp then starts empty.
 
 ## Release 1.0
 
@@ -134,9 +121,17 @@ pins are held to 0.5 ns by the flow's run-time Liberty and checked by
 `set_max_transition`; the sign-off configuration still holds them to the
 SDC's 1.0 ns, under its written exception for the kit's 40 ps.
 
+Antennas are judged with each diode counted by its diffusion alone. The
+kit's LEF also gives the diode's pin a gate area, which OpenROAD's checker,
+in the flow and in the sign-off command, added to the gates of the net. Each
+SRAM input takes the gate area measured in the macro's layout
+(`make sram-antenna`) less an allowance for the macro's own metal, in place
+of the LEF copy's 0.06 um2. The global-route repair stage sets both models
+in the database, and `make antenna-model` reads them in the final databases.
+
 signoff/pending lists what is open against the sign-off or our own scripts:
 
-- `clock_power`: release 1.1's target of a clock network a third below 1.0's at the workload (18.08 mW revision A, 19.3 mW revision B) is missed: closure 11 gives 21.04 mW and 22.06 mW, 22% and 24% below 1.0's 27.12 and 28.9 mW (closure 10 gave 20.03 and 21.40 mW before the port-0 mend). Three attempts at the clock tree stage, judged with closure 9's workload activity on placement estimates: the planned tree with the builder's clkbuf_16 and dummy loads (25.6 mW), clkbuf_8 for every buffer of the builder (stopped: 2,716 clock pins over 0.18 ns of slew), and clusters of 40 (21.6 mW); the flow has clkbuf_8 cluster buffers without dummy loads (21.4 mW). The builder's 1,260 clkbuf_16 tree buffers and the planned tree's 114 clkinv_16 with their wires are the largest parts (runs/clock_tree_5.rst, runs/closure_11.rst)
+- `clock_power`: release 1.1's target of a clock network a third below 1.0's at the workload (18.08 mW revision A, 19.3 mW revision B) is missed: closure 12 gives 21.04 mW and 22.08 mW, 22% and 24% below 1.0's 27.12 and 28.9 mW (closure 11 gave 21.04 and 22.06 mW, and closure 10, before the port-0 mend, 20.03 and 21.40 mW). Three attempts at the clock tree stage, judged with closure 9's workload activity on placement estimates: the planned tree with the builder's clkbuf_16 and dummy loads (25.6 mW), clkbuf_8 for every buffer of the builder (stopped: 2,716 clock pins over 0.18 ns of slew), and clusters of 40 (21.6 mW); the flow has clkbuf_8 cluster buffers without dummy loads (21.4 mW). The builder's 1,260 clkbuf_16 tree buffers and the planned tree's 114 clkinv_16 with their wires are the largest parts (runs/clock_tree_5.rst, runs/closure_11.rst)
 
 Open, none of them a failed check:
 
@@ -159,6 +154,17 @@ Open, none of them a failed check:
   local tree that the pin does not pass; grouping each port's capture
   registers under one clone (clock plan review, C1) was not tried.
 - Clock-plan review cases C3, C6 and C11 are open.
+- The GDS check that found closure 11's nets over the antenna ratios (13 in
+  revision A, 34 in revision B) is not in the repository and was not run on
+  closure 12. The sign-off command's antenna check reads the routed database
+  with the models above.
+- The router sees neither the SRAM's own metal on its output pins (up to
+  106 um2 of met4 side area on dout0) nor the driver diffusion behind them.
+  A one-off reading of the dout nets of closure 12, whose script is not in
+  the repository, put every load at most 33% of its limit.
+- Closure 12's final databases hold 7,615 (revision A) and 8,012
+  (revision B) antenna diodes on about 1,300 nets each; repeaters in their
+  place were not tried.
 - The clock-arrival script's report header says that wire parasitics come
   from placement in every case; the log names the SPEF that it read from the
   sign-off run.
@@ -176,10 +182,12 @@ Open, none of them a failed check:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, vector check, `signoff` on lock, design and bench, revision B's bench on a copy of the sources with the eco/ patches applied (`signoff` on design and bench), the flow through global placement with its checks, `signoff run --early` on the placed database, and the ECO stage's antenna-report reader on a good and a bad report (`make antenna-parser`) |
+| `make ci` | the test command that `.ci/run` calls: model tests, vector check, `signoff` on lock, design and bench, revision B's bench on a copy of the sources with the eco/ patches applied (`signoff` on design and bench), the flow through global placement with its checks, `signoff run --early` on the placed database, the ECO stage's antenna-report reader on a good and a bad report (`make antenna-parser`), and the antenna-model check on the placed database, which must fail (`make antenna-model-bad`) |
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make scan`, `make cts`, `make global_route`, `make route`, `make eco` | one flow stage each, from the stage before; a stage runs again only when the content of its inputs changes |
-| `make signoff` | the flow to GDS for both revisions, the `signoff` command on each, and our own checks: scan shift, four-state simulation, utilization, clock arrival, SRAM address and mask pin slew, the floorplan check, the revision comparison and the LEF comparison, and both revisions' views (use `make -k` to run them all whatever fails; `SIGNOFF_ARGS=--record` makes both sign-off runs write runs/signoff.csv) |
+| `make signoff` | the flow to GDS for both revisions, the `signoff` command on each, and our own checks: scan shift, four-state simulation, utilization, clock arrival, SRAM address and mask pin slew, the antenna models of the final databases, the floorplan check, the revision comparison and the LEF comparison, and both revisions' views (use `make -k` to run them all whatever fails; `SIGNOFF_ARGS=--record` makes both sign-off runs write runs/signoff.csv) |
 | `make sram-pin-slew`, `make sram-pin-slew-bad` | the slew of every SRAM address and mask pin on the sign-off extraction at ss, tt and ff, against 0.5 ns; the bad run holds them to 50 ps and must fail |
+| `make antenna-model`, `make antenna-model-bad` | the antenna models that the routed database must state: no gate area on the diode's pin, and on each SRAM input the gate area of the flow's table; the bad run reads the placed database, which has the kit's models, and must fail |
+| `make sram-antenna` | what the SRAM macro's own layout joins to each signal pin at the pin's layer: metal side area, gate area and diffusion area |
 | `make crossing-skew` | the skew between the `core_clk` and `axi_clk` pins that the paths between the clocks tolerate at each corner, on the sign-off extraction |
 | `make views` | hand-off views of the routed database: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC and pin order |
 | `make model` | the model's tests (`python3 -m pytest model -q`) |
