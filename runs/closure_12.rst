@@ -22,9 +22,10 @@ The kit's LEF gives the pin of ``sky130_fd_sc_hd__diode_2`` an
 OpenROAD adds a pin's gate area to the gates of the net. Each diode that
 ``repair_antennas`` inserted therefore raised the gate area under the ratio
 as if it were a gate, while the diode's diffusion raised the limit. On a
-hand-made net, an ``inv_1`` input with 100 um of met4 and one diode joined
-on met3, ``check_antennas`` read 239.14; the side area over the inverter's
-gate alone gives 659.17. The limits of the report match the diodes of each
+scratch DEF of one net, an ``inv_1`` input with 100 um of met4 and one
+diode joined on met3, ``check_antennas`` read 239.14; the side area over
+the inverter's gate alone gives 659.17, which it read once the diode's pin
+had lost its gate area. The scratch files are not in the repository. The limits of the report match the diodes of each
 net: 3,487 on ``u_regs.acc_wdata[22]/D`` is five diodes and the driver.
 The nets of the report carry the same names in this closure's databases.
 
