@@ -123,7 +123,7 @@ SDC's 1.0 ns, under its written exception for the kit's 40 ps.
 
 Antennas are judged with each diode counted by its diffusion alone. The
 kit's LEF also gives the diode's pin a gate area, which OpenROAD's checker,
-in the flow and in the sign-off command, added to the gates of the net. Each
+in the flow and in the sign-off command, adds to the gates of the net. Each
 SRAM input takes the gate area measured in the macro's layout
 (`make sram-antenna`) less an allowance for the macro's own metal, in place
 of the LEF copy's 0.06 um2. The global-route repair stage sets both models
