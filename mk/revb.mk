@@ -27,8 +27,6 @@ revb-final: $(BUILD_REVB)/final.odb $(BUILD_REVB)/final.gds
 # taps and grid it takes over.
 $(BUILD_REVB)/stamps/views: FORCE
 	$(call stamp,scripts/sram_views.tcl $(SRAM_KIT_VIEWS),echo views)
-$(BUILD_REVB)/stamps/sram_antenna: FORCE
-	$(call stamp,scripts/sram_antenna.py $(SRAM_KIT_LAYOUT),echo sram antenna)
 # Synthesis hashes the patched RTL itself, read when the recipe runs, so that a change to the bench or
 # the documents of the copy rebuilds nothing.
 $(BUILD_REVB)/stamps/synth: $(BUILD_REVB)/design.json FORCE
@@ -57,8 +55,10 @@ $(BUILD_REVB)/views/.done: $(BUILD_REVB)/stamps/views
 	$(REVB_ENV) $(TCLSH) scripts/sram_views.tcl
 	@touch $@
 
-$(BUILD_REVB)/views/sram_antenna.tsv: $(BUILD_REVB)/stamps/sram_antenna
-	$(KLAYOUT_PYTHON) scripts/sram_antenna.py --table $@ > $(BUILD_REVB)/sram_antenna.log 2>&1 || { cat $(BUILD_REVB)/sram_antenna.log; exit 1; }
+# The macro is the same, so revision B takes revision A's table.
+$(BUILD_REVB)/views/sram_antenna.tsv: $(BUILD)/views/sram_antenna.tsv
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # DESIGN FILE
 # Synthesis and sign-off both read the paths of design.json from the project's root, so the
