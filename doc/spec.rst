@@ -132,7 +132,8 @@ loads them:
    * - t+2
      - L2 address
      - column and line counters; read address of ``coef_k`` in its wrapper,
-       beside the macro; squarer
+       beside the macro; squarer; a pixel presented in cycle t is taken or
+       dropped by ``CTRL.RUN`` of cycle t+1
    * - t+3
      - L3 macro
      - the macro takes the address; quadratic coefficient multiply; window
